@@ -1,0 +1,380 @@
+Longyan-WDD interface
+=====================
+
+Longyan-WDD (top module ``wdd``) takes 64-byte line writes on four AXI4 write
+ports and sends each 32-byte beat to one of four HBM3 pseudo-channels over a
+credit link. This page gives what is seen at the pins and in the registers, to
+the level that a testbench can check. The plan (``doc/plan.rst``) explains how
+the block is built.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``
+     - in
+     - 1.0 GHz. Ingress ports, allocator, crossbar, buffer writes.
+   * - ``chan_clk``
+     - in
+     - 800 MHz, asynchronous to ``core_clk``. Buffer reads, egress ports.
+   * - ``reg_clk``
+     - in
+     - 500 MHz, divided from the core clock's source, rising edges aligned
+       with ``core_clk``. AXI4-Lite registers.
+   * - ``scan_clk``
+     - in
+     - 100 MHz tester clock, used in scan shift only. Held low in functional
+       mode.
+   * - ``core_rst_n``, ``chan_rst_n``, ``reg_rst_n``
+     - in
+     - Active-low resets of the three domains. Asynchronous assertion,
+       released inside the block after two edges of the domain's clock.
+   * - ``test_mode``
+     - in
+     - 0 in functional operation. 1 on the tester.
+   * - ``scan_en``
+     - in
+     - Scan enable. 0 in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Eight scan chains. ``scan_out`` is 0 in functional mode.
+
+Each reset must be held low for at least 16 cycles of its own clock and at
+least 20 ns, with all three functional clocks running. Shorter pulses are not
+supported.
+
+Ingress ports
+-------------
+
+There are four identical AXI4 write ports, prefixed ``in0_`` to ``in3_``, on
+``core_clk``. Every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Description
+   * - ``awvalid``, ``awready``
+     - in, out
+     - 1
+     - Write address handshake.
+   * - ``awid``
+     - in
+     - 8
+     - Returned on ``bid``.
+   * - ``awaddr``
+     - in
+     - 39
+     - Byte address. The line address is ``L = awaddr[38:6]``.
+   * - ``awlen``, ``awsize``, ``awburst``
+     - in
+     - 8, 3, 2
+     - Burst shape. Supported: ``awlen = 1``, ``awsize = 5``,
+       ``awburst = 1`` (INCR) and ``awaddr[5:0] = 0``.
+   * - ``wvalid``, ``wready``
+     - in, out
+     - 1
+     - Write data handshake.
+   * - ``wdata``
+     - in
+     - 256
+     - Beat data. Beat 0 holds bytes 0 to 31 of the line.
+   * - ``wstrb``
+     - in
+     - 32
+     - Byte enables, passed through as the egress mask.
+   * - ``wlast``
+     - in
+     - 1
+     - Not checked. Beats are counted from ``awlen``.
+   * - ``bvalid``, ``bready``
+     - out, in
+     - 1
+     - Write response handshake.
+   * - ``bid``
+     - out
+     - 8
+     - ``awid`` of the line.
+   * - ``bresp``
+     - out
+     - 2
+     - 0 (OKAY) or 2 (SLVERR).
+
+A port takes write data only for a line whose AW has been accepted, so W
+beats that arrive before their AW wait with ``wready`` low. A port accepts AW
+while its lookaside window and its B queue each have a free place, the core
+domain is out of reset, and no hash-mask load is in progress. With space in
+the target channel's buffer a port takes one W beat every core cycle.
+
+Supported lines
+~~~~~~~~~~~~~~~
+
+A supported line is hashed to pseudo-channel ``pc = {h1, h0}`` with
+
+.. code-block:: text
+
+   hk = L[k] ^ ^(L[32:2] & HASH_SELECTk[30:0])      for k = 0, 1
+
+using the masks in use when its AW was accepted. Each of its two beats leaves
+on that channel's egress port as one transfer with
+
+.. code-block:: text
+
+   pcN_addr = {L, beat}        (34 bits, beat = 0 or 1)
+   pcN_data = wdata of the beat
+   pcN_mask = wstrb of the beat
+
+A beat with ``wstrb = 0`` is still sent. The B response (OKAY) is returned
+once both beats are in the channel's buffer, before they leave on egress.
+
+Unsupported lines
+~~~~~~~~~~~~~~~~~
+
+An AW of any other shape (``awlen`` other than 1, ``awsize`` other than 5,
+``awburst`` other than INCR, or ``awaddr[5:0]`` not zero) is accepted, its
+``awlen + 1`` beats are taken and dropped, and its B response is SLVERR in
+its place in AW order. Nothing reaches egress.
+
+B responses
+~~~~~~~~~~~
+
+Every accepted AW gets exactly one B response, in AW order on its port. Up to
+48 lines per port can wait for their B responses. A port whose B queue is full
+stops accepting AW until ``bready`` takes a response.
+
+Egress ports
+------------
+
+There are four identical credit links, prefixed ``pc0_`` to ``pc3_``, on
+``chan_clk``. Every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Description
+   * - ``valid``
+     - out
+     - 1
+     - One beat this cycle. There is no ready: the controller must take it.
+   * - ``data``
+     - out
+     - 256
+     - Beat data.
+   * - ``mask``
+     - out
+     - 32
+     - Byte mask (``wstrb``).
+   * - ``addr``
+     - out
+     - 34
+     - ``{L, beat}``, the 32-byte beat address.
+   * - ``credit``
+     - in
+     - 1
+     - One-cycle pulse that returns one credit.
+
+Egress keeps a count of beats outstanding. A beat is sent only while that
+count is below the channel's credit limit in use, and each beat sent adds one.
+A ``credit`` pulse takes one away. A beat and a credit in the same cycle leave
+the count as it was. A ``credit`` pulse while the count is zero is ignored
+and sets the channel's bit in ``ERROR``. Lowering the limit below the count
+sends nothing until the count falls below the new limit. With credit and data,
+a channel sends one beat every ``chan_clk`` cycle.
+
+The controller must return a credit for every beat. A channel that gets no
+credit keeps its beats, and once every port's window holds only lines for that
+channel, no port accepts anything. ``STALL_COUNTn`` shows such a channel.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lines to one address from one port
+     - Both hash to one channel. Their beats leave that channel in AW order.
+   * - Two lines to one address from two ports
+     - The order between the ports is free. Both lines are written.
+   * - Two ports with lines for one channel
+     - Beats from the two ports may interleave on the channel. Each port's
+       beats to the channel keep their order, beat 0 before beat 1.
+   * - Lines from one port to different channels
+     - Free. A line for a channel without credit does not hold back lines to
+       other channels, within the two-entry window.
+   * - B responses
+     - In AW order on each port, whatever order the lines leave in.
+   * - ``credit`` with nothing outstanding
+     - Ignored. The channel's ``ERROR`` bit is set.
+   * - Hash-select write under traffic
+     - See the hash change below. No beat is sent with an address rebuilt from
+       other masks than those that hashed it.
+   * - Credit-limit write under traffic
+     - The new limit takes effect a few ``chan_clk`` cycles after the write
+       response. Beats already sent stay outstanding.
+
+Registers
+---------
+
+The AXI4-Lite slave (``csr_``) runs on ``reg_clk``. It has an 8-bit byte
+address and 32-bit data. Address bits [1:0] are ignored, and ``wstrb``
+selects the bytes written. An unmapped address answers SLVERR, and a read of
+it returns 0. Read and write channels are independent, and each has one
+transfer in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+   * - ``csr_awvalid``, ``csr_awready``, ``csr_awaddr``
+     - in, out, in
+     - 1, 1, 8
+   * - ``csr_wvalid``, ``csr_wready``, ``csr_wdata``, ``csr_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+   * - ``csr_bvalid``, ``csr_bready``, ``csr_bresp``
+     - out, in, out
+     - 1, 1, 2
+   * - ``csr_arvalid``, ``csr_arready``, ``csr_araddr``
+     - in, out, in
+     - 1, 1, 8
+   * - ``csr_rvalid``, ``csr_rready``, ``csr_rdata``, ``csr_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x57440100
+     - Block identifier and version 1.0.
+   * - 0x04
+     - ``HASH_SELECT0``
+     - RW
+     - 0
+     - [30:0] mask of ``L[32:2]`` folded into hash bit 0.
+   * - 0x08
+     - ``HASH_SELECT1``
+     - RW
+     - 0
+     - [30:0] mask of ``L[32:2]`` folded into hash bit 1.
+   * - 0x0C
+     - ``HASH_STATUS``
+     - RO
+     - 0
+     - [0] change pending: 1 from a hash-select write until the new masks
+       are in use everywhere.
+   * - 0x10, 0x14, 0x18, 0x1C
+     - ``CREDIT_LIMIT0`` .. ``CREDIT_LIMIT3``
+     - RW
+     - 0
+     - [7:0] credit limit of channel 0 to 3.
+   * - 0x20, 0x24, 0x28, 0x2C
+     - ``STALL_COUNT0`` .. ``STALL_COUNT3``
+     - RO
+     - 0
+     - [31:0] ``chan_clk`` cycles in which the channel held a beat and had
+       no credit for it. Saturates at its maximum.
+   * - 0x30
+     - ``ERROR``
+     - RW1C
+     - 0
+     - [3:0] a credit pulse arrived on channel 0 to 3 with nothing outstanding.
+
+Unused bits read 0. ``STALL_COUNTn`` and ``ERROR`` are copied from the
+channel domain and may lag it by a few cycles.
+
+Credit limits
+~~~~~~~~~~~~~
+
+Each channel's limit in use is a register of the channel domain. A write to
+``CREDIT_LIMITn`` is passed to it by a handshake. A second write to the same
+register while the first is still being passed is held, and its write
+response waits. The limit in use is cleared to 0 by ``chan_rst_n`` only, so
+no channel sends anything until software writes its limit, and a register
+reset does not change it.
+
+Hash change
+~~~~~~~~~~~
+
+A write to ``HASH_SELECT0`` or ``HASH_SELECT1`` sets ``HASH_STATUS[0]`` and
+starts this sequence:
+
+1. Every port stops accepting AW. Lines already accepted still take their
+   W beats and are sent as usual.
+2. Windows, crossbar and buffers drain, and each egress finishes the beats
+   it has read.
+3. Each egress loads the new masks.
+4. The core loads the new masks and the ports accept AW again.
+   ``HASH_STATUS[0]`` clears.
+
+A hash-select write while a change is pending is held, and its write
+response waits, until the earlier change ends. A channel that has no credit
+holds the sequence at step 2 until it gets credit.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - ``core_rst_n``
+     - Clears windows, B queues, allocator, crossbar, the core's copy of the
+       masks and the write side of every buffer. Lines that were in the
+       windows are lost without a B response. During reset ``awready``,
+       ``wready`` and ``bvalid`` are 0. Egress stops reading the buffers,
+       sends the beats it had already read, and clears the read side. After
+       release the core takes the masks from ``HASH_SELECTn``, loads them into
+       every egress as in a hash change, and then accepts AW.
+   * - ``chan_rst_n``
+     - Clears egress pipelines, outstanding counts, limits in use (to 0),
+       stall counters, ``ERROR`` and the egress copies of the masks. The
+       ``pcN_valid`` outputs are 0 and ``pcN_credit`` is ignored. The core
+       stops granting and accepting AW, lets the crossbar drain, and clears
+       the write side of every buffer, so beats in the buffers are lost.
+       Lines in the windows are kept. After release the core loads its masks
+       in use into every egress and then grants and accepts AW again. Every
+       accepted line still gets exactly one B response. The controller's write
+       queue and its credit return must be reset with ``chan_rst_n``, and
+       software then writes the credit limits again.
+   * - ``reg_rst_n``
+     - Clears the register file and the AXI4-Lite slave. ``csr_awready``,
+       ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid``
+       are 0. Masks and limits in use are not changed, and traffic goes on.
+
+Beats that were in flight when a datapath reset struck are undefined in
+memory: they may or may not have been sent. Every beat that is sent carries
+its own address and mask, so it is a complete 32-byte write.
+
+Test mode
+---------
+
+With ``test_mode = 1`` each domain's clock controller passes ``scan_clk``
+while ``scan_en = 1``. When ``scan_en`` falls, it waits 8 cycles of its own
+functional clock and then passes exactly two functional-clock pulses, and
+none after until ``scan_en`` has risen and fallen again. The tester must keep
+``scan_clk`` low while ``scan_en`` changes and must leave at least 20 ns
+between the fall of ``scan_en`` and the next ``scan_clk`` edge. With
+``test_mode = 1`` the resets come straight from the reset ports.
