@@ -107,8 +107,9 @@ There are four identical AXI4 write ports, prefixed ``in0_`` to ``in3_``, on
      - 2
      - 0 (OKAY) or 2 (SLVERR).
 
-A port takes write data only for a line whose AW has been accepted, so W
-beats that arrive before their AW wait with ``wready`` low. A port accepts AW
+A port can take the first W beat of a line in the same cycle as its AW, or
+before it, into a free window entry. Further beats wait with ``wready`` low
+until that AW has been accepted. A port accepts AW
 while its lookaside window and its B queue each have a free place, the core
 domain is out of reset, and no hash-mask load is in progress. With space in
 the target channel's buffer a port takes one W beat every core cycle.
@@ -212,7 +213,8 @@ Ordering
        beats to the channel keep their order, beat 0 before beat 1.
    * - Lines from one port to different channels
      - Free. A line for a channel without credit does not hold back lines to
-       other channels, within the two-entry window.
+       other channels, as long as the port's lookaside window has a free
+       entry.
    * - B responses
      - In AW order on each port, whatever order the lines leave in.
    * - ``credit`` with nothing outstanding
