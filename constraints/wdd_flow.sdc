@@ -1,0 +1,26 @@
+# Constraints of wdd for placement, clock tree and routing
+
+# The flow reads a copy of this file from its own results folder, so the
+# shared files are taken from the project root when they are not beside it.
+set mode flow
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir wdd_clocks.sdc]]} {
+    set constraints_dir constraints
+}
+source [file join $constraints_dir wdd_clocks.sdc]
+
+# Both muxed clocks
+# test_mode and scan_en stay free here, so every clock gate passes its clock
+# and repair sees every path, shift paths included. Behind each clock mux a
+# register then sees its functional clock and scan_clk together, but the mux
+# passes only one of them at a time.
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk chan_clk reg_clk}]
+
+source [file join $constraints_dir wdd_interfaces.sdc]
+
+# scan_en
+# scan_en is bound as in capture. It must settle at every scan-enable pin
+# within the controllers' shortest wait of 8 core cycles, and it has no hold
+# check.
+set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
