@@ -1,0 +1,103 @@
+# Taps and power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $pnr_dir/1_1_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Taps
+#
+# Rows are cut 1.08 um from every macro side. The pieces left in the
+# blocked strips between quads are under 4 um and are dropped.
+tapcell \
+  -distance 25 \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x 1.08 \
+  -halo_width_y 1.08 \
+  -row_min_width 4.0
+
+# Channel rows
+#
+# The kit's tap step may leave a row piece under 14 um beside a macro
+# without a tap. Every such piece gets a tap at its west end here.
+set tap [[ord::get_db] findMaster $tap_master]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set short_rows 0
+set added_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] >= 14.0 * $dbu} {
+    continue
+  }
+  incr short_rows
+  set tapped 0
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach span [dict get $taps_by_row [$box yMin]] {
+      lassign $span x0 x1
+      if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    set inst [odb::dbInst_create $block $tap CHANNEL_TAP_$added_taps]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus LOCKED
+    incr added_taps
+  }
+}
+puts "short channel rows: $short_rows, taps added by the channel pass: $added_taps"
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+#
+# M6 straps lie midway between M8 straps, so that the via stacks from M5 to
+# M8 and from M6 to M9 never land on a strap of the other net. Stacks
+# through V6 and V8 get a wider cut pitch, because pdngen's own step breaks
+# the kit's cut spacing there.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 4.356
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid: two M5 straps of each net over every macro's M4 stripes
+define_pdn_grid -name buffer_macros -voltage_domains CORE -macro \
+  -cells $macro_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid buffer_macros -layer M5 -width 0.216 -spacing 1.874 -pitch 4.18 -offset 0.9
+add_pdn_connect -grid buffer_macros -layers {M4 M5}
+add_pdn_connect -grid buffer_macros -layers {M5 M6}
+add_pdn_connect -grid buffer_macros -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $report_dir/grid_$net.rpt
+}
+
+save_stage 1_2_pdn
