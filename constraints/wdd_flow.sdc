@@ -16,6 +16,16 @@ source [file join $constraints_dir wdd_clocks.sdc]
 # passes only one of them at a time.
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk chan_clk reg_clk}]
 
+# Clock-mux selects
+# A mux select moves only while both clock inputs of its mux are low, so it
+# never launches a clock edge. With the select free here, the timer would
+# otherwise time test_mode and scan_en through each mux into every clock pin
+# behind it.
+foreach controller {u_core_occ u_chan_occ u_reg_occ} {
+    set_disable_timing -from A2 -to Y [get_cells $controller?u_clock_mux?u_mux]
+    set_disable_timing -from B2 -to Y [get_cells $controller?u_clock_mux?u_mux]
+}
+
 source [file join $constraints_dir wdd_interfaces.sdc]
 
 # scan_en
