@@ -18,6 +18,19 @@ set dbu [$block getDbUnitsPerMicron]
 suppress_message PPL 70
 set report [open $report_dir/floorplan.rpt w]
 
+# Hand-instantiated kit cells
+#
+# The clock controllers' muxes and pulse gates, the root clock gates and the
+# reset synchronizers keep their cells and names through every repair,
+# because the constraints name their pins.
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^u_(core|chan|reg)_occ\.u_(clock_mux|pulse_gate)\.} [plain_name $inst]]
+      || [string match ICG* $master_name] || [string match DFFASRHQN* $master_name]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc note {text} {
   puts $text
   puts $::report $text
@@ -29,10 +42,6 @@ proc um {value} {
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
-}
-
-proc snap_down {value step} {
-  return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
 # Targets
@@ -78,6 +87,9 @@ if {[llength $macros] != 20} {
 # are too narrow for tapped rows, so they are blocked. Only the channels are
 # left for cells in this band.
 set band_height [expr {2 * $macro_height + 4 * $halo}]
+if {$channel_rows < 14.0} {
+  error "pin channels of $channel_rows um would lose their rows in the tap step"
+}
 
 # Outline
 #

@@ -23,18 +23,23 @@ place_image: $(PNR_DIR)/place.png
 #
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so that a stage reruns on new content and not on new dates.
+# The database of the stage before is the input, since its DEF leaves out
+# some of what the database holds, such as dont-touch marks.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/floorplan.sum: flow/floorplan.tcl $(SETUP) $(NETLIST) $(FLOW_SDC)
-$(STAMPS)/pdn.sum: flow/pdn.tcl $(SETUP) $(PNR_DIR)/1_1_floorplan.def
-$(STAMPS)/scan.sum: flow/scan_replace.tcl $(SETUP) $(PNR_DIR)/1_2_pdn.def
-$(STAMPS)/gplace.sum: flow/place.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/1_3_scan.def
-$(STAMPS)/stitch.sum: flow/scan_stitch.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/2_1_gplace.def
-$(STAMPS)/place_report.sum: flow/place_report.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/2_place.def
+$(STAMPS)/pdn.sum: flow/pdn.tcl $(SETUP) $(PNR_DIR)/1_1_floorplan.odb
+$(STAMPS)/scan.sum: flow/scan_replace.tcl $(SETUP) $(PNR_DIR)/1_2_pdn.odb
+$(STAMPS)/gplace.sum: flow/place.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/1_3_scan.odb
+$(STAMPS)/stitch.sum: flow/scan_stitch.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/2_1_gplace.odb
+$(STAMPS)/place_report.sum: flow/place_report.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/2_place.odb
 $(STAMPS)/place_image.sum: flow/image.tcl $(SETUP) $(PNR_DIR)/2_place.def
+
+# A stage writes its database first and its DEF last
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.def ;
 
 # Stages
 #

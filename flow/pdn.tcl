@@ -3,61 +3,41 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $pnr_dir/1_1_floorplan.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# Taps
+# Rows and taps
 #
 # Rows are cut 1.08 um from every macro side. The pieces left in the
-# blocked strips between quads are under 4 um and are dropped.
+# blocked strips between quads are removed, since they would hold only
+# taps. The pin channels keep 14.04 um of rows.
+set block [ord::get_db_block]
+cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+
+set strips {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getInstance] eq "NULL"} {
+    lappend strips [$blockage getBBox]
+  }
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach strip $strips {
+    if {[$box xMin] >= [$strip xMin] && [$box xMax] <= [$strip xMax]
+        && [$box yMax] > [$strip yMin] && [$box yMin] < [$strip yMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "rows removed from the strips between quads: $removed"
+
 tapcell \
   -distance 25 \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
   -halo_width_x 1.08 \
-  -halo_width_y 1.08 \
-  -row_min_width 4.0
-
-# Channel rows
-#
-# The kit's tap step may leave a row piece under 14 um beside a macro
-# without a tap. Every such piece gets a tap at its west end here.
-set tap [[ord::get_db] findMaster $tap_master]
-set taps_by_row [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    set box [$inst getBBox]
-    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-
-set short_rows 0
-set added_taps 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] - [$box xMin] >= 14.0 * $dbu} {
-    continue
-  }
-  incr short_rows
-  set tapped 0
-  if {[dict exists $taps_by_row [$box yMin]]} {
-    foreach span [dict get $taps_by_row [$box yMin]] {
-      lassign $span x0 x1
-      if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
-        set tapped 1
-        break
-      }
-    }
-  }
-  if {!$tapped} {
-    set inst [odb::dbInst_create $block $tap CHANNEL_TAP_$added_taps]
-    $inst setOrient [$row getOrient]
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus LOCKED
-    incr added_taps
-  }
-}
-puts "short channel rows: $short_rows, taps added by the channel pass: $added_taps"
+  -halo_width_y 1.08
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -145,8 +145,10 @@ close $boundary_file
 # Constraint gaps
 #
 # Checked last, so that the reports above are written whatever is found.
-# check_setup lists scan-enable pins as unconstrained, although the max
-# delay from scan_en times them, so those are left out of the count.
+# check_setup lists pins as unconstrained when their only timed paths start
+# at an input without a clock (scan_en under its max delay), so each listed
+# pin is looked up once more. Scan-enable pins are many and all alike, so
+# they are passed by name.
 set gaps_file $report_dir/constraint_gaps.rpt
 check_setup -verbose -no_clock -generated_clocks -loops > $gaps_file
 check_setup -verbose -unconstrained_endpoints >> $gaps_file
@@ -155,8 +157,13 @@ set open_ends {}
 set other_gaps {}
 foreach line [split [read $gaps] \n] {
   if {[string match "  *" $line]} {
-    if {![string match "*/SE" $line]} {
-      lappend open_ends [string trim $line]
+    set name [string trim $line]
+    if {[string match "*/SE" $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+      lappend open_ends $name
     }
   } elseif {$line ne "" && ![string match "*unconstrained endpoints*" $line]} {
     lappend other_gaps $line

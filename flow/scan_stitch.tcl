@@ -206,6 +206,9 @@ set report [open $report_dir/scan_chains.rpt]
 puts [read $report]
 close $report
 
+# Slew, load and fanout repair on the stitched netlist, then legal places
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/placement_check.rpt
 

@@ -13,7 +13,7 @@ UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 1.0
 CHAIN_COUNT = 8
 TOP_SIGNAL_LAYER = "M7"
-MIN_CHANNEL = 4.0
+MIN_CHANNEL_ROWS = 14.0
 EGRESS_ORDER = ["valid", "data", "mask", "addr", "credit"]
 INGRESS_ORDER = ["awvalid", "awready", "awid", "awaddr", "awlen", "awsize", "awburst",
                  "wvalid", "wready", "wdata", "wstrb", "wlast", "bvalid", "bready", "bid", "bresp"]
@@ -244,13 +244,16 @@ def check_pairs(checker, design, masters):
             taps[round(y, 3)].append(x)
     untapped = 0
     for west, east, channel in pairs:
-        if channel < MIN_CHANNEL:
-            faults.append(f"channel between {west} and {east} is {channel:.2f} um")
         left, right = boxes[west][2], boxes[east][0]
-        for x, y, length in design["rows"]:
-            if x >= left - 0.01 and x + length <= right + 0.01:
-                if not any(x - 0.01 <= tap_x <= x + length for tap_x in taps[round(y, 3)]):
-                    untapped += 1
+        rows = [(x, y, length) for x, y, length in design["rows"]
+                if x >= left - 0.01 and x + length <= right + 0.01
+                and boxes[west][1] - 1.0 <= y <= boxes[west][3] + 1.0]
+        widest = max((length for _, _, length in rows), default=0.0)
+        if widest < MIN_CHANNEL_ROWS:
+            faults.append(f"channel between {west} and {east} has {widest:.2f} um of rows")
+        for x, y, length in rows:
+            if not any(x - 0.01 <= tap_x <= x + length for tap_x in taps[round(y, 3)]):
+                untapped += 1
     if untapped:
         faults.append(f"{untapped} channel rows without a tap")
     widths = sorted(p[2] for p in pairs)
@@ -345,6 +348,34 @@ def check_chains(checker, design, masters):
             net = terminal_net.get((source, "CLK" if "CLK" in pins else "A"))
         return None
 
+    def repeater_output(comp):
+        """Output pin of a buffer or inverter that repair put on a chain, else None."""
+        pins = masters[components[comp]["master"]]["pins"]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1 and not components[comp]["master"].startswith(("SDF", "DFF")):
+            return outputs[0]
+        return None
+
+    def next_stage(net, end_pin):
+        """Scan inputs and the chain's scan output reached from a net through repeaters."""
+        inputs, reached, pending, visited = [], False, [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for comp, pin in design["nets"].get(current, []):
+                if comp == "PIN":
+                    reached = reached or pin == end_pin
+                elif pin == "SI":
+                    inputs.append(comp)
+                else:
+                    output = repeater_output(comp)
+                    if output:
+                        pending.append(terminal_net.get((comp, output)))
+        return inputs, reached
+
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
     seen = set()
     faults = []
@@ -352,15 +383,18 @@ def check_chains(checker, design, masters):
     for index in range(CHAIN_COUNT):
         net = terminal_net.get(("PIN", f"scan_in[{index}]"))
         members = []
-        while net is not None and ("PIN", f"scan_out[{index}]") not in design["nets"][net]:
-            loads = [comp for comp, pin in design["nets"][net] if pin == "SI" and comp != "PIN"]
-            if len(loads) != 1 or loads[0] in seen or len(members) > len(scan_flops):
-                net = None
+        complete = False
+        while net is not None and len(members) <= len(scan_flops):
+            inputs, reached = next_stage(net, f"scan_out[{index}]")
+            if reached and not inputs:
+                complete = True
                 break
-            members.append(loads[0])
-            seen.add(loads[0])
-            net = terminal_net.get((loads[0], "QN"))
-        if net is None or not members:
+            if len(inputs) != 1 or inputs[0] in seen:
+                break
+            members.append(inputs[0])
+            seen.add(inputs[0])
+            net = terminal_net.get((inputs[0], "QN"))
+        if not complete or not members:
             faults.append(f"chain {index} does not run from scan_in to scan_out")
             continue
         domains = {domain(flop) for flop in members}
