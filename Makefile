@@ -29,7 +29,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early build/pnr/2_place.def --out build/signoff/early
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py build/pnr/2_place.def
+	python3 scripts/check_floorplan.py --start build/pnr/1_3_scan.def build/pnr/2_place.def
 
 ci: model-test signoff-function place equiv early check-floorplan
 

@@ -93,17 +93,15 @@ if {$channel_rows < 14.0} {
 
 # Outline
 #
-# The keep-out grows with the width, so the size is found in a few rounds.
-# The core width is a multiple of four times 0.432 um, so that every slice
-# starts on the site grid and on the M5 track step.
-set core_width [expr {sqrt($cell_area / $utilization * $aspect)}]
-for {set round 0} {$round < 8} {incr round} {
-  set keepout_area [expr {($core_width - 5 * $channel_rows) * $band_height}]
-  set core_width [expr {sqrt(($cell_area / $utilization + $keepout_area) * $aspect)}]
-}
-set core_width [snap $core_width 1.728]
+# Starting utilization counts standard cells and macros over the whole core,
+# as the plan's sizing does. The core width is a multiple of four times
+# 0.432 um, so that every slice starts on the site grid and on the M5 track
+# step.
+set macro_area [expr {20 * $macro_width * $macro_height}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [snap [expr {sqrt($core_area * $aspect)}] 1.728]
+set core_height [snap [expr {$core_area / $core_width}] 0.27]
 set keepout_area [expr {($core_width - 5 * $channel_rows) * $band_height}]
-set core_height [snap [expr {($cell_area / $utilization + $keepout_area) / $core_width}] 0.27]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -123,8 +121,10 @@ note [format "keep-outs        %.1f um2 (macros with halos, strips between quads
 note [format "core             %.3f x %.3f um, aspect %.3f" \
   $core_width $core_height [expr {$core_width / $core_height}]]
 note [format "die              %.3f x %.3f um" $die_x1 $die_y1]
-note [format "starting utilization %.2f %% of %.1f um2 left for cells" \
-  [expr {100.0 * $cell_area / $free_area}] $free_area]
+note [format "starting utilization %.2f %% (cells and macros over the core)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+note [format "cells over the %.1f um2 left outside keep-outs %.2f %%" \
+  $free_area [expr {100.0 * $cell_area / $free_area}]]
 
 # Bands
 #

@@ -171,23 +171,20 @@ class Checker:
 
 def check_utilization(checker, design, masters, settings):
     core = core_box(design)
-    rects = []
     cell_area = 0.0
+    macro_area = 0.0
     for component in design["components"].values():
         master = masters[component["master"]]
+        area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
-            box = bbox(component, masters)
-            halo = component["halo"] or [0.0] * 4
-            rects.append([max(box[0] - halo[0], core[0]), max(box[1] - halo[1], core[1]),
-                          min(box[2] + halo[2], core[2]), min(box[3] + halo[3], core[3])])
+            macro_area += area
         elif "WELLTAP" not in master["class"] and "ENDCAP" not in master["class"]:
-            cell_area += master["size"][0] * master["size"][1]
-    rects.extend(rect for _, rect in design["blockages"])
-    free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(rects)
-    measured = 100.0 * cell_area / free
+            cell_area += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    measured = 100.0 * (cell_area + macro_area) / core_area
     checker.item("starting utilization", abs(measured - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"{measured:.2f} % ({cell_area:.0f} of {free:.0f} um2 outside the keep-outs), "
-                 f"target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+                 f"{measured:.2f} % ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
+                 f"over {core_area:.0f} um2 of core), target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
     setting = settings.get("utilization")
     checker.item("utilization setting", setting is not None and abs(setting * 100 - UTILIZATION_TARGET) < 0.01,
                  f"floorplan stage sizes for {setting}")
