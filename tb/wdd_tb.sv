@@ -1814,6 +1814,8 @@ module wdd_tb;
       expect_register(REG_CREDIT_LIMIT0, 32'd0);
       // A write answered before the reset is done; one cut off before its response may be lost
       measure_plateau(0, in_use);
+      note($sformatf("register reset %0d cycles after the write (response %0s): limit in use %0d",
+                     gap, write_aborted ? "cut off" : "given", in_use));
       if (in_use != 1 && (!write_aborted || in_use != 2))
         fail($sformatf("register reset %0d cycles after a CREDIT_LIMIT0 write of 1 (old limit 2, response %0s): limit in use %0d",
                        gap, write_aborted ? "cut off" : "given", in_use));
@@ -2215,12 +2217,14 @@ module wdd_tb;
   logic [255:0] reference_egress [65536];
   logic [255:0] reference_responses [16384];
 
-  function automatic bit readable(string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
+  // Every element starts as all ones, which no token of these files can be, so a missing file or a
+  // short one shows as a token that was never read
+  localparam logic [255:0] UNREAD = '1;
+
+  function automatic bit token_missing(logic [255:0] token, string what);
+    if (token !== UNREAD)
       return 1'b0;
-    $fclose(handle);
+    fail($sformatf("reference files: %s missing", what));
     return 1'b1;
   endfunction
 
@@ -2238,22 +2242,23 @@ module wdd_tb;
     string names [4] = '{"tests/cases/reference_config.hex", "tests/cases/reference_stim.hex",
                          "tests/cases/reference_egress.hex", "tests/cases/reference_b.hex"};
 
-    foreach (names[i])
-      if (!readable(names[i])) begin
-        fail($sformatf("cannot read %s", names[i]));
-        return;
-      end
-    reference_config = '{default: 'x};
-    reference_stim[0] = 'x;
-    reference_egress[0] = 'x;
-    reference_responses[0] = 'x;
+    foreach (reference_config[i])
+      reference_config[i] = UNREAD;
+    foreach (reference_stim[i])
+      reference_stim[i] = UNREAD;
+    foreach (reference_egress[i])
+      reference_egress[i] = UNREAD;
+    foreach (reference_responses[i])
+      reference_responses[i] = UNREAD;
     $readmemh(names[0], reference_config);
     $readmemh(names[1], reference_stim);
     $readmemh(names[2], reference_egress);
     $readmemh(names[3], reference_responses);
-    if ($isunknown(reference_config[3]) || $isunknown(reference_stim[0]) ||
-        $isunknown(reference_egress[0]) || $isunknown(reference_responses[0]) || reference_stim[0] == 0) begin
-      fail("reference files are empty or short");
+    if (token_missing(reference_config[3], names[0]) || token_missing(reference_stim[0], names[1]) ||
+        token_missing(reference_egress[0], names[2]) || token_missing(reference_responses[0], names[3]))
+      return;
+    if (reference_stim[0] == 0) begin
+      fail("reference stimulus is empty");
       return;
     end
 
@@ -2262,6 +2267,8 @@ module wdd_tb;
 
     // Expected beats and responses
     beats = int'(reference_egress[0]);
+    if (token_missing(reference_egress[5 * beats], $sformatf("%s beat %0d", names[2], beats - 1)))
+      return;
     for (int i = 0; i < beats; i++) begin
       entry.addr = 34'(reference_egress[1 + 5 * i + 2]);
       entry.mask = 32'(reference_egress[1 + 5 * i + 3]);
@@ -2271,6 +2278,8 @@ module wdd_tb;
       reference_beats[int'(reference_egress[1 + 5 * i]) % CHANNELS][int'(reference_egress[1 + 5 * i + 1]) % PORTS].push_back(entry);
     end
     responses = int'(reference_responses[0]);
+    if (token_missing(reference_responses[3 * responses], $sformatf("%s response %0d", names[3], responses - 1)))
+      return;
     for (int i = 0; i < responses; i++) begin
       response.id = 8'(reference_responses[1 + 3 * i + 1]);
       response.resp = 2'(reference_responses[1 + 3 * i + 2]);
@@ -2288,10 +2297,14 @@ module wdd_tb;
       aw.len = 8'(reference_stim[index + 3]);
       aw.size = 3'(reference_stim[index + 4]);
       aw.burst = 2'(reference_stim[index + 5]);
+      if (token_missing(reference_stim[index + 5], $sformatf("%s AW %0d", names[1], i)))
+        return;
       index += 6;
       aw_queue[port].push_back(aw);
       len = int'(aw.len);
       for (int b = 0; b <= len; b++) begin
+        if (token_missing(reference_stim[index + 1], $sformatf("%s AW %0d beat %0d", names[1], i, b)))
+          return;
         beat.data = reference_stim[index];
         beat.strb = 32'(reference_stim[index + 1]);
         beat.last = (b == len);

@@ -1,0 +1,271 @@
+Longyan-WDD verification
+========================
+
+The top-level testbench is ``tb/wdd_tb.sv`` (module ``wdd_tb``). We wrote it
+from the interface specification, the plan's data flow and throughput
+sections and the design review, without reading the RTL. It drives the four
+AXI4 write ports, plays the memory controller on each credit link and the
+host on the AXI4-Lite port, and scores every pin against its own model of the
+block. A run is picked with ``+test=NAME``, prints ``FIGURE`` lines for the
+figures it measures, and ends with ``BENCH PASS`` or ``BENCH FAIL``. The clock
+controller has a bench of its own, ``tests/occ/wdd_occ_tb.sv``.
+
+How the bench works
+-------------------
+
+``core_clk`` runs at 1.0 ns, ``chan_clk`` at 1.25 ns and ``reg_clk`` at
+2.0 ns with its rising edges on ``core_clk`` rising edges. ``+period_ns``
+scales all three. The channel clock starts at a phase taken from the run's
+name, between 0.11 and 1.1 core periods, so every run meets the core clock at
+a different phase (``+chan_phase_ps`` overrides it). ``scan_clk``,
+``test_mode``, ``scan_en`` and ``scan_in`` stay at 0, and ``scan_out`` must
+read 0.
+
+Each port master keeps a queue of AWs and a queue of W beats and offers W as
+soon as a beat is queued, which is often before its AW has been taken. Word 0
+of every beat holds the port, the line number and the beat, and the other
+words are a hash of those, so every beat in a run is unique and a mismatch
+names its source at once.
+
+The controller model of each channel takes every beat into a write queue (16
+deep unless a run says otherwise) and returns a credit a set number of
+channel clocks later (3 by default). A run can tell it to withhold credits or
+to send a credit pulse with nothing outstanding. It is cleared by
+``chan_rst_n``, as the specification requires. It fails the run when its
+queue would overflow or when the beats outstanding exceed the credit limit in
+use. After a write that lowers a limit we allow 16 channel clocks from the
+write response before the new limit is enforced.
+
+The scoreboard hashes each accepted supported line with the masks in use when
+its AW was taken. The bench never offers an AW between a hash-select write and
+its response, so the masks of every line are known exactly. Both beats of the
+line are then expected on that channel with ``addr = {L, beat}``, the beat's
+data and ``wstrb`` as the mask. Beats are matched per (channel, port) in
+order, so ports may interleave on a channel. B responses are checked per port
+in AW order, with ``bid`` and ``bresp``, and no response may come before the
+line's W beats have been taken or while more than 48 lines wait. Protocol
+checks cover a W beat taken with no accepted AW, a B or register response that
+changes or drops before its ready, and any unknown output after reset.
+
+Resets are scored from the pins:
+
+* From the second clock edge after a reset is asserted until it is released,
+  ``awready``, ``wready`` and ``bvalid`` (core), ``pcN_valid`` (channel) or
+  every register-port ready and valid (register) must be 0. ``awready`` must
+  also be 0 from six core clocks into a channel reset.
+* A core reset drops the lines in the windows and the B queues. Beats that
+  were already taken may still leave for 40 ns after the assertion, and any
+  of them seen later is an error, since it can only come from a stale read.
+* A channel reset may lose beats that were taken before it, but only the
+  oldest of each (channel, port) queue, and never more per channel than a
+  buffer (128 beats) plus the 4 that egress may have read ahead. With the
+  channel starved the bound is exactly 128, so lines left in the windows must
+  leave later at their own addresses. Every accepted line still gets its B.
+* Nothing may be sent after a channel reset until the bench writes the
+  limits again, and credit pulses during the reset must leave ``ERROR`` at 0.
+
+Every pin is driven from ``always`` blocks at the rising edge, and tasks only
+post requests at a falling edge. Verilator lets a nonblocking write made by a
+task at an edge reach the design at that same edge, and this keeps Verilator
+and the four-state simulator in step. For the same reason resets move at a
+falling edge of their own clock.
+
+Two counts show whether a buffer is whole. When one channel is starved, the
+beats owed to it once every port has stopped are a full buffer and the
+windows, 140 to 144 at a window depth of 2 and 148 to 152 at 3 (a port's
+oldest line may have had only beat 0 granted when the buffer filled). The
+depth check after the reset runs is exact: port p fills channel p alone with
+credit withheld and a limit of 16, so the grants stop at a line boundary and
+exactly 128 beats plus two per window entry stay owed (132 or 134). A buffer
+short by a single entry shows.
+
+Runs
+----
+
+Times are for the RTL at the time of writing, simulated in Verilator (each
+run takes well under a second of wall time, after a build of about two
+minutes on 4 threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14 8
+
+   * - Run
+     - What it checks
+     - Review rows
+     - Sim. µs
+   * - workload
+     - Port p writes lines for channel p from empty buffers (ingress). Each
+       port then streams sequential lines from its own base until the
+       buffers fill (drain over 400 channel clocks). Channel 2 gets no
+       credit for 100 clocks with full buffers, and again with the other
+       buffers nearly empty, each port holding one line for channel 2 and
+       the rest for the others (isolation, the smaller of the two). Then an
+       idle window with clocks running.
+     - R1, R2, R3, R5, S3
+     - 6.2
+   * - random
+     - Uniformly random lines and strobes on all ports, with the same three
+       figures. Then repeated addresses from one port and from several, and
+       random ``bready``.
+     - R2
+     - 2.3
+   * - core_reset
+     - A 20 ns core reset with full buffers and lines waiting, a 200 ns one
+       with a starved channel, and a 20 ns one over a busy egress whose
+       later credits are held back (model counterexample: the channel side
+       still stopping at release). AW and W are valid in the first cycle
+       after each release. Ports must take AW again within 2,000 clocks,
+       and the depth check follows.
+     - R7, S6
+     - 3.0
+   * - chan_reset
+     - A 20 ns channel reset in flowing traffic with full buffers and a
+       200 ns one with channel 3 starved, each with credit pulses during the
+       reset. Window lines must leave at their addresses, every line gets
+       its B, nothing is sent before the limits are written again, and the
+       depth check follows.
+     - R7, S1, S2, S5, S6
+     - 3.0
+   * - reg_reset
+     - A 32 ns and a 200 ns register reset in mid-traffic with a 16-entry
+       controller queue and limit 16, a write and a read in the first cycle
+       after release, registers back at reset while masks and limits in use
+       stay. Then a reset 0 to 8 register clocks after a ``CREDIT_LIMIT0``
+       write of 1 (model counterexample): the limit in use must be 1, or the
+       old 2 when the reset cut the write off before its response, never 0.
+     - R8
+     - 3.6
+   * - hash_change
+     - Eight hash-select writes at the tail of a stream, each a few cycles
+       later than the one before, so ``chan_clk`` meets them at shifting
+       phases, one of them to zero masks and one writing both selects. Then
+       a second write while the first change is held by a channel without
+       credit: its response must wait for the credit, and ``HASH_STATUS``
+       reads 1 meanwhile and 0 at the end.
+     - R6
+     - 1.3
+   * - credit
+     - A limit lowered from 16 to 3 with 10 or more beats outstanding, two
+       writes to one limit back to back (the second one must end in use), a
+       zero limit that sends nothing, and a credit pulse with nothing
+       outstanding on two channels (``ERROR`` bits, RW1C with other bits
+       left alone). Afterwards exactly 16 beats go out before a stall.
+     - R8
+     - 2.6
+   * - shapes
+     - ``awlen`` 0, 2, 3 and 255, ``awsize`` 4 and 6, FIXED and WRAP
+       bursts, and unaligned addresses, mixed with supported lines: each
+       takes ``awlen + 1`` beats and answers SLVERR in its place, and nothing
+       reaches egress. W offered before its AW must wait. ``wlast`` wrong on
+       supported lines. A port with ``bready`` low stops after exactly 48
+       lines.
+     - S3
+     - 1.0
+   * - starve
+     - Channel 2 gets no credit for 1,000 channel clocks. The others keep
+       sending until every window holds only channel 2 lines,
+       ``STALL_COUNT2`` rises by the stalled clocks (within 8), the other
+       counters stay, and every port takes lines again when credit returns.
+     - R14
+     - 2.5
+   * - registers
+     - Reset values, field widths, byte strobes, read-only registers,
+       address bits 1:0 ignored, unmapped addresses (SLVERR, data 0), the
+       ID, ``ERROR`` set and cleared, AW before W and W before AW, delayed
+       ``bready`` and ``rready``, a read during a write. The limits written
+       are then checked in use.
+     - R8
+     - 1.9
+   * - reference
+     - The reference model's case in ``tests/cases`` (configuration,
+       stimulus, egress beats and B responses, read with ``$readmemh``).
+       Each port issues its AWs in file order as fast as the block takes
+       them, and beats are checked per (channel, port) against the file and
+       the bench's own scoreboard.
+     -
+     - 0.7
+
+Workload figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - ``ingress_milli``
+     - 1000
+     - 1000
+   * - ``drain_milli``
+     - 1000
+     - 1000
+   * - ``isolation_milli``
+     - 900 or more
+     - 950
+   * - ``random_ingress_milli``
+     - reported
+     - 665
+   * - ``random_drain_milli``
+     - reported
+     - 925
+   * - ``random_isolation_milli``
+     - reported
+     - 860
+
+A figure is beats per clock times 1000, the smallest over the ports or
+channels measured. ``isolation_milli`` is the smaller of
+``isolation_full_milli`` and ``isolation_empty_milli``. The workload also
+prints ``full_start_ns``, ``full_end_ns``, ``idle_start_ns`` and
+``idle_end_ns`` for the power script, and every run prints ``cycles``. The
+measured values above come from a run in which W was held back until its AW
+had been taken (see Status).
+
+Clock controller bench
+----------------------
+
+Three controllers run side by side at 1.0, 1.25 and 2.0 ns. The bench checks
+that the functional clock passes in functional mode, also while ``scan_en``
+moves, that in shift every output edge is a ``scan_clk`` edge, and that each
+fall of ``scan_en`` gives exactly two pulses of a full functional period, the
+first no sooner than 8 functional cycles after the fall, and none after. The
+capture constraint relies on that gap. ``make test-occ`` runs it from zero
+flop states and from three random ones. Edge times are checked against the
+generators' known edges, so no check depends on the order of events in one
+time step.
+
+Running
+-------
+
+``make bench`` builds the bench in Verilator and runs every run, failing if
+any run's last line is not ``BENCH PASS`` (Verilator's own closing lines,
+which start with ``-``, are skipped). ``make bench-sim`` runs the same in the
+four-state simulator and ``make test-occ`` runs the clock controller bench.
+Logs are in ``build/tb``. Each tool's command is set in ``tools/tools.mk``.
+
+We saw each check fail at least once: against a behavioural stand-in of the
+block with a fault planted in turn (a limit exceeded by one, a wrong address
+rebuild, a credit pulse that wraps the count, window lines dropped at a
+channel reset, limits cleared by a register reset, a buffer one entry short,
+a hash-select write answered while a change is pending, an unsupported size
+taken as supported, an eight-line B queue, a stall counter that never counts,
+``ERROR`` cleared by any write, stale buffer reads after a core reset), on a
+reference file with one mask and one response changed, and on clock
+controllers with a short gap, three pulses, an open gate, a mux that ignores
+``test_mode`` and a shift that passes the functional clock.
+
+Status
+------
+
+Against the RTL at the time of writing, random, reg_reset, credit, starve,
+registers and reference pass. Workload, core_reset, chan_reset, hash_change
+and shapes fail because a port takes a W beat before any AW has been
+accepted (``wready`` is high on an idle port), which the specification
+forbids. The bench is right there and is left failing. In the four-state
+simulator ``bid``, ``bresp``, ``pcN_data``, ``pcN_mask``, ``pcN_addr`` and the
+register read data and responses are unknown after reset until their first
+transfer, and the bench reports each of them.
+
+Not covered here: scan shift and capture at the top level, gate-level runs
+(sign-off repeats the bench on both netlists) and power.
