@@ -1,9 +1,8 @@
-// Hash-mask control on core_clk. We keep the core copy of the masks in use
-// and run every load of the egress copies: a software change (stop AW, drain,
-// load each egress, then the core copy), the reload after a core reset, which
-// is the same sequence with the register values, and the reload after a
-// channel reset, which holds AW and grants and loads every egress from the
-// masks in use. Each egress load is a four-phase request and acknowledge.
+// Hash-mask control on core_clk. We hold the core copy of the masks in use
+// and load the egress copies, each by a four-phase request and acknowledge.
+// A select write or a core reset stops AW, waits for an empty datapath, loads
+// every egress and then the core copy. A channel reset holds AW and grants
+// and reloads every egress from the masks in use.
 module wdd_hash_control
   import wdd_pkg::*;
 (
