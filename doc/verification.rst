@@ -74,7 +74,7 @@ Two counts show whether a buffer is whole. When one channel is starved, the
 beats owed to it once every port has stopped are a full buffer and the
 windows, 140 to 144 at a window depth of 2 and 148 to 152 at 3 (a port's
 oldest line may have had only beat 0 granted when the buffer filled). The
-depth check after the reset runs is exact: port p fills channel p alone with
+depth check after the reset runs is exact. Port p fills channel p alone with
 credit withheld and a limit of 16, so the grants stop at a line boundary and
 exactly 128 beats plus two per window entry stay owed (132 or 134). A buffer
 short by a single entry shows.
@@ -82,9 +82,10 @@ short by a single entry shows.
 Runs
 ----
 
-Times are for the RTL at the time of writing, simulated in Verilator (each
-run takes well under a second of wall time, after a build of about two
-minutes on 4 threads).
+The review rows are those of the design review. The last column is the
+simulated time of each run. In Verilator the eleven runs take about 0.6 s of
+wall time together, after a build of about two and a half minutes on 4
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ minutes on 4 threads).
        the rest for the others (isolation, the smaller of the two). Then an
        idle window with clocks running.
      - R1, R2, R3, R5, S3
-     - 6.2
+     - 3.1
    * - random
      - Uniformly random lines and strobes on all ports, with the same three
        figures. Then repeated addresses from one port and from several, and
@@ -113,12 +114,12 @@ minutes on 4 threads).
    * - core_reset
      - A 20 ns core reset with full buffers and lines waiting, a 200 ns one
        with a starved channel, and a 20 ns one over a busy egress whose
-       later credits are held back (model counterexample: the channel side
-       still stopping at release). AW and W are valid in the first cycle
+       later credits are held back (a model-check counterexample, with the
+       channel side still stopping at release). AW and W are valid in the first cycle
        after each release. Ports must take AW again within 2,000 clocks,
        and the depth check follows.
      - R7, S6
-     - 3.0
+     - 2.4
    * - chan_reset
      - A 20 ns channel reset in flowing traffic with full buffers and a
        200 ns one with channel 3 starved, each with credit pulses during the
@@ -126,14 +127,15 @@ minutes on 4 threads).
        its B, nothing is sent before the limits are written again, and the
        depth check follows.
      - R7, S1, S2, S5, S6
-     - 3.0
+     - 2.9
    * - reg_reset
      - A 32 ns and a 200 ns register reset in mid-traffic with a 16-entry
        controller queue and limit 16, a write and a read in the first cycle
        after release, registers back at reset while masks and limits in use
        stay. Then a reset 0 to 8 register clocks after a ``CREDIT_LIMIT0``
-       write of 1 (model counterexample): the limit in use must be 1, or the
-       old 2 when the reset cut the write off before its response, never 0.
+       write of 1 (a model-check counterexample). The limit in use must be
+       1, or the old 2 when the reset cut the write off before its response,
+       and never 0.
      - R8
      - 3.6
    * - hash_change
@@ -206,21 +208,22 @@ Workload figures
      - 950
    * - ``random_ingress_milli``
      - reported
-     - 665
+     - 700
    * - ``random_drain_milli``
      - reported
-     - 925
+     - 902
    * - ``random_isolation_milli``
      - reported
-     - 860
+     - 880
 
 A figure is beats per clock times 1000, the smallest over the ports or
-channels measured. ``isolation_milli`` is the smaller of
-``isolation_full_milli`` and ``isolation_empty_milli``. The workload also
-prints ``full_start_ns``, ``full_end_ns``, ``idle_start_ns`` and
-``idle_end_ns`` for the power script, and every run prints ``cycles``. The
-measured values above come from a run in which W was held back until its AW
-had been taken (see Status).
+channels measured, so one beat in a 100-clock window moves it by 10.
+``isolation_milli`` is the smaller of ``isolation_full_milli`` (1000) and
+``isolation_empty_milli`` (950). The random run draws from the bench's own
+generator, so it sees the same traffic in every simulator and netlist, and
+``+seed=N`` draws another. The workload also prints ``full_start_ns``,
+``full_end_ns``, ``idle_start_ns`` and ``idle_end_ns`` for the power script,
+and every run prints ``cycles``.
 
 Clock controller bench
 ----------------------
@@ -258,14 +261,24 @@ controllers with a short gap, three pulses, an open gate, a mux that ignores
 Status
 ------
 
-Against the RTL at the time of writing, random, reg_reset, credit, starve,
-registers and reference pass. Workload, core_reset, chan_reset, hash_change
-and shapes fail because a port takes a W beat before any AW has been
-accepted (``wready`` is high on an idle port), which the specification
-forbids. The bench is right there and is left failing. In the four-state
-simulator ``bid``, ``bresp``, ``pcN_data``, ``pcN_mask``, ``pcN_addr`` and the
-register read data and responses are unknown after reset until their first
-transfer, and the bench reports each of them.
+Against the RTL as committed, random, reg_reset, credit, starve, registers
+and reference pass. Workload, core_reset, chan_reset, hash_change and shapes
+fail, all because a port takes a W beat while no AW has been accepted. ``wready`` is high on an idle port, and the port then holds one
+beat ahead of its AW, which the specification forbids (Ingress ports). For
+example, in shapes at 170.5 ns port 1 has accepted no AW and shows
+``wready = 1``, and the bench's beat offered ahead of its AW is taken. The
+bench keeps such a beat for the next AW, so the rest of each run is still
+scored, and nothing else fails. The figures above are measured in these
+runs.
 
-Not covered here: scan shift and capture at the top level, gate-level runs
-(sign-off repeats the bench on both netlists) and power.
+In the four-state simulator ``inN_bid``, ``inN_bresp``, ``pcN_data``,
+``pcN_mask`` and ``pcN_addr`` are unknown after reset until their first
+transfer, and the bench reports each of them, so every run fails there too.
+
+In reg_reset, a register reset in the cycle after a ``CREDIT_LIMIT0`` write
+was taken, before its response, leaves the old limit in use, and the bench
+accepts that because the write was never answered. Every later reset leaves
+the new limit in use.
+
+Scan shift and capture at the top level, gate-level runs and power are not
+covered by these benches. Sign-off repeats the bench on both netlists.

@@ -125,6 +125,9 @@ module wdd_tb;
   real chan_phase = 0.3;
   real time_limit = 15000.0;
 
+  // The bench's own random generator, so a run sees the same traffic in every simulator and netlist
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
   // Clocks, resets and test pins
   logic core_clk = 1'b0;
   logic chan_clk = 1'b0;
@@ -329,12 +332,15 @@ module wdd_tb;
 
   initial begin : configure
     real phase_ps;
+    int seed;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     chan_period = core_period * 1.25;
     chan_phase = phase_from_name(test_name) * core_period;
     if ($value$plusargs("chan_phase_ps=%f", phase_ps))
       chan_phase = phase_ps / 1000.0;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ (64'(seed) << 20);
     $display("NOTE  run %s, core %0.3f ns, chan %0.3f ns from %0.3f ns, reg %0.3f ns",
              test_name, core_period, chan_period, chan_phase, 2.0 * core_period);
     fork
@@ -389,6 +395,8 @@ module wdd_tb;
   int beats_out [CHANNELS] = '{0, 0, 0, 0};
   int lost_beats [CHANNELS] = '{0, 0, 0, 0};
   int b_waiting_peak [PORTS] = '{0, 0, 0, 0};
+  w_t early_beats [PORTS][$];
+  int early_count [PORTS] = '{0, 0, 0, 0};
 
   // Streams
   bit          stream_on [PORTS] = '{0, 0, 0, 0};
@@ -511,16 +519,27 @@ module wdd_tb;
 
   // Stimulus
 
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
   function automatic logic [31:0] choose_strobe();
     int pick;
     if (strobe_mode == STROBE_FULL)
       return '1;
-    pick = $urandom_range(7);
+    pick = random_below(8);
     if (pick == 0)
       return '0;
     if (pick == 1)
       return '1;
-    return $urandom;
+    return random_word();
   endfunction
 
   function automatic void push_burst(int port, logic [7:0] id, logic [38:0] addr, logic [7:0] len,
@@ -552,9 +571,12 @@ module wdd_tb;
 
   function automatic logic [32:0] random_line();
     logic [32:0] line;
-    line = 33'({$urandom, $urandom});
-    if (collisions && recent_lines.size() > 0 && $urandom_range(5) == 0)
-      line = recent_lines[$urandom_range(recent_lines.size() - 1)];
+    logic [31:0] high;
+    // One call per statement, since the order of calls within an expression is not defined
+    high = random_word();
+    line = {high[0], random_word()};
+    if (collisions && recent_lines.size() > 0 && random_below(6) == 0)
+      line = recent_lines[random_below(recent_lines.size())];
     recent_lines.push_back(line);
     if (recent_lines.size() > 16)
       void'(recent_lines.pop_front());
@@ -628,23 +650,17 @@ module wdd_tb;
     response.w_total = 32'(w_total[p]);
     b_queue[p].push_back(response);
     aw_count[p]++;
+    while (early_beats[p].size() > 0 && open_lines[p].size() > 0)
+      assign_beat(p, early_beats[p].pop_front());
     if (b_queue[p].size() > b_waiting_peak[p])
       b_waiting_peak[p] = b_queue[p].size();
     if (b_queue[p].size() > BQUEUE_LINES)
       fail($sformatf("port %0d accepted an AW with %0d lines already waiting for B", p, BQUEUE_LINES));
   endfunction
 
-  function automatic void accept_w(int p);
-    w_t beat;
+  function automatic void assign_beat(int p, w_t beat);
     line_t line;
     beat_t entry;
-    if (open_lines[p].size() == 0) begin
-      fail($sformatf("port %0d took a W beat with no accepted AW waiting for data", p));
-      if (w_queue[p].size() > 0)
-        void'(w_queue[p].pop_front());
-      return;
-    end
-    beat = w_queue[p].pop_front();
     line = open_lines[p][0];
     if (line.supported) begin
       entry.addr = {line.line, line.taken[0]};
@@ -659,7 +675,22 @@ module wdd_tb;
       void'(open_lines[p].pop_front());
     else
       open_lines[p][0] = line;
+  endfunction
+
+  // A beat taken before its AW is an error, reported once per port. The beat is kept for the next
+  // AW, so the rest of the run is still scored.
+  function automatic void accept_w(int p);
+    w_t beat;
+    beat = w_queue[p].pop_front();
     w_count[p]++;
+    if (open_lines[p].size() == 0) begin
+      early_beats[p].push_back(beat);
+      early_count[p]++;
+      if (early_count[p] == 1)
+        fail($sformatf("port %0d took a W beat with no accepted AW waiting for data", p));
+      return;
+    end
+    assign_beat(p, beat);
   endfunction
 
   function automatic void accept_b(int p);
@@ -696,6 +727,10 @@ module wdd_tb;
         owed += int'(open_lines[p][i].beats) - int'(open_lines[p][i].taken);
       repeat (owed)
         void'(w_queue[p].pop_front());
+      while (early_beats[p].size() > 0) begin
+        w_queue[p].push_front(early_beats[p].pop_back());
+        w_count[p]--;
+      end
       open_lines[p].delete();
       b_queue[p].delete();
       w_total[p] = w_count[p];
@@ -784,7 +819,7 @@ module wdd_tb;
         wvalid[p] <= 1'b0;
       case (bready_mode[p])
         0: bready[p] <= 1'b0;
-        2: bready[p] <= ($urandom_range(3) != 0);
+        2: bready[p] <= (random_below(4) != 0);
         default: bready[p] <= 1'b1;
       endcase
     end
@@ -1625,12 +1660,16 @@ module wdd_tb;
   endtask
 
   task automatic run_random();
+    logic [30:0] select0;
+    logic [30:0] select1;
     int ingress;
     int drain;
     int isolation;
     real start;
 
-    set_up(31'($urandom) | 31'd1, 31'($urandom) | 31'd2, 16, 16, 3);
+    select0 = 31'(random_word()) | 31'd1;
+    select1 = 31'(random_word()) | 31'd2;
+    set_up(select0, select1, 16, 16, 3);
     strobe_mode = STROBE_RANDOM;
     start = $realtime;
     streams(MODE_RANDOM);
@@ -2339,6 +2378,9 @@ module wdd_tb;
     endcase
 
     // End state
+    for (int p = 0; p < PORTS; p++)
+      if (early_count[p] > 0)
+        note($sformatf("port %0d took %0d W beats before their AW", p, early_count[p]));
     for (int p = 0; p < PORTS; p++)
       if (aw_queue[p].size() != 0 || b_queue[p].size() != 0 || open_lines[p].size() != 0)
         fail($sformatf("port %0d ends with %0d AWs unsent, %0d B responses owed", p, aw_queue[p].size(), b_queue[p].size()));
