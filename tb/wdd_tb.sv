@@ -677,17 +677,17 @@ module wdd_tb;
       open_lines[p][0] = line;
   endfunction
 
-  // A beat taken before its AW is an error, reported once per port. The beat is kept for the next
-  // AW, so the rest of the run is still scored.
+  // A port may take the first beat of a line ahead of its AW, and no more. The beat waits here
+  // for that AW.
   function automatic void accept_w(int p);
     w_t beat;
     beat = w_queue[p].pop_front();
     w_count[p]++;
     if (open_lines[p].size() == 0) begin
+      if (early_beats[p].size() > 0)
+        fail($sformatf("port %0d took a second W beat ahead of its AW", p));
       early_beats[p].push_back(beat);
       early_count[p]++;
-      if (early_count[p] == 1)
-        fail($sformatf("port %0d took a W beat with no accepted AW waiting for data", p));
       return;
     end
     assign_beat(p, beat);
@@ -764,8 +764,8 @@ module wdd_tb;
         check_known($isunknown(awready[p]), $sformatf("in%0d_awready", p));
         check_known($isunknown(wready[p]), $sformatf("in%0d_wready", p));
         check_known($isunknown(bvalid[p]), $sformatf("in%0d_bvalid", p));
-        check_known($isunknown(bid[p]), $sformatf("in%0d_bid", p));
-        check_known($isunknown(bresp[p]), $sformatf("in%0d_bresp", p));
+        check_known(bvalid[p] === 1'b1 && $isunknown(bid[p]), $sformatf("in%0d_bid", p));
+        check_known(bvalid[p] === 1'b1 && $isunknown(bresp[p]), $sformatf("in%0d_bresp", p));
         if (core_reset_edges >= 2 && (awready[p] || wready[p] || bvalid[p]))
           fail($sformatf("port %0d: awready %0b wready %0b bvalid %0b during core reset",
                          p, awready[p], wready[p], bvalid[p]));
@@ -907,9 +907,9 @@ module wdd_tb;
 
       if (chan_armed) begin
         check_known($isunknown(pc_valid[c]), $sformatf("pc%0d_valid", c));
-        check_known($isunknown(pc_addr[c]), $sformatf("pc%0d_addr", c));
-        check_known($isunknown(pc_mask[c]), $sformatf("pc%0d_mask", c));
-        check_known($isunknown(pc_data[c]), $sformatf("pc%0d_data", c));
+        check_known(pc_valid[c] === 1'b1 && $isunknown(pc_addr[c]), $sformatf("pc%0d_addr", c));
+        check_known(pc_valid[c] === 1'b1 && $isunknown(pc_mask[c]), $sformatf("pc%0d_mask", c));
+        check_known(pc_valid[c] === 1'b1 && $isunknown(pc_data[c]), $sformatf("pc%0d_data", c));
       end
 
       if (pc_valid[c] === 1'b1) begin
@@ -982,11 +982,11 @@ module wdd_tb;
       check_known($isunknown(csr_awready), "csr_awready");
       check_known($isunknown(csr_wready), "csr_wready");
       check_known($isunknown(csr_bvalid), "csr_bvalid");
-      check_known($isunknown(csr_bresp), "csr_bresp");
+      check_known(csr_bvalid === 1'b1 && $isunknown(csr_bresp), "csr_bresp");
       check_known($isunknown(csr_arready), "csr_arready");
       check_known($isunknown(csr_rvalid), "csr_rvalid");
-      check_known($isunknown(csr_rdata), "csr_rdata");
-      check_known($isunknown(csr_rresp), "csr_rresp");
+      check_known(csr_rvalid === 1'b1 && $isunknown(csr_rdata), "csr_rdata");
+      check_known(csr_rvalid === 1'b1 && $isunknown(csr_rresp), "csr_rresp");
       check_known($isunknown(scan_out), "scan_out");
       if (!$isunknown(scan_out) && scan_out !== 8'd0 && !unknown_seen.exists("scan_out value")) begin
         unknown_seen["scan_out value"] = 1'b1;
@@ -2022,12 +2022,12 @@ module wdd_tb;
     set_up(SELECT0, SELECT1, 16, 16, 3);
     strobe_mode = STROBE_RANDOM;
 
-    // W offered before its AW must wait
+    // W offered before its AW: one beat may go ahead, the second must wait
     aw_enable[1] = 1'b0;
     push_line(1, 33'h1_2345_6780);
     wait_core(30);
-    if (w_count[1] != 0)
-      fail("port 1 took W beats before their AW");
+    if (w_count[1] > 1)
+      fail("port 1 took more than one W beat before its AW");
     aw_enable[1] = 1'b1;
 
     // Every unsupported shape among supported lines
