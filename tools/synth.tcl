@@ -33,6 +33,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Registers without a reset (the allocator's round-robin pointer, for one)
+# reach outputs such as csr_arready through choices whose arms agree. The RTL
+# then has a value where plain cells would give x in a four-state simulation,
+# so such choices are built as gates that keep it.
+set_design_rules -needed_arms
+
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

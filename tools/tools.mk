@@ -45,7 +45,9 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraint
 # The equivalence checker refuses paths through symbolic links and inputs in
 # its working folder, so it runs in the real folder with its inputs one below.
 # scan_out is tied low in the RTL and driven by the chains after stitching, so
-# it is taken off both sides and scan_en is held low.
+# it is taken off both sides and scan_en is held low. Where the reference holds
+# unknown values (reads past the end of an array, say), any value of the
+# netlist passes there.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(SYNTH_DIR)/equiv
 EQUIV_BUDGET_S ?= 3600
@@ -58,8 +60,10 @@ equiv: $(EQUIV_NETLIST)
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/remove_output.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
 	sed -e 's|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),"$(realpath $(lib))",)|; s|,]|]|' \
-	  -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
