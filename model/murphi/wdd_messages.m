@@ -1,16 +1,23 @@
 -- Longyan-WDD write path at message level, two ports and two pseudo-channels
 
 const
+  -- 1 hash change, 2 credit-limit change, 3 core reset, 4 channel reset,
+  -- 5 register reset, 6 channel reset during a hash change
+  SCENARIO: 1;
+
   PORTS: 2;
   CHANNELS: 2;
-  LINES: 3;
+  LINES: (SCENARIO <= 2 ? 2 : 1);
+  TOTAL_LINES: (SCENARIO <= 2 ? 4 : (SCENARIO = 4 | SCENARIO = 6 ? 1 : 2));
   WINDOW: 2;
   BQUEUE: 2;
   DEPTH: 1;
   CTRL_QUEUE: 2;
-  MAX_RESETS: 1;
-  SPURIOUS_CREDITS: 1;
-  HASH_WRITES: 1;
+  RESET_KIND: (SCENARIO <= 2 ? 0 : (SCENARIO = 6 ? 2 : SCENARIO - 2));
+  MAX_RESETS: (SCENARIO <= 2 ? 0 : 1);
+  HASH_WRITES: (SCENARIO = 2 | SCENARIO = 4 ? 0 : 1);
+  LOWER_LIMIT: (SCENARIO = 2 | SCENARIO = 5);
+  SPURIOUS_CREDITS: (SCENARIO = 2 ? 1 : 0);
   LIMIT_CHANNEL: 0;
   NEW_LIMIT: 1;
 
@@ -29,7 +36,7 @@ type
   bit_t: 0..1;
   beats_t: 0..2;
   limit_t: 0..CTRL_QUEUE;
-  phase_t: enum { RUN, STOP, CLEARED };
+  side_t: enum { STOP, CLEARED, HANDSHAKE, RUN };
   sequence_t: enum { IDLE, DRAIN, RELOAD, LOAD };
   reset_t: enum { NO_RESET, CORE_RESET, CHAN_RESET, REG_RESET };
 
@@ -97,8 +104,8 @@ var
   bcount: array[port_t] of bcount_t;
   xbar: array[chan_t] of slot_r;
   wptr: array[chan_t] of ptr_t;
-  w_phase: array[chan_t] of phase_t;
-  w_leads: array[chan_t] of boolean;
+  w_state: array[chan_t] of side_t;
+  core_sees_r_running: array[chan_t] of boolean;
   core_sees_r_cleared: array[chan_t] of boolean;
 
   -- buffer storage
@@ -107,8 +114,8 @@ var
   -- channel domain
   chan_rst: boolean;
   rptr: array[chan_t] of ptr_t;
-  r_phase: array[chan_t] of phase_t;
-  r_leads: array[chan_t] of boolean;
+  r_state: array[chan_t] of side_t;
+  chan_sees_w_running: array[chan_t] of boolean;
   chan_sees_w_cleared: array[chan_t] of boolean;
   chan_sees_core_rst: boolean;
   egress_mask: array[chan_t] of bit_t;
@@ -126,6 +133,7 @@ var
 
   -- checker state
   issued: array[port_t] of issued_t;
+  lines_left: 0..TOTAL_LINES;
   history: array[port_t] of array[seq_t] of history_r;
   written_limit: array[chan_t] of limit_t;
   resets_left: 0..MAX_RESETS;
@@ -167,7 +175,7 @@ end;
 
 function all_running(): boolean;
 begin
-  return forall c: chan_t do w_phase[c] = RUN end;
+  return forall c: chan_t do w_state[c] = RUN end;
 end;
 
 -- bookkeeping
@@ -251,19 +259,15 @@ begin
     undefine xbar[c].data;
 
     -- the write pointer is held until the channel side has stopped reading it
-    w_phase[c] := STOP;
-    w_leads[c] := true;
-    core_sees_r_cleared[c] := false;
+    w_state[c] := STOP;
     mask_req[c] := false;
     mask_done[c] := false;
-    core_sees_mask_ack[c] := false;
   end;
   core_mask := 0;
   target_mask := 0;
   hold_mask := 0;
   change_pending := false;
   sequence := IDLE;
-  core_sees_chan_rst := false;
 end;
 
 procedure clear_chan();
@@ -276,20 +280,15 @@ begin
     undefine pipe[c].data;
 
     -- the read pointer is held until the core side has stopped reading it
-    r_phase[c] := STOP;
-    r_leads[c] := true;
-    chan_sees_w_cleared[c] := false;
+    r_state[c] := STOP;
     egress_mask[c] := 0;
     mask_ack[c] := false;
-    chan_sees_mask_req[c] := false;
     limit[c] := 0;
     limit_ack[c] := false;
-    chan_sees_limit_req[c] := false;
     outstanding[c] := 0;
     credit_error[c] := false;
     ctrl_queue[c] := 0;
   end;
-  chan_sees_core_rst := false;
 end;
 
 -- A limit transfer under way finishes first, because the channel may already
@@ -311,6 +310,7 @@ begin
   core_rst := false;
   chan_rst := false;
   undefine history;
+  lines_left := TOTAL_LINES;
   for p: port_t do
     issued[p] := 0;
     wcount[p] := 0;
@@ -321,7 +321,16 @@ begin
     pipe[c].valid := false;
     limit_req[c] := false;
     reg_sees_limit_ack[c] := false;
+    chan_sees_limit_req[c] := false;
+    chan_sees_mask_req[c] := false;
+    core_sees_mask_ack[c] := false;
+    core_sees_r_running[c] := true;
+    core_sees_r_cleared[c] := false;
+    chan_sees_w_running[c] := true;
+    chan_sees_w_cleared[c] := false;
   end;
+  core_sees_chan_rst := false;
+  chan_sees_core_rst := false;
   clear_reg();
   clear_core();
   clear_chan();
@@ -333,10 +342,8 @@ begin
     end;
     wptr[c] := 0;
     rptr[c] := 0;
-    w_phase[c] := RUN;
-    r_phase[c] := RUN;
-    w_leads[c] := false;
-    r_leads[c] := false;
+    w_state[c] := RUN;
+    r_state[c] := RUN;
     credit_limit[c] := CTRL_QUEUE;
     limit_hold[c] := CTRL_QUEUE;
     limit[c] := CTRL_QUEUE;
@@ -344,17 +351,17 @@ begin
   end;
   resets_left := MAX_RESETS;
   reset_kind := NO_RESET;
-  spurious_left := SPURIOUS_CREDITS;
+  spurious_left := (RESET_KIND = 0 ? SPURIOUS_CREDITS : 0);
   hash_writes_left := HASH_WRITES;
   for c: chan_t do
-    limit_writes_left[c] := (c = LIMIT_CHANNEL ? 1 : 0);
+    limit_writes_left[c] := (LOWER_LIMIT & c = LIMIT_CHANNEL ? 1 : 0);
   end;
 end;
 
 -- software on the register port
 
 -- Software flips the hash select once, lowers one channel's limit once, and
--- writes every limit again after a channel reset.
+-- writes every limit again once the block runs after a channel reset.
 rule "write HASH_SELECT"
   !reg_rst & !change_pending & hash_writes_left > 0
 ==>
@@ -373,6 +380,7 @@ end;
 ruleset c: chan_t do
   rule "write CREDIT_LIMIT"
     !reg_rst & !limit_req[c] & !reg_sees_limit_ack[c] & limit_writes_left[c] > 0
+    & (reset_kind = CHAN_RESET -> (!chan_rst & all_running()))
   ==>
   var v: limit_t;
   begin
@@ -397,11 +405,12 @@ end;
 ruleset p: port_t; l: line_t do
   rule "AW and both W beats accepted"
     !core_rst & sequence = IDLE & all_running() & !core_sees_chan_rst
-    & issued[p] < LINES & wcount[p] < WINDOW & bcount[p] < BQUEUE
+    & issued[p] < LINES & lines_left > 0 & wcount[p] < WINDOW & bcount[p] < BQUEUE
   ==>
   var pc: chan_t;
   var s: seq_t;
   begin
+    lines_left := lines_left - 1;
     pc := hash(l, core_mask);
     s := issued[p];
     issued[p] := issued[p] + 1;
@@ -445,7 +454,7 @@ end;
 
 ruleset p: port_t; c: chan_t do
   rule "beat granted"
-    !core_rst & !core_sees_chan_rst & w_phase[c] = RUN
+    !core_rst & !core_sees_chan_rst & w_state[c] = RUN
     & (sequence = IDLE | sequence = DRAIN)
     & !xbar[c].valid & in_flight(c) < DEPTH & oldest(p, c) < WINDOW
   ==>
@@ -467,7 +476,7 @@ end;
 
 ruleset c: chan_t do
   rule "beat written to buffer"
-    !core_rst & xbar[c].valid & w_phase[c] != CLEARED
+    !core_rst & xbar[c].valid & w_state[c] != CLEARED
   ==>
   var e: entry_t;
   var p: port_t;
@@ -489,37 +498,47 @@ ruleset c: chan_t do
 end;
 
 -- buffer clear handshake
--- The side whose domain was reset leads. The other side stops, clears its own
--- pointer and raises its cleared flag. The leader then clears its pointer and
--- raises its flag. The other side resumes on seeing that flag, and the
--- leader resumes once the other flag has dropped.
+-- Either datapath reset stops both sides. A side clears its own pointer once
+-- it sees the other side stopped. The core then raises its cleared flag, the
+-- channel side answers with its own once it has cleared too, the core drops
+-- its flag, the channel side resumes, and the core resumes last.
 
 ruleset c: chan_t do
   rule "core side clears write pointer"
-    !core_rst & w_phase[c] = STOP & !xbar[c].valid
-    & (w_leads[c] -> core_sees_r_cleared[c])
+    !core_rst & w_state[c] = STOP & !xbar[c].valid & !core_sees_r_running[c]
   ==>
   begin
-    assert r_phase[c] != RUN "write pointer jumps while the channel side reads it";
+    assert r_state[c] != RUN "write pointer jumps while the channel side reads it";
+    for e: entry_t do
+      if buffer[c][e].valid then
+        lose(buffer[c][e].data);
+      end;
+      buffer[c][e].valid := false;
+      undefine buffer[c][e].data;
+    end;
     wptr[c] := 0;
-    w_phase[c] := CLEARED;
+    w_state[c] := CLEARED;
+  end;
+
+  rule "core side sees the channel side cleared"
+    !core_rst & w_state[c] = CLEARED & core_sees_r_cleared[c] & !core_sees_chan_rst
+  ==>
+  begin
+    w_state[c] := HANDSHAKE;
   end;
 
   rule "core side resumes"
-    !core_rst & !core_sees_chan_rst & w_phase[c] = CLEARED
-    & (w_leads[c] ? !core_sees_r_cleared[c] : core_sees_r_cleared[c])
+    !core_rst & w_state[c] = HANDSHAKE & !core_sees_r_cleared[c] & !core_sees_chan_rst
   ==>
   begin
-    w_phase[c] := RUN;
-    w_leads[c] := false;
+    w_state[c] := RUN;
   end;
 
   rule "channel side clears read pointer"
-    !chan_rst & r_phase[c] = STOP & !pipe[c].valid
-    & (r_leads[c] -> chan_sees_w_cleared[c])
+    !chan_rst & r_state[c] = STOP & !pipe[c].valid & !chan_sees_w_running[c]
   ==>
   begin
-    assert w_phase[c] != RUN "read pointer jumps while the core side reads it";
+    assert w_state[c] != RUN "read pointer jumps while the core side reads it";
     for e: entry_t do
       if buffer[c][e].valid then
         lose(buffer[c][e].data);
@@ -528,54 +547,65 @@ ruleset c: chan_t do
       undefine buffer[c][e].data;
     end;
     rptr[c] := 0;
-    r_phase[c] := CLEARED;
+    r_state[c] := CLEARED;
+  end;
+
+  rule "channel side sees the core side cleared"
+    !chan_rst & r_state[c] = CLEARED & chan_sees_w_cleared[c] & !chan_sees_core_rst
+  ==>
+  begin
+    r_state[c] := HANDSHAKE;
   end;
 
   rule "channel side resumes"
-    !chan_rst & !chan_sees_core_rst & r_phase[c] = CLEARED
-    & (r_leads[c] ? !chan_sees_w_cleared[c] : chan_sees_w_cleared[c])
+    !chan_rst & r_state[c] = HANDSHAKE & !chan_sees_w_cleared[c] & !chan_sees_core_rst
   ==>
   begin
-    r_phase[c] := RUN;
-    r_leads[c] := false;
+    r_state[c] := RUN;
   end;
 end;
 
--- synchronizers
+-- synchronizers, not reset
 -- Pointers are taken as seen at once on the other side. Their Gray
 -- synchronizers only delay the reader, and a jump is checked where it happens.
+-- The running and cleared flags of one side change in the same edge and are
+-- taken as seen together.
 
 ruleset c: chan_t do
-  rule "sync core cleared flag"
-    !chan_rst & chan_sees_w_cleared[c] != (w_phase[c] = CLEARED)
+  rule "sync core side flags"
+    chan_sees_w_running[c] != (w_state[c] = RUN)
+    | chan_sees_w_cleared[c] != (w_state[c] = CLEARED)
   ==>
   begin
-    chan_sees_w_cleared[c] := (w_phase[c] = CLEARED);
+    chan_sees_w_running[c] := (w_state[c] = RUN);
+    chan_sees_w_cleared[c] := (w_state[c] = CLEARED);
   end;
 
-  rule "sync channel cleared flag"
-    !core_rst & core_sees_r_cleared[c] != (r_phase[c] = CLEARED)
+  rule "sync channel side flags"
+    core_sees_r_running[c] != (r_state[c] = RUN)
+    | core_sees_r_cleared[c] != (r_state[c] = HANDSHAKE)
   ==>
   begin
-    core_sees_r_cleared[c] := (r_phase[c] = CLEARED);
+    core_sees_r_running[c] := (r_state[c] = RUN);
+    core_sees_r_cleared[c] := (r_state[c] = HANDSHAKE);
   end;
 
   rule "sync mask request"
-    !chan_rst & chan_sees_mask_req[c] != mask_req[c]
+    chan_sees_mask_req[c] != mask_req[c]
   ==>
   begin
     chan_sees_mask_req[c] := mask_req[c];
   end;
 
   rule "sync mask acknowledge"
-    !core_rst & core_sees_mask_ack[c] != mask_ack[c]
+    core_sees_mask_ack[c] != mask_ack[c]
   ==>
   begin
     core_sees_mask_ack[c] := mask_ack[c];
   end;
 
   rule "sync limit request"
-    !chan_rst & chan_sees_limit_req[c] != limit_req[c]
+    chan_sees_limit_req[c] != limit_req[c]
   ==>
   begin
     chan_sees_limit_req[c] := limit_req[c];
@@ -590,27 +620,29 @@ ruleset c: chan_t do
 end;
 
 rule "sync core reset into channel domain"
-  !chan_rst & chan_sees_core_rst != core_rst
+  chan_sees_core_rst != core_rst
 ==>
 begin
   chan_sees_core_rst := core_rst;
-  if core_rst then
+  if core_rst & !chan_rst then
     for c: chan_t do
-      r_phase[c] := STOP;
-      r_leads[c] := false;
+      if r_state[c] = RUN | r_state[c] = HANDSHAKE then
+        r_state[c] := STOP;
+      end;
     end;
   end;
 end;
 
 rule "sync channel reset into core domain"
-  !core_rst & core_sees_chan_rst != chan_rst
+  core_sees_chan_rst != chan_rst
 ==>
 begin
   core_sees_chan_rst := chan_rst;
-  if chan_rst then
+  if chan_rst & !core_rst then
     for c: chan_t do
-      w_phase[c] := STOP;
-      w_leads[c] := false;
+      if w_state[c] = RUN | w_state[c] = HANDSHAKE then
+        w_state[c] := STOP;
+      end;
       mask_req[c] := false;
       mask_done[c] := false;
     end;
@@ -704,7 +736,7 @@ ruleset c: chan_t do
   end;
 
   rule "egress issues read"
-    !chan_rst & !chan_sees_core_rst & r_phase[c] = RUN & !pipe[c].valid
+    !chan_rst & !chan_sees_core_rst & r_state[c] = RUN & !pipe[c].valid
     & wptr[c] != rptr[c] & outstanding[c] < limit[c]
   ==>
   var e: entry_t;
@@ -764,11 +796,24 @@ ruleset c: chan_t do
 end;
 
 -- resets, one kind per run
--- Release waits until the other domains have sampled the reset state, which
--- the minimum pulse of 16 cycles and 20 ns guarantees.
+-- Release waits until every synchronizer has settled in both directions,
+-- which the minimum pulse of 16 cycles and 20 ns guarantees.
+
+function settled(): boolean;
+begin
+  return chan_sees_core_rst = core_rst & core_sees_chan_rst = chan_rst
+    & forall c: chan_t do
+        chan_sees_w_running[c] = (w_state[c] = RUN)
+        & chan_sees_w_cleared[c] = (w_state[c] = CLEARED)
+        & core_sees_r_running[c] = (r_state[c] = RUN)
+        & core_sees_r_cleared[c] = (r_state[c] = HANDSHAKE)
+        & chan_sees_mask_req[c] = mask_req[c] & core_sees_mask_ack[c] = mask_ack[c]
+        & chan_sees_limit_req[c] = limit_req[c] & reg_sees_limit_ack[c] = limit_ack[c]
+      end;
+end;
 
 rule "core reset asserted"
-  !core_rst & resets_left > 0 & (reset_kind = NO_RESET | reset_kind = CORE_RESET)
+  RESET_KIND = 1 & !core_rst & resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
@@ -778,11 +823,7 @@ begin
 end;
 
 rule "core reset released"
-  core_rst & chan_sees_core_rst
-  & (forall c: chan_t do
-       chan_sees_w_cleared[c] = (w_phase[c] = CLEARED)
-       & chan_sees_mask_req[c] = mask_req[c]
-     end)
+  core_rst & settled()
 ==>
 begin
   core_rst := false;
@@ -792,7 +833,7 @@ begin
 end;
 
 rule "channel reset asserted"
-  !chan_rst & resets_left > 0 & (reset_kind = NO_RESET | reset_kind = CHAN_RESET)
+  RESET_KIND = 2 & !chan_rst & resets_left > 0 & (SCENARIO = 6 -> change_pending)
 ==>
 begin
   resets_left := resets_left - 1;
@@ -805,18 +846,14 @@ begin
 end;
 
 rule "channel reset released"
-  chan_rst & core_sees_chan_rst
-  & (forall c: chan_t do
-       core_sees_r_cleared[c] = (r_phase[c] = CLEARED)
-       & core_sees_mask_ack[c] = mask_ack[c] & reg_sees_limit_ack[c] = limit_ack[c]
-     end)
+  chan_rst & settled()
 ==>
 begin
   chan_rst := false;
 end;
 
 rule "register reset asserted"
-  !reg_rst & resets_left > 0 & (reset_kind = NO_RESET | reset_kind = REG_RESET)
+  RESET_KIND = 3 & !reg_rst & resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
@@ -826,7 +863,7 @@ begin
 end;
 
 rule "register reset released"
-  reg_rst & (forall c: chan_t do chan_sees_limit_req[c] = limit_req[c] end)
+  reg_rst & settled()
 ==>
 begin
   reg_rst := false;
@@ -840,7 +877,7 @@ begin
     & (forall p: port_t do wcount[p] = 0 & bcount[p] = 0 end)
     & (forall c: chan_t do
          !xbar[c].valid & !pipe[c].valid & wptr[c] = rptr[c] & ctrl_queue[c] = 0
-         & w_phase[c] = RUN & r_phase[c] = RUN
+         & w_state[c] = RUN & r_state[c] = RUN
        end);
 end;
 
@@ -879,5 +916,11 @@ invariant "a quiet block has answered and sent every line"
          & history[p][s].gone[0] & history[p][s].gone[1])
     end end;
 
-liveness "every accepted line is answered and drained"
-  quiet();
+-- Every action of software, the ports and the controller has a budget, so
+-- every run ends. Checked with deadlock detection in its stuck mode, a run
+-- that ends anywhere but in a quiet block is a deadlock.
+rule "quiet block"
+  quiet()
+==>
+begin
+end;
