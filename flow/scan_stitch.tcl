@@ -169,6 +169,9 @@ proc remove_dead_drivers {net} {
   }
 }
 
+set scan_out_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [port_net test_mode]
+
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [format "%-5s %-6s %6s  %-s" chain domain flops "first / last"]
 set index 0
@@ -192,10 +195,21 @@ foreach chain $chains {
   }
   set old_net [$out getNet]
   $out disconnect
-  $out connect $previous
   if {$old_net ne "NULL"} {
     remove_dead_drivers $old_net
   }
+
+  # scan_out stays 0 in functional mode, as the interface promises, so each
+  # chain leaves through an AND with test_mode.
+  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$index"]
+  set gate_net [odb::dbNet_create $block "scan_out_chain_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gate_net
+  $out connect $gate_net
+  set last_box [$last getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
 
   puts $report [format "%-5d %-6s %6d  %s / %s" $index $domain [llength $members] \
     [plain_name [lindex $members 0]] [plain_name $last]]

@@ -367,6 +367,8 @@ def check_chains(checker, design, masters):
                     reached = reached or pin == end_pin
                 elif pin == "SI":
                     inputs.append(comp)
+                elif comp.startswith("scan_out_gate_") and pin == "A":
+                    pending.append(terminal_net.get((comp, "Y")))
                 else:
                     output = repeater_output(comp)
                     if output:
