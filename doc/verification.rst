@@ -36,6 +36,11 @@ queue would overflow or when the beats outstanding exceed the credit limit in
 use. After a write that lowers a limit we allow 16 channel clocks from the
 write response before the new limit is enforced.
 
+The register master drives ``csr_awaddr`` and ``csr_araddr`` to the offset
+with bit 7 flipped as soon as the address has been taken, as AXI allows. That
+offset is unmapped for every register, so a slave that reads the address
+lines after the handshake answers SLVERR.
+
 The scoreboard hashes each accepted supported line with the masks in use when
 its AW was taken. The bench never offers an AW between a hash-select write and
 its response, so the masks of every line are known exactly. Both beats of the
@@ -46,6 +51,14 @@ in AW order, with ``bid`` and ``bresp``, and no response may come before the
 line's W beats have been taken or while more than 48 lines wait. Protocol
 checks cover a W beat taken with no accepted AW, a B or register response that
 changes or drops before its ready, and any unknown output after reset.
+
+An OKAY response says that both beats of its line are in the channel's
+buffer. The scoreboard marks the beats of each answered line, and the
+answered beats of a channel that have not yet left may never be more than a
+buffer holds (128) plus the 4 that egress may have read ahead. Once a
+channel's credit has been withheld and it has sent nothing for 8 channel
+clocks, egress has no read in flight and the bound is 128. The starved runs
+reach it exactly.
 
 Resets are scored from the pins:
 
@@ -83,7 +96,7 @@ Runs
 ----
 
 The review rows are those of the design review. The last column is the
-simulated time of each run. In Verilator the eleven runs take about 0.6 s of
+simulated time of each run. In Verilator the eleven runs take about 1.1 s of
 wall time together, after a build of about two and a half minutes on 4
 threads.
 
@@ -161,9 +174,15 @@ threads.
        takes ``awlen + 1`` beats and answers SLVERR in its place, and nothing
        reaches egress. W offered before its AW must wait. ``wlast`` wrong on
        supported lines. A port with ``bready`` low stops after exactly 48
-       lines.
+       lines. Then every port fills its B queue with ``bready`` low,
+       supported lines on even places and unsupported ones on odd places, and
+       drains it. This is done twice, the second time one place further on,
+       so every place once holds a line whose response differs from that of
+       the last line taken. Last come bursts of three lines of random shape,
+       each answered in full before the next, until each port's queue has
+       stood empty at every one of its 48 places.
      - S3
-     - 1.0
+     - 2.5
    * - starve
      - Channel 2 gets no credit for 1,000 channel clocks. The others keep
        sending until every window holds only channel 2 lines,
@@ -256,29 +275,65 @@ taken as supported, an eight-line B queue, a stall counter that never counts,
 ``ERROR`` cleared by any write, stale buffer reads after a core reset), on a
 reference file with one mask and one response changed, and on clock
 controllers with a short gap, three pulses, an open gate, a mux that ignores
-``test_mode`` and a shift that passes the functional clock.
+``test_mode`` and a shift that passes the functional clock. The checks added
+later were seen to fail on a copy of the RTL with a fault planted in turn: an
+OKAY given once both beats are in the window, a B-queue place marked ready
+by another line's drop, one place's SLVERR flag rewritten by every later AW,
+a register address taken again after its handshake and a 40-line B queue.
 
 Status
 ------
 
-Against the RTL as committed, random, reg_reset, credit, starve, registers
-and reference pass. Workload, core_reset, chan_reset, hash_change and shapes
-fail, all because a port takes a W beat while no AW has been accepted. ``wready`` is high on an idle port, and the port then holds one
-beat ahead of its AW, which the specification forbids (Ingress ports). For
-example, in shapes at 170.5 ns port 1 has accepted no AW and shows
-``wready = 1``, and the bench's beat offered ahead of its AW is taken. The
-bench keeps such a beat for the next AW, so the rest of each run is still
-scored, and nothing else fails. The figures above are measured in these
-runs.
-
-In the four-state simulator ``inN_bid``, ``inN_bresp``, ``pcN_data``,
-``pcN_mask`` and ``pcN_addr`` are unknown after reset until their first
-transfer, and the bench reports each of them, so every run fails there too.
+Against the RTL as committed, all eleven runs pass in Verilator and in the
+four-state simulator, which print the same lines. A port may take the first
+W beat of a line ahead of its AW, as the specification allows, and each run
+ends with a note of how many beats came early. The figures above are
+measured in these runs. ``make bench-sim`` stops at once, because the tool
+include does not define ``SIM_RUN`` yet, so the four-state runs were started
+by hand with the same files and plusargs.
 
 In reg_reset, a register reset in the cycle after a ``CREDIT_LIMIT0`` write
 was taken, before its response, leaves the old limit in use, and the bench
 accepts that because the write was never answered. Every later reset leaves
 the new limit in use.
+
+Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules
+and 17 of the 20 drawn in control logic, against bars of 26 and 14. Five
+survive, and no run at the pins can see any of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no run sees it
+   * - Egress of channel 0 issues reads before it has loaded its masks
+     - After a core or channel reset the core accepts no AW and grants no
+       beat until every egress has acknowledged its mask load, so no buffer
+       holds a beat to read before the masks are in.
+   * - Egress of channel 2 loads its limit in every cycle of a request
+     - The register block holds the limit value from the rise of its request
+       until it has seen the acknowledge fall, and egress drops the
+       acknowledge only after it sees the request low. Every extra load
+       writes the same value.
+   * - Egress of channel 1 drops its limit acknowledge every other cycle
+       while the request is high
+     - A second write to that limit can then start before egress has seen
+       the request fall, but egress keeps loading while it sees a request
+       and ends with the newest value. Only the delay before the second
+       write is answered changes, and the specification gives no bound for
+       it.
+   * - Buffer 1 keeps ``rd_valid`` for one edge into a channel reset
+     - The only trace is one more load of ``pc1_data``, ``pc1_mask`` and
+       ``pc1_addr`` while the reset holds ``pc1_valid`` at 0. The
+       specification gives those pins no value while valid is low, and the
+       bench checks them only with valid.
+   * - The core clock mux passes nothing in shift
+     - It shows only with ``scan_en = 1``. Once the chains are stitched,
+       ``scan_en = 1`` makes every swapped flop shift, and sign-off repeats
+       every run on that netlist, so a run that expects traffic in shift
+       would fail there. Shift clocking belongs to the clock controller
+       bench and to a shift simulation of the stitched netlist.
 
 Scan shift and capture at the top level, gate-level runs and power are not
 covered by these benches. Sign-off repeats the bench on both netlists.

@@ -5,6 +5,7 @@ package wdd_tb_pkg;
   localparam int PORTS = 4;
   localparam int CHANNELS = 4;
   localparam int BUFFER_BEATS = 128;
+  localparam int READ_AHEAD = 4;
   localparam int BQUEUE_LINES = 48;
   localparam logic [31:0] ID_VALUE = 32'h5744_0100;
 
@@ -56,20 +57,27 @@ package wdd_tb_pkg;
     logic [32:0] line;
     logic [8:0]  beats;
     logic [8:0]  taken;
+    logic [31:0] tag;
   } line_t;
 
   typedef struct packed {
     logic [7:0]  id;
     logic [1:0]  resp;
     logic [31:0] w_total;
+    logic        supported;
+    logic [1:0]  channel;
+    logic [31:0] tag;
   } b_t;
 
+  // answered: the line's OKAY has been taken, so the beat must be in its buffer or on its way out
   typedef struct packed {
     logic [33:0]  addr;
     logic [31:0]  mask;
     logic [255:0] data;
     logic         optional;
     logic [63:0]  expiry_ps;
+    logic [31:0]  tag;
+    logic         answered;
   } beat_t;
 
   function automatic logic [1:0] hash_channel(logic [32:0] line, logic [30:0] select0, logic [30:0] select1);
@@ -643,11 +651,15 @@ module wdd_tb;
     line.channel = hash_channel(aw.addr[38:6], hash_in_use[0], hash_in_use[1]);
     line.beats = 9'(aw.len) + 9'd1;
     line.taken = 9'd0;
+    line.tag = 32'(aw_count[p]);
     open_lines[p].push_back(line);
     w_total[p] += int'(line.beats);
     response.id = aw.id;
     response.resp = line.supported ? RESP_OKAY : RESP_SLVERR;
     response.w_total = 32'(w_total[p]);
+    response.supported = line.supported;
+    response.channel = line.channel;
+    response.tag = line.tag;
     b_queue[p].push_back(response);
     aw_count[p]++;
     while (early_beats[p].size() > 0 && open_lines[p].size() > 0)
@@ -668,6 +680,8 @@ module wdd_tb;
       entry.data = beat.data;
       entry.optional = ($realtime <= chan_mark_until);
       entry.expiry_ps = '0;
+      entry.tag = line.tag;
+      entry.answered = 1'b0;
       expected[line.channel][p].push_back(entry);
     end
     line.taken++;
@@ -693,6 +707,30 @@ module wdd_tb;
     assign_beat(p, beat);
   endfunction
 
+  // A stalled channel has no read in flight: it has had no credit back and sent nothing for a while
+  function automatic bit channel_stalled(int c);
+    return withhold[c] && chan_cycle - last_beat_cycle[c] >= 8;
+  endfunction
+
+  // An OKAY says both beats are in the buffer, so the answered beats not yet sent can never be more
+  // than a buffer holds, plus what egress has read ahead
+  function automatic void answer_line(int p, int c, logic [31:0] tag);
+    int held;
+    int bound;
+    for (int i = 0; i < expected[c][p].size(); i++)
+      if (expected[c][p][i].tag == tag)
+        expected[c][p][i].answered = 1'b1;
+    held = 0;
+    for (int q = 0; q < PORTS; q++)
+      for (int i = 0; i < expected[c][q].size(); i++)
+        if (expected[c][q][i].answered && !expected[c][q][i].optional)
+          held++;
+    bound = BUFFER_BEATS + (channel_stalled(c) ? 0 : READ_AHEAD);
+    if (held > bound)
+      fail($sformatf("port %0d: OKAY for a line to channel %0d leaves %0d answered beats unsent, more than the buffer's %0d",
+                     p, c, held, bound));
+  endfunction
+
   function automatic void accept_b(int p);
     b_t response;
     if (b_queue[p].size() == 0) begin
@@ -705,6 +743,8 @@ module wdd_tb;
                      p, bid[p], bresp[p], response.id, response.resp));
     if (w_count[p] < int'(response.w_total))
       fail($sformatf("port %0d: B response for bid %02h before its W beats were taken", p, response.id));
+    if (response.supported && bresp[p] === RESP_OKAY)
+      answer_line(p, int'(response.channel), response.tag);
     if (reference_active) begin
       if (reference_b[p].size() == 0)
         fail($sformatf("port %0d: B response beyond the reference list", p));
@@ -1014,7 +1054,8 @@ module wdd_tb;
 
   // Write and read engines. Pins are driven only from always blocks: Verilator lets a task's
   // nonblocking write at an edge reach the design at that same edge, so tasks post requests at a
-  // falling edge instead.
+  // falling edge instead. Once an address has been taken its lines carry the offset with bit 7
+  // flipped, unmapped for every register, so a slave that reads them late answers SLVERR.
   bit          write_start = 1'b0;
   bit          write_active = 1'b0;
   bit          write_finished = 1'b0;
@@ -1070,6 +1111,7 @@ module wdd_tb;
         if (csr_awvalid && csr_awready) begin
           aw_done = 1'b1;
           csr_awvalid <= 1'b0;
+          csr_awaddr <= write_addr ^ 8'h80;
         end else if (!aw_done && cycle >= write_aw_delay)
           csr_awvalid <= 1'b1;
         if (csr_wvalid && csr_wready) begin
@@ -1132,6 +1174,7 @@ module wdd_tb;
         if (csr_arvalid && csr_arready) begin
           ar_done = 1'b1;
           csr_arvalid <= 1'b0;
+          csr_araddr <= read_addr ^ 8'h80;
           waited = 0;
         end
       end else if (csr_rvalid && csr_rready) begin
@@ -2015,9 +2058,38 @@ module wdd_tb;
     endcase
   endtask
 
+  // Unsupported shapes with at most four beats
+  localparam int SHORT_KINDS [9] = '{0, 1, 3, 4, 5, 6, 7, 8, 9};
+
+  task automatic push_random_shape(int port);
+    logic [32:0] line;
+    line = random_line();
+    if (random_below(2) == 0)
+      push_line(port, line);
+    else
+      push_unsupported(port, line, SHORT_KINDS[random_below(9)]);
+  endtask
+
+  // Waits until every port has had all its B responses, then a little longer for any extra one
+  task automatic wait_answered(real timeout_ns, string where);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (!drained_ports()) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: lines not answered in %0.0f ns; %s", where, timeout_ns, drain_summary()));
+        return;
+      end
+      @(negedge core_clk);
+    end
+    wait_core(8);
+  endtask
+
   task automatic run_shapes();
     int taken;
     int accepted;
+    int start [PORTS];
+    real deadline;
+    bit filled;
 
     set_up(SELECT0, SELECT1, 16, 16, 3);
     strobe_mode = STROBE_RANDOM;
@@ -2059,6 +2131,61 @@ module wdd_tb;
       fail($sformatf("port 2 stopped with %0d lines waiting for B, expected %0d", b_waiting_peak[2], BQUEUE_LINES));
     bready_mode[2] = 2;
     finish_traffic("shapes");
+
+    // Every port fills its B queue with bready low, supported lines on even places and unsupported
+    // ones on odd places, then drains it. The second round starts one place further on, so each
+    // place once holds a line whose response differs from that of the last line accepted.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        for (int p = 0; p < PORTS; p++)
+          push_line(p, 33'h0_7700_0000 + 33'(p));
+        wait_answered(1000.0, "shapes, moving the queues on by one place");
+      end
+      start = aw_count;
+      for (int p = 0; p < PORTS; p++) begin
+        bready_mode[p] = 0;
+        for (int place = 0; place < BQUEUE_LINES; place++)
+          if (place % 2 == 0)
+            push_line(p, 33'(p) << 28 | 33'(round) << 20 | 33'(place));
+          else
+            push_unsupported(p, 33'(p) << 28 | 33'(round) << 20 | 33'(place), SHORT_KINDS[(place / 2) % 9]);
+      end
+      deadline = $realtime + 3000.0 * core_period;
+      do begin
+        @(negedge core_clk);
+        filled = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (aw_count[p] - start[p] != BQUEUE_LINES)
+            filled = 1'b0;
+      end while (!filled && $realtime < deadline);
+      if (!filled)
+        fail($sformatf("shapes: with bready low the ports took %0d %0d %0d %0d lines, not %0d each",
+                       aw_count[0] - start[0], aw_count[1] - start[1], aw_count[2] - start[2],
+                       aw_count[3] - start[3], BQUEUE_LINES));
+      wait_core(40);
+      for (int p = 0; p < PORTS; p++)
+        bready_mode[p] = 1;
+      wait_answered(3000.0, "shapes, draining full B queues");
+    end
+
+    // Bursts of three lines of random shape, each burst answered in full before the next, so a
+    // queue stands empty at every third place. Two single lines move the phase on, and the queue
+    // has then stood empty at each of its places.
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int burst = 0; burst < BQUEUE_LINES / 3; burst++) begin
+        for (int p = 0; p < PORTS; p++)
+          repeat (3)
+            push_random_shape(p);
+        wait_answered(1000.0, "shapes, answering a burst");
+      end
+      if (phase < 2) begin
+        for (int p = 0; p < PORTS; p++)
+          push_random_shape(p);
+        wait_answered(1000.0, "shapes, answering a single line");
+      end
+    end
+    finish_traffic("shapes, after the bursts");
+
     taken = 0;
     for (int p = 0; p < PORTS; p++)
       taken += w_count[p];
@@ -2314,6 +2441,8 @@ module wdd_tb;
       entry.data = reference_egress[1 + 5 * i + 4];
       entry.optional = 1'b0;
       entry.expiry_ps = '0;
+      entry.tag = '0;
+      entry.answered = 1'b0;
       reference_beats[int'(reference_egress[1 + 5 * i]) % CHANNELS][int'(reference_egress[1 + 5 * i + 1]) % PORTS].push_back(entry);
     end
     responses = int'(reference_responses[0]);
@@ -2323,6 +2452,9 @@ module wdd_tb;
       response.id = 8'(reference_responses[1 + 3 * i + 1]);
       response.resp = 2'(reference_responses[1 + 3 * i + 2]);
       response.w_total = '0;
+      response.supported = 1'b0;
+      response.channel = '0;
+      response.tag = '0;
       reference_b[int'(reference_responses[1 + 3 * i]) % PORTS].push_back(response);
     end
 
