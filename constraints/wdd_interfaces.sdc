@@ -82,6 +82,14 @@ if {$mode in {shift flow}} {
 set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
+# Each chain leaves through an AND with test_mode, which holds scan_out at 0
+# in functional mode. That gate is on the way to a port with the 4000 ps
+# shift budget, so its bound from test_mode is the core period plus that
+# budget.
+if {$scan_stitched} {
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports test_mode] -to [get_ports scan_out*]
+}
+
 # Resets
 # Each reset port is asynchronous. It sets or clears its domain's reset
 # synchronizer at once and, with test_mode high, drives the synchronous resets
