@@ -7,6 +7,8 @@ PNR ?= laypnr -exit
 OPENROAD ?= openroad -exit
 SIM ?= poppy
 VERILATOR ?= $(SIM) verilate
+# Compile and run in one step, in four states; the next word is the top module
+SIM_RUN ?= $(SIM) sim --timescale 1ns/1ps --top
 EQUIV ?= eqcheck
 
 THREADS ?= 8
