@@ -7,6 +7,8 @@ const
   BQUEUE: 3;
   DEPTH: 2;
   LINES: 2;
+  -- The free count sees a grant an edge late, so can_grant keeps one entry
+  -- back. Without it a third beat is granted into a two-beat buffer.
   KEEP_ONE_BACK: true;
   DRAIN_LIMIT: 40;
 
@@ -53,7 +55,6 @@ type
 var
   -- ingress
   window: array[port_t] of array[entry_t] of window_r;
-  older: array[port_t] of entry_t;
   bqueue: array[port_t] of array[bslot_t] of bresp_r;
   bcount: array[port_t] of bcount_t;
 
@@ -165,7 +166,6 @@ begin
     for e: entry_t do
       window[p][e].busy := false;
     end;
-    older[p] := 0;
     bcount[p] := 0;
     issued[p] := 0;
     answered[p] := 0;
