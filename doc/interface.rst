@@ -360,7 +360,9 @@ Resets
        in use into every egress and then grants and accepts AW again. Every
        accepted line still gets exactly one B response. The controller's write
        queue and its credit return must be reset with ``chan_rst_n``, and
-       software then writes the credit limits again.
+       software then writes the credit limits again at once. It must not
+       wait for ``HASH_STATUS[0]`` to clear first: a hash change that was
+       pending drains the buffers, which needs credit.
    * - ``reg_rst_n``
      - Clears the register file and the AXI4-Lite slave. ``csr_awready``,
        ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid``
