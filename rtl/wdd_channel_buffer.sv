@@ -156,9 +156,11 @@ module wdd_channel_buffer
       core_state   <= SIDE_STOP;
       drain_count  <= 2'd0;
       core_cleared <= 1'b0;
+      core_running <= 1'b0;
     end else begin
       core_state   <= core_state_next;
       core_cleared <= (core_state_next == SIDE_CLEARED);
+      core_running <= (core_state_next == SIDE_RUN);
       if (core_state == SIDE_STOP && core_state_next == SIDE_STOP) begin
         drain_count <= core_drained ? drain_count : drain_count + 2'd1;
       end else begin
@@ -166,8 +168,6 @@ module wdd_channel_buffer
       end
     end
   end
-
-  assign core_running = (core_state == SIDE_RUN);
 
   // Write pointer and free entries
   logic [PTR_W-1:0]   write_ptr;
