@@ -457,7 +457,15 @@ module wdd_ingress
 
   always_ff @(posedge core_clk) begin
     if (b_load) begin
-      bid   <= bq_id[bq_head];
+      bid <= bq_id[bq_head];
+    end
+  end
+
+  // bresp is reset, so that no response code is unknown before the first B
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bresp <= RESP_OKAY;
+    end else if (b_load) begin
       bresp <= bq_error[bq_head] ? RESP_SLVERR : RESP_OKAY;
     end
   end
