@@ -3,14 +3,18 @@ Longyan-WDD design review
 
 The plan was reviewed twice by engineers who had no part in writing it. The
 first review read the architecture against the requirements (rows R1 to
-R14), and the second read this plan (rows S1 to S6). Each row is a fault that
-a reviewer showed with a concrete case. The plan now carries every fix, and
-the last two columns name the test or run that covers it and its result.
-Run names are those of the testbench and the project's own scripts.
+R14), and the second read this plan (rows S1 to S6). Rows C1 to C4 are the
+counterexamples that the protocol model check found later (Protocol model
+check, section Counterexamples). Each row is a fault shown with a concrete
+case. The plan now carries every fix, and the last two columns name the test
+or run that covers it and its result. Run names are those of the testbench
+and the project's own scripts. "Both simulators" means Verilator and the
+four-state simulator, in which all eleven bench runs pass against the RTL as
+committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 8 30 17 8
+   :widths: 5 26 8 24 15 22
 
    * - ID
      - Failing case
@@ -29,7 +33,8 @@ Run names are those of the testbench and the project's own scripts.
        that channel. A one-cycle round-robin matching allocator grants at
        most one beat per port and per channel.
      - workload run, ``drain_milli``, and the allocator's cycle model
-     - pending
+     - Pass. ``drain_milli`` 1000 in the workload run. The cycle model gives
+       1000 at depth 3 with all eight hash settings.
    * - R2
      - One channel stalls for 100 clocks while the buffers are nearly
        empty. The windows soon hold only lines for the stalled channel and
@@ -43,7 +48,9 @@ Run names are those of the testbench and the project's own scripts.
        Random-address figures are measured and reported.
      - workload run, ``isolation_milli``, ``random_drain_milli`` and
        ``random_isolation_milli``
-     - pending
+     - Pass. ``isolation_milli`` 950 against 900 (1000 with full buffers, 950
+       in the near-empty case). Random drain 902 and random isolation 880,
+       reported.
    * - R3
      - One port, no contention. If a window entry is freed only when its
        beat 1 is written, two entries carry two lines every six cycles,
@@ -52,7 +59,7 @@ Run names are those of the testbench and the project's own scripts.
      - An entry is freed when its beat 1 is granted. The ID and the written
        flags wait in a separate in-order B queue.
      - workload run, ``ingress_milli``
-     - pending
+     - Pass. ``ingress_milli`` 1000.
    * - R4
      - With ``LOOKASIDE_DEPTH`` at 1 a new line enters only after beat 1 of
        the old one is granted, one line every three cycles.
@@ -61,7 +68,10 @@ Run names are those of the testbench and the project's own scripts.
        The plan gives the reason.
      - allocator's cycle model at depths 1, 2 and 3, recorded with the trial
        synthesis
-     - pending
+     - Done. Depth 3 is the default. The cycle model gives a drain of 479,
+       733 and 1000 at depths 1 to 3 (733 to 888 at depth 2 over its hash
+       settings), and the trial synthesis 52,494 cells at depth 2 and
+       61,235 at depth 3.
    * - R5
      - In a saturated run four ports offer 4 beats per ns against 3.2 of
        drain, so every port is held to 0.8 whatever the design, and the
@@ -70,7 +80,8 @@ Run names are those of the testbench and the project's own scripts.
      - ``ingress_milli`` is counted from empty buffers, with port p writing
        only to channel p.
      - ingress phase of the workload run
-     - pending
+     - Pass. ``ingress_milli`` 1000, counted over 256 core cycles from
+       empty buffers.
    * - R6
      - Software writes a hash select as a stream ends. The core saw the
        buffers empty once the last read pointer crossed and switched its
@@ -84,7 +95,8 @@ Run names are those of the testbench and the project's own scripts.
        pending.
      - hash_change run at several phases of ``chan_clk`` against
        ``core_clk``, every egress address checked against the model
-     - pending
+     - Pass in both simulators. The message model's hash-change scenario
+       and its channel reset during a change also pass.
    * - R7
      - A core reset alone cleared egress beats that had already taken
        credits, so those credits never came back, and four resets in
@@ -100,7 +112,9 @@ Run names are those of the testbench and the project's own scripts.
      - core_reset, chan_reset and reg_reset runs, each in traffic with a
        short and a long pulse and an access in the first cycle after
        release, with credit balance checked in the controller model
-     - pending
+     - Pass. All three runs pass in both simulators. The message model's
+       core, channel and register reset scenarios pass, with the credit
+       balance checked.
    * - R8
      - Software sets a credit limit of 16 for a 16-entry controller queue
        and ``reg_rst_n`` then returns it to a default. A larger default
@@ -115,7 +129,9 @@ Run names are those of the testbench and the project's own scripts.
        ``reg_rst_n``.
      - reg_reset run with a 16-entry controller model, a lowered limit and a
        spurious credit
-     - pending
+     - Pass. reg_reset, credit and registers runs pass in both simulators,
+       and so do the message model's credit-limit and register reset
+       scenarios.
    * - R9
      - The flow's SDC held the pulse gates' enable at 1. The timer passes no
        rising edge through an ASAP7 clock gate so held, every register
@@ -124,7 +140,10 @@ Run names are those of the testbench and the project's own scripts.
      - minor
      - The layout flow's SDC leaves ``test_mode`` and ``scan_en`` free.
      - CI flow's check for unconstrained endpoints at global placement
-     - pending
+     - Pass. The placement stage finds no open endpoint under the flow SDC
+       (scan-enable pins are passed by name, since only the ``scan_en``
+       bound times them), and sign-off's early run finds every register
+       clocked in each mode.
    * - R10
      - The locked planned size of 96,000 cells is twice the requirement's
        48,000, so a netlist of three times the estimate still passes the
@@ -137,7 +156,11 @@ Run names are those of the testbench and the project's own scripts.
        sized from the synthesized count.
      - first synthesis's cell count against 48,000, recorded in the run
        table
-     - pending
+     - 61,235 cells at depth 3 in the trial synthesis, 28% over 48,000, and
+       61,956 in the current netlist, so the planned size is now about
+       62,000. Depth 3 was chosen for throughput (R4), although depth 2
+       comes nearer the estimate. Open. The README and its target table are
+       not written yet.
    * - R11
      - Four 320-bit beats cross every slice boundary, 1,280 horizontal nets.
        A north band of about 43 um offers about 1,100 derated M4 and M6
@@ -147,7 +170,12 @@ Run names are those of the testbench and the project's own scripts.
        upper macro row carries the rest.
      - global-route overflow per layer at the slice boundaries after the
        trial placement
-     - pending
+     - Pass. After placement the busiest boundary (pc1 to pc2) uses 85% of
+       the derated M4 tracks and 63% on M6 in the 61.6 um north band, and
+       38% on M6 over the macros. The router's derated overflow of 223 to
+       328 tracks sits on M6, no gcell edge is short of real tracks, and
+       detailed routing ends with no violation. A later placement reached
+       101% of the derated M4 tracks at that boundary.
    * - R12
      - Port buffer, trunk, pulse gate, clock mux, root gate and three buffer
        levels add to about 330 ps at SS with LVT cells, 348 ps with the
@@ -159,7 +187,13 @@ Run names are those of the testbench and the project's own scripts.
        clock script, since sign-off's clock figures leave out the macros'
        clock pins.
      - clock script after clock tree synthesis, per domain
-     - pending
+     - Insertion at SS with derates is 284, 283 and 267 ps after the tree
+       and 283, 295 and 277 ps routed (core, chan, reg), under 350. Skew is
+       74.7, 59.5 and 38.2 ps after the tree and 76.9, 64.8 and 38.8 ps
+       routed, under 80, with 3 ps left on the core. SLVT cells are 2.3% to
+       4.2% of all cells. These come from the clock stage's report, which
+       includes the macro clock pins. Open. The project's clock check has only
+       read a placed layout without trees so far.
    * - R13
      - Three macros in a 43 um slice row leave pin channels of 9 to 12 um.
        The tap step skips rows shorter than 14 um beside a macro, so the
@@ -169,7 +203,9 @@ Run names are those of the testbench and the project's own scripts.
        macros in five quads across the slices.
      - early sign-off run (``signoff run --early``) on the placed design in
        CI
-     - pending
+     - Pass. Sign-off's early placement check finds no cell over 30 um
+       from a tap, and the floorplan check finds ten mirrored pairs 16.20 um
+       apart (14.04 um of rows) with a tap in every channel row.
    * - R14
      - A controller that never returns credit stops every port once each
        window holds only lines for its channel.
@@ -178,7 +214,8 @@ Run names are those of the testbench and the project's own scripts.
        return credits, and the stall counter shows the stuck channel.
      - starve run, one channel without credit for 1,000 channel clocks,
        stall counter and recovery checked
-     - pending
+     - Pass. ``STALL_COUNT2`` rises by the stalled clocks within 8, the
+       other counters stay, and every port takes lines again.
    * - S1
      - After a channel reset alone, lines still in the windows are written
        to wrong addresses, because the egress mask copies were cleared and
@@ -187,7 +224,9 @@ Run names are those of the testbench and the project's own scripts.
      - The core reloads every egress from the masks in use before it
        grants again.
      - chan_reset run with non-zero masks and lines waiting
-     - pending
+     - Pass in both simulators. Window lines leave at their own addresses
+       after a short and a long channel reset. The message model's channel
+       reset scenarios pass.
    * - S2
      - A channel reset cleared the buffers but left the allocator's
        free-entry counts as they were, so a buffer's capacity was lost or
@@ -196,7 +235,8 @@ Run names are those of the testbench and the project's own scripts.
      - The buffer's core side drains the crossbar, clears its write pointer
        and sets the free count to 128 in one step.
      - chan_reset run at full buffers, then traffic using the full depth
-     - pending
+     - Pass. The exact depth check after both channel resets finds a full
+       buffer of 128 beats in every channel.
    * - S3
      - One channel stalls with its buffer full while the other buffers are
        empty. A line for the stalled channel holds up every later B
@@ -205,7 +245,10 @@ Run names are those of the testbench and the project's own scripts.
      - major
      - 48 lines per port.
      - workload run, ``isolation_empty_milli``
-     - pending
+     - Pass. ``isolation_empty_milli`` 950, and a port with ``bready`` low
+       stops after exactly 48 lines in the shapes run. The throughput
+       model's harder case, in which the ports keep sending lines for the
+       stalled channel, gives 127 at every depth.
    * - S4
      - Sign-off's mode constants on ``test_mode`` reached the clock gates'
        enables and stopped the clocks there, so whole domains went untimed
@@ -215,7 +258,9 @@ Run names are those of the testbench and the project's own scripts.
        case analysis on ``scan_en`` and the clock-mux select pins only.
      - sign-off's constrained check, and a per-mode count of clocked
        registers
-     - pending
+     - Pass. Sign-off's early run finds no register clock pin without a
+       clock, no unconstrained endpoint and no register left unclocked in
+       func, shift or capture.
    * - S5
      - A channel reset forgot the beats that the memory controller still
        held, so the outstanding count no longer matched the controller's
@@ -225,7 +270,9 @@ Run names are those of the testbench and the project's own scripts.
        write queue and credit return too. Limits in use reset to 0, so
        nothing is sent until software writes them.
      - chan_reset run with a controller model that resets with the block
-     - pending
+     - Pass in both simulators. Nothing is sent before the limits are
+       written again, and credit pulses during the reset leave ``ERROR``
+       at 0.
    * - S6
      - Resets asserted asynchronously fed the synchronous logic of a domain
        that keeps running.
@@ -234,4 +281,61 @@ Run names are those of the testbench and the project's own scripts.
        drains and clears its side of each buffer by handshake.
      - model check of the buffer clear handshake, and the chan_reset and
        core_reset runs
-     - pending
+     - Pass. The message model passes its core and channel reset
+       scenarios with the handshake as built, after counterexample C2. The
+       core_reset and chan_reset runs pass in both simulators.
+   * - C1
+     - Software writes ``CREDIT_LIMIT0`` and ``reg_rst_n`` strikes while the
+       request is on its way. The reset cleared the value, the channel side
+       still saw the request, and it loaded 0 as its limit in use.
+     - major
+     - The value register has no reset, and the reset drops only the
+       request. The channel keeps the old limit or takes the written one.
+       ``CREDIT_LIMITn`` reads 0 until it is written again.
+     - message model, register reset scenario, and the reg_reset run with a
+       reset 0 to 8 register clocks after a write of 1
+     - Pass. The limit in use ends at 1, or at the old 2 when the reset
+       came before the write response, and never at 0.
+   * - C2
+     - A core reset ends while egress is still sending a beat it had read.
+       The channel side cleared its pointer only while it still saw the
+       reset, so it stayed stopped, and the core waited for it for good.
+     - critical
+     - A stopped side drains and clears once it sees the other side not
+       running, whether or not the reset is still seen.
+     - message model, core and channel reset scenarios, and the core_reset
+       run's short reset over a busy egress
+     - Pass in the model and in both simulators.
+   * - C3
+     - The free count takes a grant from the grant register, one edge after
+       the allocator decided it. With ``can_grant`` set while one entry was
+       free, one port with two lines for a channel got three grants into a
+       two-beat buffer.
+     - critical
+     - A ``can_grant`` that was high in the cycle before stays high only
+       with two or more entries free.
+     - pipeline model, and a directed test that returns credits one at a
+       time into a nearly full buffer
+     - Pass in the pipeline model. The bench's exact depth checks and the
+       starve run reach a full buffer with no overrun. Open. The
+       directed test is not in the bench yet.
+   * - C4
+     - After ``chan_rst_n`` every limit in use is 0. A hash change pending
+       at the reset waits for the buffers to drain, which needs credit, so
+       software that writes the limits only after ``HASH_STATUS[0]``
+       clears hangs.
+     - major, documented
+     - None in the design. The interface specification tells software to
+       write the limits at once after a channel reset.
+     - message model, channel reset during a hash change, and a directed
+       channel reset during a hash change
+     - Pass in the model with the limits written first. Open. No bench
+       run resets a channel while a change is pending.
+
+Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules
+and 17 of the 20 drawn in control logic, against bars of 26 and 14. The five
+that survive cannot be seen at the pins, and the verification document
+(section Status) gives the reason for each.
+
+Still to be run are capture at the top level, gate-level simulation, the
+idle power, the IR drop and sign-off on the routed layout.

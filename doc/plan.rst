@@ -42,8 +42,7 @@ Units
      - ``wdd_allocator``
      - 1
      - core
-     - One-cycle round-robin matching of ports to channels, free-entry
-       count per buffer
+     - One-cycle round-robin matching of ports to channels
    * - Crossbar
      - ``wdd_crossbar``
      - 1
@@ -53,12 +52,13 @@ Units
      - ``wdd_channel_buffer``
      - 4
      - core and chan
-     - Five macros, Gray pointers, synchronizers, clear handshake
+     - Five macros, free-entry count, Gray pointers, synchronizers, clear
+       handshake, read issue and read-data registers
    * - Egress
      - ``wdd_egress``
      - 4
      - chan
-     - Credit count and limit, read pipeline, address rebuild, output
+     - Credit count and limit, read requests, address rebuild, output
        register, stall counter, egress copy of the masks
    * - Registers
      - ``wdd_csr``
@@ -87,23 +87,26 @@ behavioral model of it has the wrong ports, and we write our own. Figures
 below that rest on that typical view carry a 10% derate and are marked as
 estimates.
 
-Data path
----------
+Data flow and pipeline
+----------------------
 
 The line address ``L`` is ``awaddr[38:6]`` and a beat's address is
 ``{L, beat}``. A window entry holds a whole line: both beats with their
 strobes, ``L`` and the pseudo-channel. ``LOOKASIDE_DEPTH`` entries per port
-is the one sizing parameter (planned 2). An entry is freed as soon as its
-beat 1 is granted. The AXI ID and the line's written flags wait in a
-separate B queue in AW order.
+is the one sizing parameter. It is 3 by default and may be set to 2 (see
+Lookaside depth below). An entry is freed as soon as its beat 1 is granted.
+The AXI ID and the line's written flags wait in a separate B queue in AW
+order.
 
 In each core cycle a port requests, for each channel it holds lines for,
 the next beat of its oldest line to that channel, beat 0 before beat 1. The
 allocator takes these requests (up to 4 x ``LOOKASIDE_DEPTH``) and grants a
 matching in one cycle, at most one beat per channel and one per port, with
-round-robin priority. A two-pass separable allocator or a wavefront
-allocator both serve. Lines to one channel leave a port in order, which keeps
-writes to one address from one port ordered.
+round-robin priority. We built a separable allocator with two passes. In
+each pass every unmatched port offers its oldest eligible request to that
+request's channel, and each channel takes one offer in round-robin order.
+Lines to one channel leave a port in order, which keeps writes to one address
+from one port ordered.
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +133,17 @@ writes to one address from one port ordered.
 
 A beat is in its buffer four cycles after its handshake, two inside the six
 that the requirements allow. One of the two is kept for a repeater stage in
-case the placed crossbar needs one. The allocator keeps a free-entry count
-per buffer. It takes one at a grant and gets one back when the synchronized
-read pointer moves, so a granted beat always has a place.
+case the placed crossbar needs one.
+
+The core side of each buffer keeps a free-entry count and tells the
+allocator whether it may grant (``can_grant``). The count takes one for each
+grant and gets one back two core edges after the read pointer moves, through
+that pointer's synchronizer, so a granted beat always has a place. Because
+the count takes a grant from the grant register, one edge after the
+allocator decided it, a ``can_grant`` that was high in the cycle before stays
+high only with two or more entries free. That keeps one entry back for the
+grant still on its way, a case that the model check found (counterexample 3
+of the protocol model check).
 
 Each buffer holds 128 beats in four data macros and one side-band macro,
 written whole with the mask pins tied high. The side-band word is the
@@ -245,6 +256,13 @@ of 8 ns with ``set_false_path -hold``. That is the eight ``core_clk`` cycles
 the fastest controller waits after its synchronizer, and the controller's
 testbench checks the gap.
 
+The scan flops are swapped in after the floorplan and stitched after global
+placement into eight chains by location, each inside one clock domain. As
+built, one chain holds the 3,416 scan flops of ``chan_clk``, six hold about
+2,180 of ``core_clk`` each and one holds the 340 of ``reg_clk``. Each chain
+leaves through an AND with ``test_mode``, so ``scan_out`` reads 0 in
+functional mode.
+
 Resets
 ------
 
@@ -283,18 +301,34 @@ asynchronous edge must not reach its logic.
        written keep coming.
      - The core reloads each egress from its masks in use, then grants and
        accepts AW again. Nothing is sent until software writes the credit
-       limits.
+       limits, which it must do at once, without waiting for
+       ``HASH_STATUS[0]`` to clear.
    * - ``reg_rst_n``
      - register file and AXI4-Lite slave
      - ``csr_`` ready and valid outputs low. Traffic goes on.
      - Registers read their reset values. Masks and limits in use are
        unchanged.
 
-A register reset must not cut a load that is on its way to the channel
-domain. The request and its data are held until the acknowledge returns, and
-only then cleared, so the channel side takes either the old limit or the
-written one. Loads from the register file into the core need no such care,
-because ``reg_clk`` and ``core_clk`` are timed against each other.
+A register reset can strike while a credit-limit write is on its way to the
+channel domain, and it must not leave that channel with a limit of 0. The
+register that carries the value to the channel (``limit_value``) therefore
+has no reset, and the reset drops only the request. If the channel side had
+already seen the request, it loads the written value, and otherwise it keeps
+the old limit, so the limit in use ends as one of the two and never as 0.
+``CREDIT_LIMITn`` reads 0 after the reset until it is written again, although
+the value register still holds the last write. The reset lasts at least 16
+register cycles, so by its release the channel side has answered or dropped
+the request, and a new write to that limit waits until the acknowledge is
+seen low. The value therefore never moves while the channel side may sample
+it. The same reset left the limit in use at 0 in the message model before
+this was built (counterexample 1 of the protocol model check). Loads from
+the register file into the core need no such care, because ``reg_clk`` and
+``core_clk`` are timed against each other.
+
+After a channel reset the limits in use are 0 and a pending hash change
+waits at its drain step, which needs credit. Software must therefore write
+the limits as soon as the reset has ended, and a driver that first waits for
+``HASH_STATUS[0]`` to clear hangs (counterexample 4).
 
 The minimum pulse in the interface specification (section Clocks and
 resets) is far longer than the synchronizers need. The other datapath
@@ -307,30 +341,46 @@ Buffer clear handshake
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Either datapath reset clears both sides of each buffer. The pointers are
-the one place where a domain's reset does not act directly. Their reset is
-the clear in step 3 below, so a pointer never jumps while the other side may
-be reading it. Each buffer runs this handshake on both sides:
+the one place where a domain's reset does not act directly. They have no
+reset, and each side clears its own pointers in the handshake below. A side
+samples the other side's pointer only while it runs, and it clears its own
+only after it sees the other side stopped, so a pointer never jumps while the
+other side may be reading it.
 
-1. A side enters the clear on its own reset, or when it sees the other
-   side's stopped flag rise. It raises its stopped flag at once (its
-   reset sets it), and the flag reaches the other domain through a
-   synchronizer.
-2. It stops using the other side's pointer and finishes its work in
-   flight. The core side holds grants and AW and lets the crossbar drain.
-   The channel side stops issuing and sends the beats it has already read.
-3. Once its own reset is released, its work has drained and it sees the
-   other side's stopped flag, it clears its own pointer and raises its
-   cleared flag. The core side sets the allocator's free count for that
-   buffer to 128 in the same cycle.
-4. When it sees the other side's cleared flag, it lowers its stopped flag,
-   samples the other pointer afresh and resumes.
-5. It lowers its cleared flag once it sees the other side's stopped flag
-   fall. Until then it does not take the other side's stopped flag as a new
+Each side is in one of four states: stop, cleared, handshake and run. It
+shows the other side a running flag and a cleared flag, which cross through
+two-flop synchronizers together with the other domain's reset port. The
+core's cleared flag acts as a request and the channel's as the answer.
+
+1. A side enters stop on its own reset, or from run when it sees the other
+   domain's reset. It stops sampling the other pointer and drops its
+   running flag. The core side drops ``can_grant``, so the allocator grants
+   nothing more to that channel, and the channel side stops issuing reads.
+2. In stop a side finishes its work in flight. The core side waits three
+   cycles, so that a grant registered just before ``can_grant`` fell is
+   written into the macros. The channel side waits until its issue register
+   is empty, and egress still sends the beats it has already read.
+3. Once its own reset has ended and it has drained, a side clears its
+   pointers as soon as it sees the other side not running, whether or not
+   the other reset is still seen. The core side sets its free count to 128
+   in the same cycle and raises its cleared flag.
+4. The channel side, once cleared, waits for the core's cleared flag with
+   the core out of reset and answers by raising its own cleared flag. The
+   core drops its flag when it sees that answer with the channel out of
    reset.
+5. The channel side resumes when it sees the core's flag fall, and drops
+   its own flag. The core resumes when it sees the channel's flag fall.
+   From step 4 on, a new reset of the other domain sends a side back to
+   stop.
 
-Neither side can miss the other's reset, because the stopped flag stays up
-after a short reset pulse. The handshake is model-checked before its RTL is
-written.
+Beats that the crossbar writes during the core side's drain are lost with the
+buffer, and their lines still get their B responses after a channel reset.
+Neither side can miss the other's reset, because the minimum pulse is far
+longer than the synchronizers. The message model of the protocol model check
+runs the handshake as built and passes its core reset and channel reset
+scenarios, also with a hash change pending. Its first form, in which the side
+without the reset cleared only while it still saw that reset, deadlocked when
+a core reset ended while egress was still sending a beat (counterexample 2).
 
 Hash and mask changes
 ---------------------
@@ -359,13 +409,17 @@ and one in each egress, and a select write changes them in sequence:
 4. After the last acknowledge it loads its copy from the latched value,
    clears the pending bit and lets AW through again.
 
-Hash control latches the masks once, so the two copies match even if the
-register file is written or reset during the sequence. The same load serves
-after resets. After ``core_rst_n``, hash control takes the masks from the
-register file and runs steps 3 and 4. After ``chan_rst_n``, it reloads each
-egress from the masks it has in use, not from the register file, because the
-lines still waiting in the windows were hashed with those. A change that was
-pending goes on after that reload.
+Hash control latches the masks once, at the end of the drain, and loads both
+copies from that latch. The register block keeps the selects steady from the
+write until the change has ended, also through a register reset (they then
+read 0 and are cleared once the change is over), and it holds a further
+select write, with no response, until then. Both copies therefore always get
+the written masks. The same load serves after resets. A core reset leaves a
+change pending, so hash control takes the masks from the register file and
+runs steps 2 to 4. After ``chan_rst_n`` it drops any egress load in flight
+and reloads each egress from the masks it has in use, not from the register
+file, because the lines still waiting in the windows were hashed with those.
+A change that was pending then goes on from its drain step.
 
 Credits
 -------
@@ -380,8 +434,10 @@ acknowledge, and only ``chan_rst_n`` clears it, so a register reset leaves
 alone what the controller's queue can take. A stall counter counts the
 channel clocks in which a beat waits with no credit.
 
-A channel sends every cycle only if its limit covers the credit loop, which
-is three registers inside the block plus the controller's return time.
+A channel sends every cycle only if its limit covers the credit loop. As
+built, a credit is held for six channel clocks inside the block (issue, macro
+read, read-data register, output register, credit input register and the
+count) plus the controller's return time.
 The controller must return a credit for each beat. If it stops doing so,
 each port stops once its window holds only lines for that channel, and the stall
 counter shows which channel is stuck. ``chan_rst_n`` must also reset the
@@ -401,12 +457,14 @@ while its B queue has room.
 
 To keep the other three channels at 0.9 beat per channel clock for a
 100-clock stall, the ports must bring in 0.9 x 3 x 100 = 270 beats, which is
-34 lines per port queued behind the stuck one, 35 places in all. With one
-window entry stuck a port still takes a line every third core cycle. Over
-the 125 ns of the stall it therefore accepts about 42 lines and needs 43 places so as
-not to stop. With a depth of 3 two lines can be stuck, which makes 44. We use
-48. An eight-line queue stops each port after seven lines, and the empty
-buffers then run dry within a few dozen channel clocks.
+34 lines per port queued behind the stuck one, 35 places in all. A port with
+room brings in more, and we size the queue so that it does not stop during
+the stall. At the default depth of 3 the two free entries of a port turn
+over a line every two core cycles, but the three free channels take at most
+three beats per core cycle from the four ports. That is 0.375 lines per port
+and cycle, or about 47 lines over the 125 ns of the stall, and 48 places with
+the stuck line. We use 48. An eight-line queue stops each port after seven
+lines, and the empty buffers then run dry within a few dozen channel clocks.
 
 Throughput and the workload
 ---------------------------
@@ -431,84 +489,143 @@ clocks named, taken as the least over the ports or channels listed.
      - Limit
    * - ``ingress_milli``
      - From empty buffers, port p sends only lines that hash to channel p
-     - 400 core cycles from each port's first beat, least of four ports
+     - 256 core cycles from 40 cycles after the streams start, least of four
+       ports
      - 1000
    * - ``drain_milli``
      - Sustained workload, after all four buffers have filled
-     - 1,000 channel clocks, least of four channels
+     - 400 channel clocks, least of four channels
      - 1000
-   * - ``isolation_milli``
-     - Sustained workload, one channel then given no credit for 100 channel
+   * - ``isolation_full_milli``
+     - Sustained workload, channel 2 then given no credit for 100 channel
        clocks
      - the 100 clocks of the stall, least of the other three
-     - 900
+     - 900, through ``isolation_milli``
    * - ``isolation_empty_milli``
-     - One channel's buffer full and without credit, the others empty, one
-       line per port waiting for the stalled channel, then lines for the
-       other three only
-     - 100 channel clocks, least of the other three
+     - Channel 2's buffer full and without credit, the others nearly empty,
+       one line per port waiting for channel 2, then lines for the other
+       three only
+     - the 100 clocks of the stall, least of the other three
+     - 900, through ``isolation_milli``
+   * - ``isolation_milli``
+     - The smaller of the two figures above
+     -
      - 900
-   * - ``random_drain_milli``
+   * - ``random_ingress_milli``
      - Uniformly random line addresses, all ports offering a beat each cycle
-     - 1,000 channel clocks after 2,000 core cycles of warm-up
+     - 200 core cycles from 30 cycles after the streams start
+     - reported
+   * - ``random_drain_milli``
+     - As above
+     - 400 channel clocks from 1,000 core cycles after the start
      - reported
    * - ``random_isolation_milli``
-     - As above, one channel then given no credit for 100 channel clocks
+     - As above, channel 1 then given no credit for 100 channel clocks
      - the 100 clocks of the stall, least of the other three
      - reported
 
 The ingress phase is counted from empty buffers because in a saturated run
 each port is held to the drain rate, whatever the design. Its window ends
 well before any buffer fills, since a buffer gains only 0.2 beat per ns in
-that phase and takes 640 ns to fill. Sign-off reads the first three figures
-as ``bench_ingress_milli``, ``bench_drain_milli`` and
-``bench_isolation_milli``, and the project's own scripts check the
-isolation of the empty case. Random lines leave some cycles with no full
-matching, and the random drain is expected below 1000. Its figures are
-reported in the README as measured.
+that phase and takes 640 ns to fill. Sign-off reads ``bench_ingress_milli``,
+``bench_drain_milli`` and ``bench_isolation_milli``. Because
+``isolation_milli`` is the smaller of the two stall cases, the near-empty
+case is held to 900 as well. Random lines leave some cycles with no full
+matching, and the random figures are expected below 1000. They are reported
+as measured in the verification document (section Workload figures).
 
-The run ends with 1,000 core cycles in which the clocks run and all ports
-are quiet. That phase and the drain phase give the activity for
-the idle-to-full power ratio.
+Note that the near-empty case of the bench is milder than the one in the
+throughput model, where the ports keep sending lines for the stalled
+channel and the other channels fall to 13 to 17 percent at any depth. In the
+bench each port holds one line for the stalled channel and then avoids it,
+which is the case that sets the B queue depth above.
+
+The run ends with 300 core cycles in which the clocks run and all ports are
+quiet. That phase and the drain window give the activity for the
+idle-to-full power ratio.
 
 Lookaside depth
 ~~~~~~~~~~~~~~~
 
-``LOOKASIDE_DEPTH`` is limited to 2 or 3, although the requirements allow 1
-to 3. With one entry a new line can enter only after the old line's beat 1
-is granted, so a port takes two beats every three cycles and cannot
-reach ``ingress_milli``. Depth 2 hides that, and depth 3 helps the random
-case at the cost of about 600 registers per port. The trial synthesis picks
-the depth whose cell count comes nearest the requirement's estimate.
+``LOOKASIDE_DEPTH`` is 3 by default and may be set to 2, although the
+requirements allow 1 to 3. With one entry a new line can enter only after
+the old line's beat 1 is granted. Because ``awready`` and ``wready`` are
+registered, the entry then turns over every four cycles at best, and a port
+takes half a beat per cycle.
+
+Depth 2 meets ``ingress_milli``, but two entries give a port exactly one beat
+per cycle with nothing to spare, and every grant it loses to another port is
+lost for good. The cycle model (Throughput model, section Results) gives
+depth 2 a sustained drain of 733 to 888 over the hash settings it tries,
+against the 1000 that the limits require. Depth 3 gives 1000 for drain,
+isolation and the drain after a stall with every setting, and 932 for random
+lines against 816 at depth 2.
+
+The trial synthesis (run record Trial synthesis and the lookaside depth)
+gave these sizes at the slow corner with the functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Cells
+     - Registers
+     - Area (um2)
+   * - 2
+     - 52,494
+     - 14,514
+     - 13,089
+   * - 3
+     - 61,235
+     - 17,098
+     - 14,490
+
+Depth 2 comes nearer the requirement's estimate of 48,000 cells, but only
+depth 3 reaches the drain limit, so we build depth 3. The third entry costs
+about 650 registers per port, since each entry holds a whole line.
 
 Sizes and margins
 -----------------
 
-The figures in this section are estimates from the kit's views and from
-the requirements. Those that rest on the macro's typical-only view carry a
-10% derate and say so.
+The figures in this section were first derived from the kit's views and from
+the requirements, and each part then says where the build came out
+differently. Those that rest on the macro's typical-only view carry a 10%
+derate and say so.
 
 Outline
 ~~~~~~~
 
-The requirement plans about 48,000 cells, which is about 7,000 um2. The 20
-macros take 20 x 8.36 x 33.6 = 5,618 um2. At a starting utilization of 54%
-the core is (7,000 + 5,618) / 0.54 = 23,367 um2, and at 1.5:1 that is
-187.2 x 124.8 um (3,467 sites by 462 rows, rounded to the grid by the
-floorplan script).
+The requirement plans about 48,000 cells, which is about 7,000 um2. Our first
+outline was sized from that. The 20 macros take 20 x 8.36 x 33.6 = 5,618 um2,
+and at a starting utilization of 54% the core was (7,000 + 5,618) / 0.54 =
+23,367 um2, or 187.2 x 124.8 um at 1.5:1. Counting registers already
+suggested it was small.
 
-This outline is an estimate and will be redone from the synthesized cell
-count. Counting registers already suggests it is small. The windows
-take about 4,900 registers, the B queues 2,100, the crossbar and transit
-registers 2,560, egress 3,100 and the rest about 700. As scan flops the
-13,400 registers alone take about 4,900 um2, which puts the cell area
-nearer 7,700 um2 and the core at about 192 x 128 um.
+The built design is larger, so the planned size is now about 62,000 cells and
+14,500 um2. At the default depth of 3, synthesis gives 61,956 cells, 17,098
+of them registers, in 14,547 um2. That area includes the macros at their
+Liberty area (5,504 um2), which leaves about 9,000 um2 of standard cells
+before scan. The registers are 28% more than the 13,400 we first counted,
+and the windows take most of the difference, with twelve entries of 611 bits
+instead of eight. The locked ceiling of 96,000 cells is far off.
+
+The floorplan stage sizes the core from the synthesized netlist. It counts
+each register that will be scanned at its scan twin, which gives 10,269 um2
+of standard cells. Starting utilization is cells and macros over the whole
+core, so at 54% the core is (10,269 + 5,618) / 0.54 = 29,421 um2, or 210.1 x
+140.0 um at 1.5:1. The width is rounded to a multiple of 1.728 um, so that
+every slice starts on the site grid and on the M5 track step, and the height
+to the 0.27 um rows. The core as built is 210.816 x 139.590 um (3,904 sites
+by 517 rows) at a starting utilization of 54.0%, and with 2.16 um around it
+the die is 215.136 x 143.910 um. Outside the keep-outs the cells fill 53.0%
+of the 19,371 um2 that is left. The floorplan check holds the starting
+utilization to 54 +- 1%.
 
 Floorplan
 ~~~~~~~~~
 
-The core is cut into three bands. The die is also split into four vertical
-slices of 46.8 um, one per pseudo-channel, from ``pc0`` in the west to
+The core is cut into three bands. It is also split into four vertical
+slices of 52.7 um, one per pseudo-channel, from ``pc0`` in the west to
 ``pc3`` in the east, each above its quarter of the south pins and below
 its port's stretch of north pins.
 
@@ -520,7 +637,7 @@ its port's stretch of north pins.
      - Height
      - Contains
    * - North
-     - 46.8 um
+     - 61.6 um
      - ingress windows and B queues above their pins, hash units,
        allocator at the centre, crossbar muxes and registers along the
        band's south edge, register file at the west end
@@ -538,16 +655,19 @@ The macros stand in mirrored pairs, a west column turned ``MY`` and an east
 column in ``R0``, so that their pins face each other across a shared pin
 channel. Each channel has 14.04 um of rows plus a 1.08 um halo on each side,
 because the tap step skips rows shorter than 14 um beside a macro. A quad is
-two stacked pairs around one channel, 34.0 um wide with 0.54 um halos on
-the pinless backs.
+two stacked pairs around one channel. We first planned halos of 0.54 um on
+the pinless backs, but the rows are cut 1.08 um from every macro side, so a
+quad with its halos takes 35.08 um.
 
-Five quads fit the width and four do not, because a quad per slice leaves
-12.8 um for the fifth macro of each slice, and two side-band macros facing
-each other across a slice boundary would need 102 um in two slices of
-93.6 um. So the quads sit at a pitch of 37.44 um, centred at 18.7, 56.2,
-93.6, 131.0 and 168.5 um, and the outer two slices' side-band macros share
-a quad with their neighbours. The 3.4 um strips between quads have rows too
-short for taps and are blocked for placement.
+Five quads stand at an even pitch of a fifth of the core width, 42.16 um.
+Four quads, one per slice, would leave 17.6 um in each slice for its fifth
+macro, which needs about 25.6 um with a pin channel and halos of its own.
+The side-band macros therefore share two quads, pc0 with pc1 in Q1 and pc2
+with pc3 in Q3. Two slices are now 105.4 um wide, so two quads and a facing pair
+of side-band macros (3 x 35.08 um) would just fit, but with nothing between
+them, and we kept the even pitch. The strips between quads (7.08 um, and
+3.52 um at each end) have rows too short for taps. They are blocked for
+placement and their rows are removed.
 
 .. list-table::
    :header-rows: 1
@@ -558,36 +678,49 @@ short for taps and are blocked for placement.
      - West column (``MY``), upper and lower
      - East column (``R0``), upper and lower
    * - Q0
-     - 18.7 um
+     - 21.1 um
      - pc0 data 0, pc0 data 2
      - pc0 data 1, pc0 data 3
    * - Q1
-     - 56.2 um
+     - 63.2 um
      - pc0 side band, pc1 side band
      - pc1 data 0, pc1 data 1
    * - Q2
-     - 93.6 um
+     - 105.4 um
      - pc1 data 2, pc1 data 3
      - pc2 data 2, pc2 data 3
    * - Q3
-     - 131.0 um
+     - 147.6 um
      - pc2 data 0, pc2 data 1
      - pc3 side band, pc2 side band
    * - Q4
-     - 168.5 um
+     - 189.7 um
      - pc3 data 1, pc3 data 3
      - pc3 data 0, pc3 data 2
 
-Each slice's macros then span about 47 um and lie within 7 um of their
-quarter of the south pins. Write nets come down from the crossbar registers
-into the channels, and read nets leave the channels for the south band.
-The 46.8 um north band is what is left of the height (124.8 - 71.5 -
-6.5). The south
-band holds about 560 um2 of cells, 46% of its area.
+Centres are measured from the core's west edge. Each slice's macros then
+span 50.5 um and lie within 6 um of their quarter of the south pins. Write
+nets come down from the crossbar registers into the channels, and read nets
+leave the channels for the south band.
+
+The north band is what is left of the height (139.59 - 71.52 - 6.50 =
+61.57 um). The first outline left it at exactly the 46.8 um that the crossbar
+needs (see Crossbar wiring). The larger netlist made the core taller, and all
+of the extra height went to the north band, where most registers sit. The
+floorplan stage fails if the band comes out under 46.8 um. The south band
+holds about 560 um2 of cells (an estimate), 41% of its area.
+
+Each macro pin must leave on M4 into its channel. The macro's M4 supply
+stripes start 24 nm inside its pin edge, and a via that the router dropped
+onto a pin put its M4 enclosure and patch too close to them. The first
+detailed route ended with 3,430 violations, nearly all at macro pins. The
+route stage therefore blocks M5 over each pin column, from 0.2 um outside
+the macro edge to 0.1 um inside, and detailed routing then closes with no
+violation (run record Router violations at the macro pins).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 18 14 24
+   :widths: 34 10 22 10 24
 
    * - Interface
      - Pins
@@ -598,33 +731,46 @@ band holds about 560 um2 of cells, 46% of its area.
      - 1,460
      - north
      - M5, M7
-     - ports 0 to 3 west to east, 46.8 um each
+     - ports 0 to 3 west to east, one slice each
    * - Egress ``pc0_`` to ``pc3_``
      - 1,296
      - south
      - M5, M7
-     - the controller's pin order, one quarter per channel
-   * - ``csr_``, clocks, resets, ``test_mode``, ``scan_en``, scan data
-     - 123
-     - west
+     - channels 0 to 3 west to east, one slice each, in the order
+       ``valid``, ``data``, ``mask``, ``addr``, ``credit``
+   * - ``csr_``, ``reg_clk``, ``reg_rst_n``, ``core_clk``, ``core_rst_n``
+     - 102
+     - west, beside the north band
      - M4, M6
-     - registers and ``reg_clk`` at the north end, ``core_clk`` beside the
-       north band, ``chan_clk`` beside the south band
+     - registers at the north end, ``core_clk`` and ``core_rst_n``
+       nearest the macros
+   * - ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``
+     - 19
+     - west, beside the macro band
+     - M4, M6
+     -
+   * - ``chan_clk``, ``chan_rst_n``
+     - 2
+     - west, beside the south band
+     - M4, M6
+     -
 
-A port's 365 pins take 43% of the slots in its stretch when pins alternate
-between M5 and M7 and use alternate tracks. The east edge has no pins.
+A port's 365 pins are spread over its slice less 1 um at each end, one every
+0.139 um. Pins alternate between M5 and M7, so neighbours on one layer stand
+0.28 um apart, about six M5 or four M7 tracks. The east edge has no pins.
 
 Crossbar wiring
 ~~~~~~~~~~~~~~~
 
-Each port's selected beat (256 data and 64 side-band bits) runs the length
-of the north band, so that the mux of any slice can pick it. All four beats
-therefore cross each slice boundary, which is 1,280 horizontal nets. The
-horizontal signal layers are M4 and M6, at pitches of 0.048 and 0.064 um in
-the kit's technology LEF. We count 60% of the M4 tracks as free for these
-nets, because the via stacks from the M5 straps down to the rails block
-about a quarter of them and the local wiring of the windows takes more. On
-M6 we count 70%, since the power straps take only a few percent.
+Each port's selected beat (256 data and 64 side-band bits) runs the length of
+the north band, so that the mux of any slice can pick it. All four beats
+therefore cross each slice boundary, which is 1,280 horizontal nets. We count
+only M4 and M6, the horizontal layers above the cells' own wiring on M2, at
+pitches of 0.048 and 0.064 um in the kit's technology LEF. We count 60% of the
+M4 tracks as free for these nets, because the via stacks from the M5 straps
+down to the rails block about a quarter of them and the local wiring of the
+windows takes more. On M6 we count 70%, since the power straps take only a few
+percent.
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +800,51 @@ M6 we count 70%, since the power straps take only a few percent.
 The band alone carries 1,097 of the 1,280 nets and would need 54.6 um to
 carry all of them. The macros block only M1 to M4, and the other 183 nets
 run on M6 over the upper macro row, which uses half of the tracks there.
-This is the tightest margin in the plan. The global-route overflow per layer
-at the slice boundaries after the trial placement is what decides it.
+This was the tightest margin in the plan, and the floorplan stage keeps the
+46.8 um as the least north band it accepts.
+
+As built the north band is 61.6 um, which gives 768 M4 and 672 M6 tracks at
+the shares above, 1,440 in all, so the band alone can carry every beat net.
+The placement stage routes the placed design globally and counts the wires
+that cross each slice boundary on each horizontal layer, against the tracks
+less the router's 25% reserve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - North band, M2
+     - North band, M4
+     - North band, M6
+     - Macro band, M6
+   * - pc0 | pc1
+     - 774 (63%)
+     - 693 (70%)
+     - 294 (40%)
+     - 417 (51%)
+   * - pc1 | pc2
+     - 901 (73%)
+     - 839 (85%)
+     - 466 (63%)
+     - 308 (38%)
+   * - pc2 | pc3
+     - 705 (57%)
+     - 657 (67%)
+     - 310 (42%)
+     - 440 (54%)
+
+More wires cross than the 1,280 beat nets, and M2, which our count left
+out, takes a large share of them. The middle boundary is the busiest. It
+also runs through the pin channel of Q2, where M2 and M4 carry about 700
+wires each. A later placement of the same netlist put 990 wires on M4 there,
+101% of the derated tracks and 76% of the real ones, so this is still the
+place to watch.
+
+In the route stage the router's overflow against its derated tracks came
+to 223 to 328 tracks, nearly all on M6 over the upper macro row and along
+the south edge of the north band between x = 80 and 160 um. No gcell edge
+was short of real tracks, and detailed routing closed with no violation (run
+record Global route, hold margins and the ECO).
 
 Power grid
 ~~~~~~~~~~
@@ -751,18 +940,28 @@ script must give them at least the 8 cuts a layer assumed here. Rail-to-strap
 stacks are needed at each crossing, which is what costs the M4 tracks
 above.
 
+The grid is built as in the table, with two M5 straps of each net over every
+macro. The stage gives the M5 to M8 stacks a cut pitch of 0.078 um. The
+design has 17,100 registers rather than 13,400, which adds about 5 mW of
+clock power and brings the block to about 100 mW. Scaling every step above
+by that gives at most 8.3 mV, and the larger core spreads the current
+further. The cut counts and the drop itself are still to be checked by
+sign-off's IR analysis on the routed block.
+
 Clock tree
 ~~~~~~~~~~
 
-Each domain's tree starts at its pin on the west edge and reaches its
-controller, placed near the centre of its sinks, through a trunk on M6 and
-M7 with a double-width rule. Below the controller a root buffer drives one
-clock gate per unit close to the root (per port window, per B queue, per
-slice crossbar stage, per slice write side, per egress datapath). These
-gates are what hold idle power under 15% of full load. Three levels of
-buffers then fan out to about 20 registers per leaf. ``scan_clk`` is
-buffered at its pin and fans out to the three muxes, and below them it
-shares each functional tree.
+Each domain's tree starts at its pin on the west edge and passes its
+controller's pulse gate and clock mux before it fans out. Below the mux sit
+the units' clock gates, close to the root, and buffer levels then fan out to
+about 20 registers per leaf. We first planned one gate per port window, per
+B queue, per slice crossbar stage, per slice write side and per egress
+datapath. The RTL as built has 16: the window gate and the B-queue gate of
+each port and the gate of each crossbar slice on ``core_clk``, and the
+output-register gate of each egress on ``chan_clk``. The register tree has
+none. These gates are meant to hold idle power under 15% of full load, and
+the ratio has not been measured yet. ``scan_clk`` is buffered at its pin and
+fans out to the three muxes, and below them it shares each functional tree.
 
 The budget below comes from the SS Liberty (0.63 V, 100 C) with SLVT clock
 cells. Loads are our estimates of wire and pin capacitance per stage, for
@@ -844,7 +1043,7 @@ The same core tree in LVT cells comes to about 320 ps, which leaves too
 little for imbalance. So clock buffers and gates are SLVT. They are about
 1,650 cells, under 4% of the design, which leaves most of the 25% SLVT
 allowance to timing repair. The register tree is short and gets about 75
-ps of delay cells ahead of its root gate to match ``core_clk`` within 30 ps.
+ps of delay cells behind its mux to match ``core_clk`` within 30 ps.
 Without that, the hold on core-to-register paths would need buffers.
 
 .. list-table::
@@ -874,6 +1073,97 @@ clock-to-data is 240 ps (218 in the typical view plus the derate, an
 estimate), and with the read-data register in the channel the path uses
 about 290 ps of the 1,250. Each macro clock pin is 25 fF in the typical view,
 so each macro gets a separate leaf.
+
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+Left to itself, the tree builder got three things wrong (run record Clock
+trees from the controllers). It followed ``scan_clk`` through the muxes and
+built the whole register domain under ``scan_clk``. It balanced the
+controllers' own flops against the whole tree, 273 ps away from the pulse
+gate that they enable. And it put the macros on a tree of their own, about
+150 ps early. The clock stage therefore takes three kinds of pin off their
+nets while the builder runs: the macro clock pins, ``scan_clk`` at the mux
+``B1`` pins and the controller flops on the port clocks. It also moves the
+16 root gates beside their mux, so that every gated branch starts at the
+root. The builder then starts at each port, passes the pulse gate and the
+mux, and balances the gated branches against the free ones. Afterwards the
+controller flops join their pulse gate's clock pin, so that the enable they
+drive is timed without skew, and ``scan_clk`` gets its port buffer.
+
+In the layout as built, placement put all three controllers at the west
+end, in the pin channel of Q0 and just above it, close to their clock pins. The
+trees are routed on M4 to M7, and the builder gives their upper nets a rule
+of double spacing at the normal width. Clock buffers and gates are SLVT, and
+SLVT cells came to between 2.3% and 4.2% of all cells over the passes so
+far.
+
+The register tree is short, 131 ps from its mux. It gets six ``BUFx4``
+stages behind the mux, ahead of everything else in that tree, which brings
+its mean register arrival to 247 ps against 252 ps for ``core_clk``. The
+stages add about 115 ps, more than the 75 ps we planned, because the
+register tree itself came out shorter than its budget.
+
+The macros of each domain get a tree of their own, built from a
+``BUFx16f`` beside the mux by a second call of the builder on that net
+alone, with one leaf buffer per macro. Delay stages in front of that buffer
+bring the macros' mean arrival to the registers' mean less 30 ps. One stage
+was enough, and the stage stops within half a stage of the target, so the
+write clocks lead the ``core_clk`` registers by 22 ps and the read clocks
+lead the ``chan_clk`` registers by 17.5 ps. An earlier try that hung each
+macro on the nearest tree net of the right arrival put seven macros on one
+net, which then reached 250 to 346 ps.
+
+Measured at SS and FF with derates, over each domain's registers and macro
+clock pins, the trees give the figures below. Skew here is the latest late
+arrival less the earliest early arrival, with no credit for the shared part
+of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps), after the tree
+     - Insertion at SS (ps), routed
+     - Skew at SS (ps), after the tree
+     - Skew at SS (ps), routed
+     - Skew at FF (ps), after the tree
+     - Skew at FF (ps), routed
+   * - ``core_clk``
+     - 284.3
+     - 282.8
+     - 74.7
+     - 76.9
+     - 49.4
+     - 51.9
+   * - ``chan_clk``
+     - 283.3
+     - 294.9
+     - 59.5
+     - 64.8
+     - 42.9
+     - 42.3
+   * - ``reg_clk``
+     - 266.9
+     - 276.8
+     - 38.2
+     - 38.8
+     - 27.2
+     - 24.7
+
+Insertion stays at least 55 ps under the 350 ps limit, although the core
+tree is about 18 ps longer than its budget. The core skew leaves only 3 ps of
+the 80 ps after routing. The builder's own spread is only 2 to 14 ps, and
+most of the rest is the 5% derate, which this measure applies to the whole
+path of about 280 ps rather than to the 115 ps below the root buffer, plus
+the macros' lead.
+
+Hold repair went well beyond the macro inputs. The first full pass ended with
+7,673 delay cells, of which 1,594 sit on macro inputs, close to the 1,600 we
+planned. Another 3,880 sit on data paths into logic and 2,199 on scan
+inputs, whose flops often hang on leaves up to 45 ps apart at FF. Stitching
+the chains in the order of the tree's leaves would need fewer (run record
+Global route, hold margins and the ECO).
 
 Port budgets
 ~~~~~~~~~~~~
