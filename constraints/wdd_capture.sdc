@@ -17,4 +17,5 @@ source [file join [file dirname [info script]] wdd_interfaces.sdc]
 # within it. The controllers take it through a synchronizer and the scan flops
 # see no clock edge while it moves, so it has no hold check.
 set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en]
+# no hold check: nothing launches this path on a clock edge
 set_false_path -hold -from [get_ports scan_en]

@@ -50,8 +50,10 @@ if {$mode ne "shift"} {
     # inputs and ignores the outputs. They have no clock in this mode, and we
     # hold them to the tester's 4 ns budget without a hold check.
     set_max_delay 4000 -ignore_clock_latency -from [concat $ingress_inputs $egress_inputs $register_inputs]
+    # no hold check: these ports carry no clocked data in shift
     set_false_path -hold -from [concat $ingress_inputs $egress_inputs $register_inputs]
     set_max_delay 4000 -ignore_clock_latency -to [concat $ingress_outputs $egress_outputs $register_outputs]
+    # no hold check: these ports carry no clocked data in shift
     set_false_path -hold -to [concat $ingress_outputs $egress_outputs $register_outputs]
 }
 
@@ -70,8 +72,10 @@ if {$mode in {shift flow}} {
     # the next shift, so neither port has a clock here. Both keep the shift
     # budget as a bound, and a hold check means nothing for them.
     set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
+    # no hold check: nothing launches this path on a clock edge
     set_false_path -hold -from [get_ports scan_in*]
     set_max_delay 4000 -ignore_clock_latency -to [get_ports scan_out*]
+    # no hold check: nothing launches this path on a clock edge
     set_false_path -hold -to [get_ports scan_out*]
 }
 
@@ -80,6 +84,7 @@ if {$mode in {shift flow}} {
 # during a test. We bound it to one core period so that repair buffers its
 # wide net, and it gets no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]
+# no hold check: nothing launches this path on a clock edge
 set_false_path -hold -from [get_ports test_mode]
 
 # Each chain leaves through an AND with test_mode, which holds scan_out at 0
@@ -98,6 +103,7 @@ if {$scan_stitched} {
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports chan_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports reg_rst_n]
+# no hold check: nothing launches this path on a clock edge
 set_false_path -hold -from [get_ports {core_rst_n chan_rst_n reg_rst_n}]
 
 # Crossings to and from chan_clk
@@ -108,5 +114,7 @@ set_false_path -hold -from [get_ports {core_rst_n chan_rst_n reg_rst_n}]
 # other, and drop hold, which has no meaning between unrelated clocks.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks chan_clk] -to [get_clocks {core_clk reg_clk}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk reg_clk}] -to [get_clocks chan_clk]
+# no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks chan_clk] -to [get_clocks {core_clk reg_clk}]
+# no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks {core_clk reg_clk}] -to [get_clocks chan_clk]
