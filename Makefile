@@ -12,7 +12,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/wdd.toml
 
-.PHONY: help ci signoff signoff-function early check-floorplan model-test
+.PHONY: help ci signoff signoff-function early check-floorplan model-test equiv-place
 
 help:
 	@echo "targets: bench synth equiv floorplan place ci signoff model model-test"
@@ -31,7 +31,15 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --start build/pnr/1_3_scan.def build/pnr/2_place.def
 
-ci: model-test signoff-function place equiv early check-floorplan
+# the placed netlist, with its scan flops, against the RTL
+build/pnr/2_place.v: build/pnr/2_place.def
+	NETLIST_STAGE=2_place NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl < /dev/null > build/pnr/logs/write_netlist.log 2>&1 \
+	  || { tail -n 20 build/pnr/logs/write_netlist.log; exit 1; }
+
+equiv-place: build/pnr/2_place.v
+	$(MAKE) equiv EQUIV_NETLIST=build/pnr/2_place.v
+
+ci: model-test signoff-function place equiv-place early check-floorplan
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/wdd
