@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Faulty copies of the design, on which each project check must fail."""
+
+import argparse
+import math
+import os
+import re
+import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_shift  # noqa: E402
+
+
+def drop_reset(args):
+    """Copy the RTL and take one register's assignment out of its reset branch."""
+    os.makedirs(args.out_dir, exist_ok=True)
+    for path in args.files:
+        shutil.copy(path, args.out_dir)
+    target = os.path.join(args.out_dir, os.path.basename(args.file))
+    with open(target) as stream:
+        lines = stream.readlines()
+    assignment = re.compile(rf"^\s*{re.escape(args.signal)}\s*<=")
+    in_reset = False
+    for number, line in enumerate(lines):
+        if re.search(r"if\s*\(\s*!\s*\w*rst_n\s*\)", line):
+            in_reset = True
+        elif in_reset and re.match(r"^\s*end\b", line):
+            in_reset = False
+        elif in_reset and assignment.match(line):
+            del lines[number]
+            with open(target, "w") as stream:
+                stream.writelines(lines)
+            print(f"{target}: reset of {args.signal} removed (line {number + 1})")
+            return 0
+    print(f"{args.file}: no reset assignment of {args.signal}")
+    return 1
+
+
+def cut_chain(args):
+    """Tie the scan input of the middle flop of one chain to 0."""
+    chain = scan_shift.trace_chains(args.netlist)[args.chain]
+    if chain["error"] or not chain["flops"]:
+        print(f"chain {args.chain} cannot be traced: {chain['error']}")
+        return 1
+    flop = chain["flops"][len(chain["flops"]) // 2]
+    with open(args.netlist) as stream:
+        text = stream.read()
+    escaped = "\\" + flop if not re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", flop) else flop
+    start = text.find(f" {escaped} ")
+    if start < 0:
+        print(f"{flop} not found in {args.netlist}")
+        return 1
+    end = text.index(";", start)
+    statement, count = re.subn(r"\.SI\s*\([^)]*\)", ".SI(1'b0)", text[start:end])
+    if count != 1:
+        print(f"{flop} has {count} SI connections")
+        return 1
+    with open(args.out, "w") as stream:
+        stream.write(text[:start] + statement + text[end:])
+    print(f"{args.out}: SI of {flop}, flop {len(chain['flops']) // 2 + 1} of chain {args.chain}, tied to 0")
+    return 0
+
+
+def more_slvt(args):
+    """Turn RVT and LVT logic cells into their SLVT twins until the share is reached."""
+    with open(args.netlist) as stream:
+        text = stream.read()
+    cell = re.compile(r"^(\s*(?!TAPCELL|FILLER|DECAP)\w+_ASAP7_75t_)(R|L|SL)(\s)", re.MULTILINE)
+    flavours = [match.group(2) for match in cell.finditer(text)]
+    wanted = math.ceil(args.share / 100.0 * len(flavours)) - flavours.count("SL")
+    changed = 0
+
+    def swap(match):
+        nonlocal changed
+        if match.group(2) == "SL" or changed >= wanted:
+            return match.group(0)
+        changed += 1
+        return match.group(1) + "SL" + match.group(3)
+
+    text = cell.sub(swap, text)
+    with open(args.out, "w") as stream:
+        stream.write(text)
+    print(f"{args.out}: {changed} cells made SLVT, for {args.share:.1f}% of {len(flavours)}")
+    return 0 if changed else 1
+
+
+def open_gates(args):
+    """Hold the enable of every clock gate below the clock controllers high."""
+    with open(args.netlist) as stream:
+        text = stream.read()
+    count = 0
+
+    def tie(match):
+        nonlocal count
+        if "_occ." in match.group(2):
+            return match.group(0)
+        count += 1
+        return re.sub(r"\.ENA\s*\([^)]*\)", ".ENA(1'b1)", match.group(0))
+
+    text = re.sub(r"^(\s*ICG\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\([^;]*;", tie, text, flags=re.MULTILINE)
+    with open(args.out, "w") as stream:
+        stream.write(text)
+    print(f"{args.out}: {count} clock gates held open")
+    return 0 if count else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("drop-reset")
+    command.add_argument("--file", required=True, help="the RTL file to change")
+    command.add_argument("--signal", required=True)
+    command.add_argument("--out-dir", required=True)
+    command.add_argument("files", nargs="+", help="all RTL files, copied as they are")
+    command.set_defaults(run=drop_reset)
+    command = commands.add_parser("cut-chain")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--chain", type=int, default=3)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=cut_chain)
+    command = commands.add_parser("more-slvt")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--share", type=float, default=26.0, help="percent")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=more_slvt)
+    command = commands.add_parser("open-gates")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=open_gates)
+    args = parser.parse_args()
+    return args.run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
