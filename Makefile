@@ -8,6 +8,7 @@ THREADS ?= 8
 -include tb/bench.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include scripts/checks.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/wdd.toml

@@ -441,6 +441,9 @@ module wdd_tb;
 
   // Reset tracking
   int  core_reset_edges = 0;
+  // Outputs mean nothing until a reset has acted, since a netlist can start in any state
+  bit  core_reset_acted = 1'b0;
+  bit  chan_reset_acted = 1'b0;
   int  chan_reset_edges = 0;
   int  reg_reset_edges = 0;
   int  chan_reset_core_edges = 0;
@@ -790,6 +793,8 @@ module wdd_tb;
     chan_released = chan_rst_n && chan_reset_core_edges > 0;
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     chan_reset_core_edges = chan_rst_n ? 0 : chan_reset_core_edges + 1;
+    if (core_reset_edges >= 2)
+      core_reset_acted = 1'b1;
     if (core_rst_n && !core_armed) begin
       core_armed_edges++;
       if (core_armed_edges >= 3)
@@ -819,11 +824,11 @@ module wdd_tb;
         if (!awvalid[p] || !wvalid[p])
           fail($sformatf("port %0d: bench had no AW and W valid in the first cycle after release", p));
 
-      if (aw_handshake[p])
+      if (aw_handshake[p] && core_reset_acted)
         accept_aw(p);
-      if (w_handshake[p])
+      if (w_handshake[p] && core_reset_acted)
         accept_w(p);
-      if (bvalid[p] && bready[p])
+      if (bvalid[p] && bready[p] && core_reset_acted)
         accept_b(p);
       bvalid_held[p] = bvalid[p] && !bready[p];
       bid_held[p] = bid[p];
@@ -919,12 +924,15 @@ module wdd_tb;
 
   int chan_armed_edges = 0;
 
+
   always @(posedge chan_clk) begin : controller
     longint now;
 
     chan_cycle++;
     now = now_ps();
     chan_reset_edges = chan_rst_n ? 0 : chan_reset_edges + 1;
+    if (chan_reset_edges >= 2)
+      chan_reset_acted = 1'b1;
     if (chan_rst_n && !chan_armed) begin
       chan_armed_edges++;
       if (chan_armed_edges >= 3)
@@ -952,7 +960,7 @@ module wdd_tb;
         check_known(pc_valid[c] === 1'b1 && $isunknown(pc_data[c]), $sformatf("pc%0d_data", c));
       end
 
-      if (pc_valid[c] === 1'b1) begin
+      if (pc_valid[c] === 1'b1 && chan_reset_acted) begin
         if (chan_reset_edges >= 2)
           fail($sformatf("channel %0d: valid during channel reset", c));
         else begin
