@@ -5,12 +5,13 @@ patience = 3
 related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
+layout = "build/pnr"
 stage = "final"
 
 [files]
 synth = "build/synth/wdd.v"
-def = "build/pnr/$stage.def"
-gds = "build/pnr/final.gds"
+def = "$layout/$stage.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]

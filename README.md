@@ -1,0 +1,78 @@
+# Longyan-WDD
+
+Longyan-WDD is the HBM3 write data distributor of the training accelerator, one
+instance per four pseudo-channels. It takes 64-byte line writes on four AXI4
+write ports (`in0_` to `in3_`, 256-bit data, two-beat bursts, core clock
+1.0 GHz), hashes each line to a pseudo-channel with a programmable XOR fold,
+holds it in a three-line lookaside window per port, and moves one 32-byte beat
+per channel and cycle through a 4x4 crossbar into four 128-beat buffers, each
+built from five two-clock 128x64 register-file macros. The buffers are read on
+the 800 MHz channel clock and sent over credit links (`pc0_` to `pc3_`). An
+AXI4-Lite slave on a 500 MHz register clock sets the hash masks and credit
+limits and reads stall counters. Each of the three domains has an on-chip clock
+controller for scan shift and at-speed capture. The block is one flat level,
+`wdd`, in the ASAP7 kit.
+
+![Routed layout](doc/images/wdd_layout.png)
+
+The design is **not signed off**. The open items are listed below and in
+`signoff/pending`.
+
+## Targets and results
+
+Figures come from the commit named in the last column's run, at SS (0.63 V,
+100 C) with 5% OCV unless stated. Figures that rest on the macro's typical-only
+model carry its 10% derate and are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Ingress acceptance (`ingress_milli`) | 1000 | 1000 | bench, workload run |
+| Sustained drain (`drain_milli`) | 1000 | 1000 | bench, workload run |
+| Stall isolation (`isolation_milli`) | at least 900 | 950 (full buffers 1000, near-empty 950) | bench, workload run |
+| Random-address drain and isolation | reported | 902 and 880 | bench, random run |
+| Cells (estimate) | about 48,000 | 61,956 at `LOOKASIDE_DEPTH` 3 (52,494 at 2) | `runs/001-trial-synthesis.rst` |
+| Starting utilization | 54% | 54.0% | `scripts/check_floorplan.py` |
+| Outline | 1.5:1 | PENDING | floorplan log |
+| Setup and hold, three modes, SS and FF | no negative slack | PENDING | sign-off |
+| Clock insertion delay | 350 ps | PENDING | `scripts/clock_report.tcl` |
+| Clock skew per domain | 80 ps | PENDING | `scripts/clock_report.tcl` |
+| SLVT share of cells | at most 25% | PENDING | `scripts/vt_share.py` |
+| Idle to full standard-cell power, TT | at most 15% | PENDING | `scripts/idle_power.tcl` |
+| Static IR drop per rail | 3% | PENDING | sign-off |
+| Capture pulses per controller | exactly two | two, in each of the three domains | `make test-occ` |
+| Control outputs known after reset | none unknown | PENDING | `scripts/reset_xcheck.py` |
+| Scan shift through every chain | 8 chains | 8 of 8 | `scripts/scan_shift.py` |
+
+## Building
+
+Every result is rebuilt from the committed files and the installed tools.
+
+| Command | What it does |
+|---|---|
+| `make bench` | the self-checking testbench, eleven runs |
+| `make test-occ` | the clock controller testbench |
+| `make model` | the protocol model check (not in CI, about ten minutes) |
+| `make model-test` | self-test of the Python reference model |
+| `make synth` | synthesis at the slow corner |
+| `make place` | floorplan, power grid, scan flops, placement and chains |
+| `make layout` | clock trees, routing, ECO, GDS and views |
+| `make checks` | the project's own checks of the layout |
+| `make signoff` | the whole sign-off run |
+| `bash .ci/run` | the CI test: `make ci` |
+
+The tools that each step uses, with their versions, are listed in
+`tools/README.rst`. Sign-off needs the `signoff` command, which judges the
+project and is not part of it. `build/` may be a link to a cache folder.
+
+## Documents
+
+- `doc/plan.rst` is the specification with its floorplan, clocking and derived
+  sizes.
+- `doc/interface.rst` gives every port and register and the outcome wherever
+  requests meet.
+- `doc/design_review.rst` is the review table with the test or run for each
+  finding.
+- `doc/model_check.rst`, `doc/performance.rst` and `doc/verification.rst`
+  cover the protocol models, the cycle model and the testbench.
+- `runs/` holds the table of runs and a record of each run that decided
+  something.
