@@ -1,4 +1,4 @@
-# Layout stages up to placement. PNR and OPENROAD come from the tools include.
+# Layout stages from the floorplan to the hand-off views. PNR and OPENROAD come from the tools include.
 
 PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/wdd.v
@@ -6,11 +6,19 @@ FLOW_SDC ?= constraints/wdd_flow.sdc
 PNR_THREADS ?= 8
 export PNR_DIR NETLIST FLOW_SDC PNR_THREADS
 
+# The flow SDC sources the shared clock and interface files beside it
+SDC_FILES := $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))wdd_clocks.sdc $(dir $(FLOW_SDC))wdd_interfaces.sdc)
+
+VIEWS_DIR ?= build/views
+VIEW_MODELS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(VIEWS_DIR)/wdd_$(mode)_$(corner).lib))
+export VIEWS_DIR
+
 STAMPS := $(PNR_DIR)/stamps
 LOGS := $(PNR_DIR)/logs
 SETUP := flow/setup.tcl
+TIMING := flow/timing.tcl
 
-.PHONY: floorplan pdn scan place place_report place_image FORCE
+.PHONY: floorplan pdn scan place place_report place_image cts route gds eco views layout FORCE
 
 floorplan: $(PNR_DIR)/1_1_floorplan.def
 pdn: $(PNR_DIR)/1_2_pdn.def
@@ -18,6 +26,12 @@ scan: $(PNR_DIR)/1_3_scan.def
 place: $(PNR_DIR)/2_place.def $(PNR_DIR)/reports/place_summary.rpt $(PNR_DIR)/place.png
 place_report: $(PNR_DIR)/reports/place_summary.rpt
 place_image: $(PNR_DIR)/place.png
+cts: $(PNR_DIR)/3_cts.def
+route: $(PNR_DIR)/4_route.def
+eco: $(PNR_DIR)/5_eco.def
+gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+views: $(VIEWS_DIR)/wdd.lef $(VIEW_MODELS)
+layout: place cts route eco gds views
 
 # Content stamps
 #
@@ -30,12 +44,18 @@ $(STAMPS)/%.sum: FORCE
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/floorplan.sum: flow/floorplan.tcl $(SETUP) $(NETLIST) $(FLOW_SDC)
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl $(SETUP) $(NETLIST) $(SDC_FILES)
 $(STAMPS)/pdn.sum: flow/pdn.tcl $(SETUP) $(PNR_DIR)/1_1_floorplan.odb
 $(STAMPS)/scan.sum: flow/scan_replace.tcl $(SETUP) $(PNR_DIR)/1_2_pdn.odb
-$(STAMPS)/gplace.sum: flow/place.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/1_3_scan.odb
-$(STAMPS)/stitch.sum: flow/scan_stitch.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/2_1_gplace.odb
-$(STAMPS)/place_report.sum: flow/place_report.tcl $(SETUP) $(FLOW_SDC) $(PNR_DIR)/2_place.odb
+$(STAMPS)/gplace.sum: flow/place.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/1_3_scan.odb
+$(STAMPS)/stitch.sum: flow/scan_stitch.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/2_1_gplace.odb
+$(STAMPS)/place_report.sum: flow/place_report.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/2_place.odb
+$(STAMPS)/cts.sum: flow/cts.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(PNR_DIR)/2_place.odb
+$(STAMPS)/route.sum: flow/route.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(PNR_DIR)/3_cts.odb
+$(STAMPS)/eco.sum: flow/eco.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(PNR_DIR)/4_route.odb
+$(STAMPS)/gds.sum: flow/gds.py $(PNR_DIR)/final.def
+$(STAMPS)/final_image.sum: flow/image.tcl $(SETUP) $(PNR_DIR)/final.def
+$(STAMPS)/views.sum: flow/views.tcl $(SETUP) $(wildcard constraints/*.sdc) $(PNR_DIR)/final.odb
 $(STAMPS)/place_image.sum: flow/image.tcl $(SETUP) $(PNR_DIR)/2_place.def
 
 # A stage writes its database first and its DEF last
@@ -70,6 +90,50 @@ $(PNR_DIR)/2_place.def: $(STAMPS)/stitch.sum
 
 $(PNR_DIR)/reports/place_summary.rpt: $(STAMPS)/place_report.sum
 	$(call run_stage,flow/place_report.tcl,2_3_report)
+
+$(PNR_DIR)/3_cts.def: $(STAMPS)/cts.sum
+	$(call run_stage,flow/cts.tcl,3_cts)
+
+$(PNR_DIR)/4_route.def: $(STAMPS)/route.sum
+	$(call run_stage,flow/route.tcl,4_route)
+
+# The ECO stage always runs after routing and rewrites the final files,
+# whether it found anything to repair or not. Sign-off reads final.def.
+$(PNR_DIR)/5_eco.def: $(STAMPS)/eco.sum
+	$(call run_stage,flow/eco.tcl,5_eco)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.odb: $(PNR_DIR)/5_eco.def ;
+
+# The GDS is merged by KLayout from the routed DEF and the kit's cell GDS
+KLAYOUT ?= klayout
+$(PNR_DIR)/final.gds: $(STAMPS)/gds.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	GDS_DEF=$(PNR_DIR)/final.def GDS_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(KLAYOUT) -zz -r flow/gds.py < /dev/null > $(LOGS)/6_gds.log 2>&1 \
+	  && test -s $@ || (tail -30 $(LOGS)/6_gds.log; exit 1)
+
+$(PNR_DIR)/final.png: $(STAMPS)/final_image.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	  $(or $(OPENROAD),openroad -exit) flow/image.tcl < /dev/null > $(LOGS)/6_image.log 2>&1 \
+	  && test -s $@ || (tail -30 $(LOGS)/6_image.log; exit 1)
+
+# Views: the abstract with netlist, SDC and SPEF in one session, and each
+# timing model in a session of its own
+$(VIEWS_DIR)/wdd.lef: $(STAMPS)/views.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	VIEW=abstract $(PNR) flow/views.tcl < /dev/null > $(LOGS)/7_views_abstract.log 2>&1 \
+	  && test -s $@ || (tail -30 $(LOGS)/7_views_abstract.log; exit 1)
+
+$(VIEWS_DIR)/wdd_%.lib: $(STAMPS)/views.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	VIEW=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PNR) flow/views.tcl < /dev/null > $(LOGS)/7_views_$*.log 2>&1 \
+	  && test -s $@ || (tail -30 $(LOGS)/7_views_$*.log; exit 1)
 
 # The picture is drawn by openroad, which reads the DEF
 $(PNR_DIR)/place.png: $(STAMPS)/place_image.sum

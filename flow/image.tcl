@@ -12,7 +12,15 @@ foreach lef $cell_lefs {
 read_lef $macro_lef
 read_def $pnr_dir/$stage.def
 
-save_image -resolution 0.1 \
+# Microns per pixel, or as many as give the width asked for
+set resolution 0.1
+set width [env_or IMAGE_WIDTH 0]
+if {$width > 0} {
+  set die [[ord::get_db_block] getDieArea]
+  set resolution [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / $width}]
+}
+
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $image

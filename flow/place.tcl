@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 1_3_scan
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 
 global_placement \
   -timing_driven \

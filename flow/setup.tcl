@@ -28,45 +28,88 @@ foreach vt {R L SL} {
 set macro_master fakeregfile_128x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 
-# SS corner. The standard cells go first because the first library sets the time unit.
+# Liberty by corner: SS for setup, FF for hold. The standard cells go first
+# because the first library sets the time unit. The macro has a typical view
+# only, which serves both corners under its own derate.
 set lib_dir $platform_dir/lib/NLDM
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-  lappend liberty_files \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+proc corner_liberty {process} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  lappend files $::lib_dir/$::macro_master.lib
+  return $files
 }
-lappend liberty_files $lib_dir/$macro_master.lib
+set liberty_files [corner_liberty SS]
+set corner_process {slow SS fast FF}
+
+# The platform's own list, and the scan flops, clock gates and the flop
+# without a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set tap_master TAPCELL_ASAP7_75t_R
+
+# Fillers in each threshold flavour, since a row's implant follows its cells
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-proc read_liberty_files {} {
-  foreach lib $::liberty_files {
-    read_liberty $lib
+# With corners named, each gets its own Liberty set, else SS alone is read
+proc read_liberty_files {{corners {}}} {
+  if {[llength $corners] == 0} {
+    foreach lib $::liberty_files {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_liberty [dict get $::corner_process $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # Reopen the database of an earlier stage for timing work
-proc load_stage {db_name} {
+proc open_stage {db_name {corners {}}} {
   set db_file $::pnr_dir/$db_name.odb
   if {![file exists $db_file]} {
     error "$db_file is missing: run the stage that writes it first"
   }
-  read_liberty_files
+  read_liberty_files $corners
   read_db $db_file
-  read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc load_stage {db_name {corners {}}} {
+  open_stage $db_name $corners
+  read_sdc $::sdc_file
+}
+
+# Behind the tree, port budgets count from the mean clock arrival at the
+# registers, which the SDC reads off the timer. Parasitics must be in before.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {db_name} {
   write_db $::pnr_dir/$db_name.odb
   write_def $::pnr_dir/$db_name.def
+}
+
+proc save_stage_db {db_name} {
+  write_db $::pnr_dir/$db_name.odb
 }
 
 # Scan rules
