@@ -139,12 +139,15 @@ estimate_parasitics -placement
 # the register controller's own flops move with it. The same stages go in
 # front of the register mux's scan_clk input, so that scan_clk still
 # reaches the three domains at about the same time.
+# A stage is added while the miss exceeds half of one. Before the first
+# one is measured we take 18 ps, what a BUFx4 stage gave at SS.
 set core_latency [mean_register_latency core_clk]
 set reg_latency [mean_register_latency reg_clk]
 set reg_port_net [[$block findBTerm reg_clk] getNet]
 set delay_cell BUFx4_ASAP7_75t_SL
+set stage_estimate 18.0
 set stages 0
-set step 0.0
+set step $stage_estimate
 while {$core_latency - $reg_latency > $step / 2.0} {
   set before $reg_latency
   insert_buffer -net [$reg_port_net getName] -buffer_cell $delay_cell \
@@ -180,10 +183,10 @@ puts [format "register tree: %d delay stages, mean %.1f ps against %.1f ps for c
 # controller takes their clock pins off its output, the tree builder builds
 # that net alone, and delay stages in front of the buffer then bring the
 # macros' mean arrival to the registers' mean less the lead. An early macro
-# clock saves delay cells on the 1,600 macro inputs with their 50 ps hold,
-# and the 80 ps skew limit, less the tree's own spread and the derates,
-# leaves about 30 ps for it.
-set macro_lead 30.0
+# clock saves delay cells on the 1,600 macro inputs with their 50 ps hold.
+# The core tree alone spreads over 67 ps at SS with its derates, so the
+# 80 ps skew limit leaves about 15 ps for the lead (30 ps gave 91 ps).
+set macro_lead 15.0
 set macro_domain {wclk core_clk rclk chan_clk}
 set report [open $report_dir/cts_macro_clocks.rpt w]
 puts $report [format "%-6s %-9s %8s %8s %8s %8s %6s" pin clock registers target mean spread stages]
@@ -228,7 +231,7 @@ foreach {pin clock} $macro_domain {
   set target [expr {[mean_register_latency $clock] - $macro_lead}]
   lassign [macro_latency $loads $clock] mean spread
   set stages 0
-  set step 0.0
+  set step $stage_estimate
   set front $root_buffer
   while {$target - $mean > $step / 2.0} {
     set before $mean

@@ -18,8 +18,11 @@ balances the gated branches through the 16 root gates, which are moved
 beside their mux first. After the tree ``scan_clk`` gets a port buffer. The
 register tree (131 ps from its mux) gets six BUFx4 stages behind the mux to
 meet the core tree. The macros of each domain get a tree of their own from
-a buffer at the mux, built by a second call on that net alone, with one
-delay stage to lead the registers by about 30 ps.
+a buffer at the mux, built by a second call on that net alone, with delay
+stages in front of it so that they lead the registers. A lead of 30 ps took
+the core skew to 91 ps, so the stage aims at 15 ps. The write clocks then
+get one stage and lead by 14 ps, and the read clocks, whose tree is late
+already, lead by 16 ps with none.
 
 For one pass the controllers' own flops were held off too and joined their
 pulse gate's clock pin after the tree, which took the 273 ps off the
