@@ -101,4 +101,12 @@ take the most), 2,199 on scan inputs and 1,594 on macro inputs. On a scan
 input a QN drives the next SI with no logic between, and the two flops
 often hang on different leaves, which differ by up to 45 ps at FF.
 Stitching the chains in the order of the tree's leaves would need fewer.
-Sign-off has not yet been run on this layout.
+Sign-off's slack and electrical groups were run on the last pass. Slack
+passed in all 63 items, with 32.0 ps of setup and 8.8 ps of hold, within
+3 ps and 1 ps of the ECO's own figures. Electrical failed on port buffers::
+
+  fail port_buffers: 308 ports meet logic with no buffer or pad between:
+  core_rst_n, csr_araddr[2], csr_araddr[3], csr_araddr[4], csr_araddr[5] and 303 more
+
+The flow puts no buffer on the ports. That belongs before global
+placement and has not been done yet.
