@@ -1,0 +1,53 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is the worst over the clocks at
+SS for setup and at FF for hold (at SS before the clock tree), in ps.
+Overflow is global-route overflow in derated tracks, with the tracks short of
+real capacity after the slash. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001 trial synthesis, depth 2
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 7,585
+   * - 001 trial synthesis, depth 3
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 8,986
+   * - 002 first placement
+     - global placement
+     - +19.6
+     - 0
+     - +15.2 (SS)
+     - 156
+     - -
+     - 10,650
+   * - 012 first routed pass
+     - ECO after detailed route
+     - +29.0
+     - 0
+     - +8.0
+     - 129 / 0
+     - 0 (router)
+     - 11,312
+
+The records in this folder give the cause and fix behind each run.
