@@ -256,6 +256,108 @@ close $report
 detailed_placement
 estimate_parasitics -placement
 
+# Scan chains by clock leaf
+#
+# A QN drives the next SI with no logic between, so two neighbours in a
+# chain that hang on different leaves need hold cells for the skew between
+# the leaves. Each chain keeps its flops, ports and length, and its flops
+# are chained again leaf by leaf, the leaves in the order in which the
+# location walk first reached them. Each SI then hangs on the QN net
+# itself, and the repair buffers that led to an SI before are removed
+# where nothing else is left behind them.
+proc scan_load {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list [$iterm getInst] {}]
+    }
+  }
+  if {$depth > 3} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        lassign $found flop repeaters
+        return [list $flop [concat [list $inst] $repeaters]]
+      }
+    }
+  }
+  return ""
+}
+
+set chain_file $report_dir/scan_chains.rpt
+set chain_lines [split [string trimright [read [set stream [open $chain_file]]]] \n]
+close $stream
+set regrouped 0
+set removed 0
+set crossings_before 0
+set crossings_after 0
+set new_lines [list [lindex $chain_lines 0]]
+foreach line [lrange $chain_lines 1 end] {
+  lassign $line index domain length
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set head [[[lindex [[$port getNet] getITerms] 0] getInst] findITerm Y]
+  set net [$head getNet]
+  set members {}
+  set repeaters {}
+  while {[set found [scan_load $net]] ne ""} {
+    lassign $found inst on_the_way
+    lappend members $inst
+    lappend repeaters {*}$on_the_way
+    set net [[$inst findITerm QN] getNet]
+  }
+  set gate [$block findInst scan_out_gate_$index]
+  if {[llength $members] != $length || [[$gate findITerm A] getNet] ne $net} {
+    puts "chain $index: walk ends after [llength $members] of $length flops, left in its order"
+    lappend new_lines $line
+    continue
+  }
+
+  set leaves [dict create]
+  set previous ""
+  foreach inst $members {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $inst
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings_before
+    }
+    set previous $leaf
+  }
+  set order [concat {*}[dict values $leaves]]
+  incr crossings_after [expr {[dict size $leaves] - 1}]
+
+  set previous_net [$head getNet]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  set last [lindex $order end]
+  if {[is_sync_first_stage $last]} {
+    error "chain $index would end on the first stage of a synchronizer"
+  }
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect $previous_net
+  foreach inst [lreverse $repeaters] {
+    set out [[$inst findITerm Y] getNet]
+    if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  lappend new_lines [format "%-5d %-6s %6d  %s / %s" $index $domain $length \
+    [plain_name [lindex $order 0]] [plain_name $last]]
+  incr regrouped
+}
+set stream [open $chain_file w]
+puts $stream [join $new_lines \n]
+close $stream
+puts "scan chains by leaf: $regrouped chains, leaf changes along the chains $crossings_before before, $crossings_after after, $removed repair buffers removed"
+
 # Port budgets behind the tree
 read_constraints_after_tree
 estimate_parasitics -placement
@@ -272,10 +374,7 @@ repair_timing -setup -verbose
 # are freed for this repair only. At FF an HB4xp67 gives 34 ps in 0.102 um2
 # against 13 ps in 0.073 um2 for a BUFx2, and the pin channels must take
 # one or more of them for each of the 1,600 macro inputs.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -verbose
-set_dont_use $hold_cells
+repair_hold 10 -verbose
 
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_placement_check.rpt

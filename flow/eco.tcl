@@ -72,10 +72,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   # port budgets may still move. With the tree's 10 ps, one end 1.3 ps
   # short brought 1,908 delay cells for 182 ends under the margin.
   if {$hold_slack < 0} {
-    set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 3
-    set_dont_use $hold_cells
+    repair_hold 3
   }
   detailed_placement
   global_route -end_incremental -verbose
@@ -85,6 +82,12 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   filler_placement $filler_cells
   global_connect
   check_placement -verbose -report_file_name $report_dir/eco_placement_check.rpt
+}
+
+# Port buffers, the clock ports' tree roots included
+set missing [unbuffered_ports]
+if {[llength $missing] > 0} {
+  error "[llength $missing] ports meet logic with no buffer: [lrange $missing 0 9]"
 }
 
 # Files of the block after the ECO, before extraction drops the router's
@@ -115,6 +118,7 @@ if {$changed} {
 set report [open $report_dir/eco_timing.rpt w]
 puts $report $summary
 close $report
+report_check_types -max_slew -max_capacitance -violators >> $report_dir/eco_timing.rpt
 puts $summary
 if {$drc_count != 0} {
   error "the ECO leaves $drc_count router violations"

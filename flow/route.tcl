@@ -95,10 +95,7 @@ estimate_parasitics -global_routing
 set summary [timing_summary "after global route"]
 global_route -start_incremental
 repair_timing -setup
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
+repair_hold 5
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -verbose -allow_congestion \
   -congestion_report_file $report_dir/route_congestion.rpt]
@@ -173,6 +170,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $t
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $timing_file
 report_checks -path_delay max -scenes slow -group_path_count 1 -fields {slew cap fanout} >> $timing_file
 report_checks -path_delay min -scenes fast -group_path_count 1 -fields {slew cap fanout} >> $timing_file
+report_check_types -max_slew -max_capacitance -violators >> $timing_file
 clock_report $report_dir/route_clocks.rpt
 puts $summary
 

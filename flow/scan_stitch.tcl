@@ -170,7 +170,9 @@ proc remove_dead_drivers {net} {
 }
 
 set scan_out_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-set test_mode_net [port_net test_mode]
+# The gates take test_mode behind its port buffer
+set test_mode_buffer [[lindex [[port_net test_mode] getITerms] 0] getInst]
+set test_mode_net [[$test_mode_buffer findITerm Y] getNet]
 
 set report [open $report_dir/scan_chains.rpt w]
 puts $report [format "%-5s %-6s %6s  %-s" chain domain flops "first / last"]
@@ -219,6 +221,33 @@ close $report
 set report [open $report_dir/scan_chains.rpt]
 puts [read $report]
 close $report
+
+# Scan port buffers
+#
+# The scan ports only now drive or read cells, so they get their buffers
+# here, at the pin. The legalizer below finds them a row nearby.
+set core [$block getCoreArea]
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$::core xMin]), [$::core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$::core yMin]), [$::core yMax])}]
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_input_buffer \
+    -location [pin_location $bterm] -buffer_name scan_in_buffer -net_name scan_in_buffered
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_output_buffer \
+    -location [pin_location $bterm] -buffer_name scan_out_buffer -net_name scan_out_buffered
+}
+
+set missing [unbuffered_ports {core_clk chan_clk reg_clk scan_clk}]
+if {[llength $missing] > 0} {
+  error "[llength $missing] ports meet logic with no buffer: [lrange $missing 0 9]"
+}
+hold_port_nets {core_clk chan_clk reg_clk scan_clk}
 
 # Slew, load and fanout repair on the stitched netlist, then legal places
 estimate_parasitics -placement

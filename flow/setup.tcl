@@ -149,3 +149,51 @@ proc scan_twin {master_name} {
   }
   return ""
 }
+
+# Port buffers
+#
+# Every port that switches must meet exactly one buffer on its side of the
+# pin. Returns the ports that do not, leaving out those named in skip and
+# inputs that nothing reads.
+set port_input_buffer BUFx2_ASAP7_75t_R
+set port_output_buffer BUFx4_ASAP7_75t_R
+
+proc is_buffer_master {master} {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+proc unbuffered_ports {{skip {}}} {
+  set missing {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[lsearch -exact $skip $name] >= 0 || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 && [$bterm getIoType] eq "INPUT"} {
+      continue
+    }
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1
+        || ![is_buffer_master [[[lindex $iterms 0] getInst] getMaster]]} {
+      lappend missing $name
+    }
+  }
+  return $missing
+}
+
+# Timing-driven placement and repair swap some port buffers for inverter
+# pairs, so the net between each pin and its buffer is held once it is made.
+proc hold_port_nets {{skip {}}} {
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [lsearch -exact $skip [$bterm getName]] < 0
+        && [$bterm getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+    }
+  }
+}

@@ -151,3 +151,31 @@ proc violation_count {file_name} {
   close $in
   return $count
 }
+
+# Hold repair with the HB delay cells, then slew and load behind them
+#
+# A hold cell is a weak driver, and the repair may hang one in front of
+# pins far apart. One HB1 drove the waddr pins of two macros a quad apart
+# at 374 ps once routed, against the 320 ps limit. The hold cells are held
+# while slew and load are repaired, so that the repair buffers behind them
+# and never swaps them for faster cells. The 20 % slew margin covers what
+# routing and extraction add to the estimate.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $::hold_cells
+
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
