@@ -47,23 +47,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 #
-# M6 straps lie midway between M8 straps, so that the via stacks from M5 to
-# M8 and from M6 to M9 never land on a strap of the other net. Stacks
-# through V6 and V8 get a wider cut pitch, because pdngen's own step breaks
-# the kit's cut spacing there.
+# Each strap layer connects only to the layers next to it, so that no via
+# stack leaves wide landing pads on M6 or M7 (the deck caps their width
+# across the layer's direction at 640 nm). M7 straps join M6 to the M8/M9
+# mesh. V6 and V8 arrays get a wider cut pitch than pdngen's own, which
+# breaks the kit's cut spacing there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 4.356
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 6.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid: two M5 straps of each net over every macro's M4 stripes
@@ -72,7 +74,6 @@ define_pdn_grid -name buffer_macros -voltage_domains CORE -macro \
 add_pdn_stripe -grid buffer_macros -layer M5 -width 0.216 -spacing 1.874 -pitch 4.18 -offset 0.9
 add_pdn_connect -grid buffer_macros -layers {M4 M5}
 add_pdn_connect -grid buffer_macros -layers {M5 M6}
-add_pdn_connect -grid buffer_macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 
