@@ -83,6 +83,9 @@ def trace_chains(path):
                         found.append(("flop", cell, inverted))
                     elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
                         front.append((pins["Y"], inverted ^ (1 if INVERTER.match(master) else 0)))
+                    elif pin == "A" and cell.lstrip("\\").startswith("scan_out_gate_") and "Y" in pins:
+                        # the AND with test_mode in front of each scan output
+                        front.append((pins["Y"], inverted))
             front = []
             if len(found) != 1:
                 where = chain["flops"][-1] if chain["flops"] else f"scan_in[{index}]"
