@@ -32,16 +32,16 @@ model carry its 10% derate and are estimates.
 | Random-address drain and isolation | reported | 902 and 880 | bench, random run |
 | Cells (estimate) | about 48,000 | 61,956 at `LOOKASIDE_DEPTH` 3 (52,494 at 2) | `runs/001-trial-synthesis.rst` |
 | Starting utilization | 54% | 54.0% | `scripts/check_floorplan.py` |
-| Outline | 1.5:1 | PENDING | floorplan log |
+| Outline | 1.5:1, long edges north and south | core 210.8 x 139.6 um (1.51:1), die 215.1 x 143.9 um | floorplan log |
 | Setup and hold, three modes, SS and FF | no negative slack | PENDING | sign-off |
-| Clock insertion delay | 350 ps | PENDING | `scripts/clock_report.tcl` |
-| Clock skew per domain | 80 ps | PENDING | `scripts/clock_report.tcl` |
-| SLVT share of cells | at most 25% | PENDING | `scripts/vt_share.py` |
-| Idle to full standard-cell power, TT | at most 15% | PENDING | `scripts/idle_power.tcl` |
+| Clock insertion delay | 350 ps | 270.9 (core), 293.8 (chan), 254.6 (reg) ps | `make checks` |
+| Clock skew per domain | 80 ps | 63.3 (core), 56.9 (chan), 22.4 (reg) ps | `make checks` |
+| SLVT share of cells | at most 25% | 2.3% (1,679 of 74,489) | `make checks` |
+| Idle to full standard-cell power, TT | at most 15% | **19.8%** (8.6 of 43.5 mW), open | `make checks` |
 | Static IR drop per rail | 3% | PENDING | sign-off |
 | Capture pulses per controller | exactly two | two, in each of the three domains | `make test-occ` |
-| Control outputs known after reset | none unknown | PENDING | `scripts/reset_xcheck.py` |
-| Scan shift through every chain | 8 chains | 8 of 8 | `scripts/scan_shift.py` |
+| Control outputs known after reset | none unknown | none, RTL and netlist | `make checks` |
+| Scan shift through every chain | 8 chains | 8 of 8, lengths 340 to 3,416 | `make checks` |
 
 ## Building
 
