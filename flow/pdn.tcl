@@ -68,12 +68,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid: two M5 straps of each net over every macro's M4 stripes
+# Macro grid
+#
+# Each macro draws 3 mW through its own M4 stripes, so it gets a local stack
+# of its own: two M5 straps of each net over the stripes, M6 straps across
+# them and M7 straps up to the M8 mesh, every layer joined to its neighbour.
 define_pdn_grid -name buffer_macros -voltage_domains CORE -macro \
   -cells $macro_master -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid buffer_macros -layer M5 -width 0.216 -spacing 1.874 -pitch 4.18 -offset 0.9
+add_pdn_stripe -grid buffer_macros -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid buffer_macros -layer M7 -width 0.544 -spacing 1.546 -pitch 4.18 -offset 1.2
 add_pdn_connect -grid buffer_macros -layers {M4 M5}
 add_pdn_connect -grid buffer_macros -layers {M5 M6}
+add_pdn_connect -grid buffer_macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid buffer_macros -layers {M7 M8}
 
 pdngen
 
