@@ -50,4 +50,21 @@ real capacity after the slash. Area is standard-cell area without macros.
      - 0 (router)
      - 11,312
 
+   * - 013 port buffers, scan order by leaf
+     - ECO, whole sign-off (020)
+     - +25.5
+     - 0
+     - +7.1
+     - 60 / 0
+     - 0 (router and deck)
+     - 58.1% of core (cells and macros)
+   * - 020 macro power grid
+     - ECO, sign-off power, drop, DRC
+     - +15.6 (flow's extraction)
+     - 0
+     - +6.6
+     - -
+     - 0 (router and deck)
+     - -
+
 The records in this folder give the cause and fix behind each run.
