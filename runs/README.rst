@@ -68,3 +68,13 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
 
 The records in this folder give the cause and fix behind each run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f42331d. By then the bench passed all eleven
+runs, sign-off's coverage (90% of lines and branches) and mutant bars were
+met, and the two RTL changes that the first layouts called for were in: the
+buffer's ``core_running`` flag driven from a flop before it crosses to
+``chan_clk`` (crossing check) and a reset on ``bresp`` (four-state reset
+check).
