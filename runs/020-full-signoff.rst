@@ -68,3 +68,16 @@ setup +15.6 ps and hold +6.6 ps by the flow's own extraction, and
 That grid is the one committed. The whole run has not been repeated on it,
 so the timing, logic and function groups above stand for the layout of run
 013, whose netlist and timing the new macro grid does not change.
+
+Not finished
+------------
+
+The run's remaining checks (clocks, sdc, constrained, exceptions, rtl,
+goals and record) were still running after 95 minutes: the exception audit
+of the func and capture modes at SS takes one core each and had not ended,
+so no verdict was given and ``runs/signoff.csv`` was not written. The early
+run on the placed design of the same constraints (CI, on a clone) passed
+sdc (32 of 32), constrained (26 of 26) and exceptions (3 of 3). The clocks
+check has not yet finished on any layout, and the project's own clock script
+stands for it: insertion 270.9, 293.8 and 254.6 ps and skew 63.3, 56.9 and
+22.4 ps at SS, against 350 and 80.
