@@ -956,11 +956,14 @@ controller's pulse gate and clock mux before it fans out. Below the mux sit
 the units' clock gates, close to the root, and buffer levels then fan out to
 about 20 registers per leaf. We first planned one gate per port window, per
 B queue, per slice crossbar stage, per slice write side and per egress
-datapath. The RTL as built has 16: the window gate and the B-queue gate of
+datapath. The RTL first had 16: the window gate and the B-queue gate of
 each port and the gate of each crossbar slice on ``core_clk``, and the
-output-register gate of each egress on ``chan_clk``. The register tree has
-none. These gates are meant to hold idle power under 15% of full load, and
-the ratio has not been measured yet. ``scan_clk`` is buffered at its pin and
+output-register gate of each egress on ``chan_clk``. With them the
+idle-to-full ratio measured 19.8% on the first routed layout (runs/020), so
+16 more followed after the RTL freeze (runs/022): the entry-address gate of
+each port on ``core_clk``, and on ``chan_clk`` the read-data gate of each
+buffer and the mask-copy and stall-counter gates of each egress. The
+register tree has none. ``scan_clk`` is buffered at its pin and
 fans out to the three muxes, and below them it shares each functional tree.
 
 The budget below comes from the SS Liberty (0.63 V, 100 C) with SLVT clock

@@ -31,6 +31,7 @@ module wdd_channel_buffer
 
   input  logic              chan_clk,
   input  logic              chan_rst_n,
+  input  logic              test_mode,
   input  logic              rd_issue,
   output logic              rd_available,
   output logic              rd_valid,
@@ -309,6 +310,21 @@ module wdd_channel_buffer
     if (issue_accept) begin
       issue_addr <= read_ptr[6:0];
     end
+  end
+
+  // Read-data register. Its clock runs only for a word from the macros,
+  // since it was the largest share of idle power, and test_mode opens the
+  // gate for shift and capture.
+  logic read_clk;
+
+  wdd_clock_gate u_read_gate (
+    .clk         (chan_clk),
+    .enable      (macro_valid),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (macro_valid) begin
       rd_word <= macro_word;
     end

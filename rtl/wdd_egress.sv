@@ -133,19 +133,38 @@ module wdd_egress
   assign pipeline_empty = !issue_stage1 && !issue_stage2 && !rd_valid;
 
   // Mask copy. Issue stops while a load is requested, and the masks change
-  // only once the beats already read have passed the rebuild.
+  // only once the beats already read have passed the rebuild. The copy's
+  // clock runs only in reset and for a load, since the masks change seldom
+  // and were a large share of idle power.
   logic [LINE_W-3:0] select0;
   logic [LINE_W-3:0] select1;
+  logic              mask_load;
+  logic              mask_clk;
+
+  assign mask_load = load_seen && !load_ack && pipeline_empty;
+
+  wdd_clock_gate u_mask_gate (
+    .clk         (chan_clk),
+    .enable      (mask_load || !chan_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (!chan_rst_n) begin
+      select0 <= '0;
+      select1 <= '0;
+    end else begin
+      select0 <= load_select0;
+      select1 <= load_select1;
+    end
+  end
 
   always_ff @(posedge chan_clk) begin
     if (!chan_rst_n) begin
-      select0     <= '0;
-      select1     <= '0;
       masks_valid <= 1'b0;
       load_ack    <= 1'b0;
-    end else if (load_seen && !load_ack && pipeline_empty) begin
-      select0     <= load_select0;
-      select1     <= load_select1;
+    end else if (mask_load) begin
       masks_valid <= 1'b1;
       load_ack    <= 1'b1;
     end else if (!load_seen) begin
@@ -153,20 +172,36 @@ module wdd_egress
     end
   end
 
-  // Stall counter, sent across in Gray code
+  // Stall counter, sent across in Gray code. The count and its Gray copy
+  // change only on a stall, and their clock runs only then and in reset,
+  // since they were a large share of idle power.
   logic        stall_seen;
   logic [31:0] stall_count;
   logic [31:0] stall_count_next;
+  logic        stall_clk;
 
-  assign stall_count_next = stall_count + 32'(stall_seen && (stall_count != '1));
+  assign stall_count_next = (stall_count == '1) ? stall_count : stall_count + 32'd1;
 
   always_ff @(posedge chan_clk) begin
     if (!chan_rst_n) begin
-      stall_seen       <= 1'b0;
+      stall_seen <= 1'b0;
+    end else begin
+      stall_seen <= rd_available && !credit_available;
+    end
+  end
+
+  wdd_clock_gate u_stall_gate (
+    .clk         (chan_clk),
+    .enable      (stall_seen || !chan_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (stall_clk)
+  );
+
+  always_ff @(posedge stall_clk) begin
+    if (!chan_rst_n) begin
       stall_count      <= '0;
       stall_count_gray <= '0;
     end else begin
-      stall_seen       <= rd_available && !credit_available;
       stall_count      <= stall_count_next;
       stall_count_gray <= stall_count_next ^ (stall_count_next >> 1);
     end

@@ -329,7 +329,19 @@ module wdd_ingress
     .pc      (aw_channel)
   );
 
-  always_ff @(posedge core_clk) begin
+  // Entry address fields. The clock runs only while an AW is taken into an
+  // entry, since these registers were a large share of idle power, and
+  // test_mode opens the gate for shift and capture.
+  logic entry_clk;
+
+  wdd_clock_gate u_entry_gate (
+    .clk         (core_clk),
+    .enable      (aw_valid),
+    .test_enable (test_mode),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (aw_valid && aw_entry[entry]) begin
         entry_supported[entry] <= shape_ok;
