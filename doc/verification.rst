@@ -184,12 +184,13 @@ threads.
      - S3
      - 2.5
    * - starve
-     - Channel 2 gets no credit for 1,000 channel clocks. The others keep
-       sending until every window holds only channel 2 lines,
-       ``STALL_COUNT2`` rises by the stalled clocks (within 8), the other
-       counters stay, and every port takes lines again when credit returns.
+     - Each channel in turn, from 0 to 3, gets no credit for 1,000 channel
+       clocks. The others keep sending until every window holds only lines
+       for the starved channel. Its ``STALL_COUNTn`` must rise by the
+       stalled clocks (within 8) and the other three by 2 at most, and
+       every port takes lines again when credit returns.
      - R14
-     - 2.5
+     - 8.0
    * - registers
      - Reset values, field widths, byte strobes, read-only registers,
        address bits 1:0 ignored, unmapped addresses (SLVERR, data 0), the

@@ -2211,57 +2211,61 @@ module wdd_tb;
     longint want;
     longint rise;
     int accepted [PORTS];
-    const int starved = 2;
 
     set_up(SELECT0, SELECT1, 16, 16, 3);
     streams(MODE_SEQUENTIAL);
     wait_core(300);
-    for (int c = 0; c < CHANNELS; c++)
-      read_register(REG_STALL_COUNT0 + 8'(4 * c), stall_before[c]);
 
-    @(negedge chan_clk);
-    start = beats_out;
-    withhold[starved] = 1'b1;
-    wait_chan(1000);
-    stall_begin = last_beat_cycle[starved];
-    for (int c = 0; c < CHANNELS; c++)
-      progress[c] = beats_out[c] - start[c];
-    for (int c = 0; c < CHANNELS; c++)
-      if (c != starved && progress[c] < 100)
-        fail($sformatf("channel %0d sent only %0d beats while channel %0d starved", c, progress[c], starved));
-    depth = starved_depth(pending_beats(starved));
-    if (depth == 0)
-      fail($sformatf("after 1000 starved clocks channel %0d owes %0d beats, not a full buffer and full windows",
-                     starved, pending_beats(starved)));
-    for (int c = 0; c < CHANNELS; c++)
-      if (c != starved && pending_beats(c) != 0)
-        fail($sformatf("channel %0d owes %0d beats while every window should hold channel %0d lines",
-                       c, pending_beats(c), starved));
-    withhold[starved] = 1'b0;
-    while (last_credit_cycle[starved] <= stall_begin)
+    // Each channel in turn
+    for (int starved = 0; starved < CHANNELS; starved++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        read_register(REG_STALL_COUNT0 + 8'(4 * c), stall_before[c]);
+
       @(negedge chan_clk);
-    stall_end = last_credit_cycle[starved];
+      start = beats_out;
+      withhold[starved] = 1'b1;
+      wait_chan(1000);
+      stall_begin = last_beat_cycle[starved];
+      for (int c = 0; c < CHANNELS; c++)
+        progress[c] = beats_out[c] - start[c];
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != starved && progress[c] < 100)
+          fail($sformatf("channel %0d sent only %0d beats while channel %0d starved", c, progress[c], starved));
+      depth = starved_depth(pending_beats(starved));
+      if (depth == 0)
+        fail($sformatf("after 1000 starved clocks channel %0d owes %0d beats, not a full buffer and full windows",
+                       starved, pending_beats(starved)));
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != starved && pending_beats(c) != 0)
+          fail($sformatf("channel %0d owes %0d beats while every window should hold channel %0d lines",
+                         c, pending_beats(c), starved));
+      withhold[starved] = 1'b0;
+      while (last_credit_cycle[starved] <= stall_begin)
+        @(negedge chan_clk);
+      stall_end = last_credit_cycle[starved];
 
-    // Recovery
-    accepted = aw_count;
-    wait_core(500);
-    for (int p = 0; p < PORTS; p++)
-      if (aw_count[p] - accepted[p] < 20)
-        fail($sformatf("port %0d accepted only %0d lines after credit returned", p, aw_count[p] - accepted[p]));
-    for (int c = 0; c < CHANNELS; c++)
-      read_register(REG_STALL_COUNT0 + 8'(4 * c), stall_after[c]);
+      // Recovery
+      accepted = aw_count;
+      wait_core(500);
+      for (int p = 0; p < PORTS; p++)
+        if (aw_count[p] - accepted[p] < 20)
+          fail($sformatf("port %0d accepted only %0d lines after credit returned to channel %0d",
+                         p, aw_count[p] - accepted[p], starved));
+      for (int c = 0; c < CHANNELS; c++)
+        read_register(REG_STALL_COUNT0 + 8'(4 * c), stall_after[c]);
 
-    // The counter runs from the limit being reached, about three clocks before the last beat
-    // shows, until the first returned credit is seen
-    want = stall_end - stall_begin + 3;
-    note($sformatf("STALL_COUNT%0d rose by %0d over a %0d-clock stall, window depth %0d",
-                   starved, stall_after[starved] - stall_before[starved], want, depth));
-    rise = longint'(stall_after[starved]) - longint'(stall_before[starved]);
-    if (rise < want - 8 || rise > want + 8)
-      fail($sformatf("STALL_COUNT%0d rose by %0d, expected about %0d", starved, stall_after[starved] - stall_before[starved], want));
-    for (int c = 0; c < CHANNELS; c++)
-      if (c != starved && stall_after[c] - stall_before[c] > 2)
-        fail($sformatf("STALL_COUNT%0d rose by %0d on a channel with credit", c, stall_after[c] - stall_before[c]));
+      // The counter runs from the limit being reached, about three clocks before the last beat
+      // shows, until the first returned credit is seen
+      want = stall_end - stall_begin + 3;
+      note($sformatf("STALL_COUNT%0d rose by %0d over a %0d-clock stall, window depth %0d",
+                     starved, stall_after[starved] - stall_before[starved], want, depth));
+      rise = longint'(stall_after[starved]) - longint'(stall_before[starved]);
+      if (rise < want - 8 || rise > want + 8)
+        fail($sformatf("STALL_COUNT%0d rose by %0d, expected about %0d", starved, stall_after[starved] - stall_before[starved], want));
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != starved && stall_after[c] - stall_before[c] > 2)
+          fail($sformatf("STALL_COUNT%0d rose by %0d on a channel with credit", c, stall_after[c] - stall_before[c]));
+    end
     finish_traffic("starve");
   endtask
 
