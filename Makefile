@@ -42,5 +42,10 @@ equiv-place: build/pnr/2_place.v
 
 ci: model-test signoff-function place equiv-place early check-floorplan
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/wdd
+# From a clean checkout: synthesis, layout to GDS and views, the project's own
+# checks and the whole sign-off run. Both verdicts are shown before make stops.
+signoff: layout
+	status=0; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/wdd || status=1; \
+	exit $$status
