@@ -96,9 +96,8 @@ Runs
 ----
 
 The review rows are those of the design review. The last column is the
-simulated time of each run. In Verilator the eleven runs take about 1.1 s of
-wall time together, after a build of about two and a half minutes on 4
-threads.
+simulated time of each run. In Verilator the eleven runs take about 1.3 s of
+wall time together, and in the four-state simulator about 4 s.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +279,9 @@ controllers with a short gap, three pulses, an open gate, a mux that ignores
 later were seen to fail on a copy of the RTL with a fault planted in turn: an
 OKAY given once both beats are in the window, a B-queue place marked ready
 by another line's drop, one place's SLVERR flag rewritten by every later AW,
-a register address taken again after its handshake and a 40-line B queue.
+a register address taken again after its handshake and a 40-line B queue,
+and in egress 3 a stall-count bit held at 0 and a bit of the next count
+held at 1.
 
 Status
 ------
@@ -289,9 +290,7 @@ Against the RTL as committed, all eleven runs pass in Verilator and in the
 four-state simulator, which print the same lines. A port may take the first
 W beat of a line ahead of its AW, as the specification allows, and each run
 ends with a note of how many beats came early. The figures above are
-measured in these runs. ``make bench-sim`` stops at once, because the tool
-include does not define ``SIM_RUN`` yet, so the four-state runs were started
-by hand with the same files and plusargs.
+measured in these runs.
 
 In reg_reset, a register reset in the cycle after a ``CREDIT_LIMIT0`` write
 was taken, before its response, leaves the old limit in use, and the bench

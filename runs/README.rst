@@ -66,6 +66,22 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - -
+   * - 021 clock gates from synthesis (dropped)
+     - views, project checks
+     - +17.6 (flow's extraction)
+     - 0
+     - +5.1
+     - -
+     - 0 (router)
+     - -
+   * - 022 clock gates in the RTL
+     - views, whole sign-off (023)
+     - +38.9
+     - 0
+     - +2.8
+     - 62 / 0
+     - 0 (router)
+     - 58.3% of core (cells and macros)
 
 The records in this folder give the cause and fix behind each run.
 
@@ -78,3 +94,9 @@ met, and the two RTL changes that the first layouts called for were in: the
 buffer's ``core_running`` flag driven from a flop before it crosses to
 ``chan_clk`` (crossing check) and a reset on ``bresp`` (four-state reset
 check).
+
+One RTL change came after the freeze, at commit 314ac6e, for the idle-power
+check (19.8% against the limit of 15% on the layout of run 013): clock gates
+on the buffers' read-data registers, the ports' entry addresses and the
+egress mask copies and stall counters (run 022). The bench, coverage and
+mutant checks were run again on it.
