@@ -4,7 +4,7 @@ PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/wdd.v
 FLOW_SDC ?= constraints/wdd_flow.sdc
 PNR_THREADS ?= 8
-export PNR_DIR NETLIST FLOW_SDC PNR_THREADS
+export PNR_DIR NETLIST FLOW_SDC PNR_THREADS FLOW_HOME
 
 # The flow SDC sources the shared clock and interface files beside it
 SDC_FILES := $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))wdd_clocks.sdc $(dir $(FLOW_SDC))wdd_interfaces.sdc)
