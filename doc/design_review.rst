@@ -157,10 +157,9 @@ committed.
      - first synthesis's cell count against 48,000, recorded in the run
        table
      - 61,235 cells at depth 3 in the trial synthesis, 28% over 48,000, and
-       61,956 in the current netlist, so the planned size is now about
-       62,000. Depth 3 was chosen for throughput (R4), although depth 2
-       comes nearer the estimate. Open. The README and its target table are
-       not written yet.
+       61,480 in the netlist of run 022, so the planned size is now about
+       62,000, and the README's target table carries it. Depth 3 was chosen
+       for throughput (R4), although depth 2 comes nearer the estimate.
    * - R11
      - Four 320-bit beats cross every slice boundary, 1,280 horizontal nets.
        A north band of about 43 um offers about 1,100 derated M4 and M6
@@ -192,8 +191,9 @@ committed.
        74.7, 59.5 and 38.2 ps after the tree and 76.9, 64.8 and 38.8 ps
        routed, under 80, with 3 ps left on the core. SLVT cells are 2.3% to
        4.2% of all cells. These come from the clock stage's report, which
-       includes the macro clock pins. Open. The project's clock check has only
-       read a placed layout without trees so far.
+       includes the macro clock pins. On the routed layout of run 022 the
+       project's clock check reads insertion of 279, 279 and 269 ps and skew
+       of 70.2, 56.3 and 21.8 ps (core, chan, reg), with SLVT at 2.3%.
    * - R13
      - Three macros in a 43 um slice row leave pin channels of 9 to 12 um.
        The tap step skips rows shorter than 14 um beside a macro, so the
@@ -335,7 +335,13 @@ committed.
 Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules
 and 17 of the 20 drawn in control logic, against bars of 26 and 14. The five
 that survive cannot be seen at the pins, and the verification document
-(section Status) gives the reason for each.
+(section Status) gives the reason for each. The clock gates added after the
+RTL freeze changed the draw, and two mutants in the stall counter of egress 3
+survived it at first. The starve run now stalls every channel in turn and
+catches both.
 
-Still to be run are capture at the top level, gate-level simulation, the
-idle power, the IR drop and sign-off on the routed layout.
+Gate-level simulation, idle power, static IR drop and the whole sign-off run
+have been run on the routed layout of run 022 (runs/023). A capture
+simulation at the top level, with the controllers' pulses through the
+stitched chains, has not been run. The clock controller bench covers the
+pulses on their own.

@@ -959,8 +959,8 @@ B queue, per slice crossbar stage, per slice write side and per egress
 datapath. The RTL first had 16: the window gate and the B-queue gate of
 each port and the gate of each crossbar slice on ``core_clk``, and the
 output-register gate of each egress on ``chan_clk``. With them the
-idle-to-full ratio measured 19.8% on the first routed layout (runs/020), so
-16 more followed after the RTL freeze (runs/022): the entry-address gate of
+idle-to-full ratio measured 19.8% on the routed layout of run 013, so
+16 more followed after the RTL freeze (run 022): the entry-address gate of
 each port on ``core_clk``, and on ``chan_clk`` the read-data gate of each
 buffer and the mask-copy and stall-counter gates of each egress. The
 register tree has none. ``scan_clk`` is buffered at its pin and
