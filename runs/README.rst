@@ -84,6 +84,9 @@ real capacity after the slash. Area is standard-cell area without macros.
      - 58.3% of core (cells and macros)
 
 The records in this folder give the cause and fix behind each run.
+``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
+holds the figures of the last recorded whole run (023), against which later
+runs are compared.
 
 RTL freeze
 ----------

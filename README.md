@@ -13,21 +13,27 @@ limits and reads stall counters. Each of the three domains has an on-chip clock
 controller for scan shift and at-speed capture. The block is one flat level,
 `wdd`, in the ASAP7 kit.
 
-![Routed layout](doc/images/wdd_layout.png)
+![Routed layout, run 022](doc/images/wdd_layout.png)
 
-The design is **not signed off**. The whole sign-off run (`runs/020-full-signoff.rst`)
-passed every group it finished except static IR drop, which the macro power
-grid committed after it mends (2.0% in a partial run on that layout); the
-timing audits of that run and a whole run on the final grid are still to
-come. Idle power is over its limit and stands in `signoff/pending`. The RTL
-is frozen at commit f42331d: later RTL changes need a reason from a report, a
-review or a failing test.
+The block is **signed off**: the whole sign-off run on the routed layout of
+run 022 ended in `SIGNOFF PASS` in all three modes at SS, TT and FF
+(`runs/023-whole-signoff.rst`, figures in `runs/signoff.csv`), and the
+project's own checks pass on the same layout. Nothing stands pending. A
+capture simulation at the top level has not been run. The
+RTL was frozen at commit f42331d. One change followed, at commit 314ac6e,
+for the idle-power check (clock gates on the registers that were the
+largest idle load, `runs/021-clock-gates.rst`). Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The design is one flat level with no hardened partitions, so timing across a
+hierarchy (flat timing of a top with its blocks' views) does not apply: the
+sign-off timing of the block is already flat.
 
 ## Targets and results
 
-Figures come from the commit named in the last column's run, at SS (0.63 V,
-100 C) with 5% OCV unless stated. Figures that rest on the macro's typical-only
-model carry its 10% derate and are estimates.
+Figures come from the layout of run 022 (commit 314ac6e's RTL), at SS
+(0.63 V, 100 C) with 5% OCV unless stated. Figures that rest on the macro's
+typical-only model carry its 10% derate and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,15 +41,15 @@ model carry its 10% derate and are estimates.
 | Sustained drain (`drain_milli`) | 1000 | 1000 | bench, workload run |
 | Stall isolation (`isolation_milli`) | at least 900 | 950 (full buffers 1000, near-empty 950) | bench, workload run |
 | Random-address drain and isolation | reported | 902 and 880 | bench, random run |
-| Cells (estimate) | about 48,000 | 61,956 at `LOOKASIDE_DEPTH` 3 (52,494 at 2) | `runs/001-trial-synthesis.rst` |
+| Cells (estimate) | about 48,000 | 61,460 synthesized at `LOOKASIDE_DEPTH` 3 (52,494 at 2), 74,674 after layout; planned size corrected to about 62,000 | `runs/001-trial-synthesis.rst`, `runs/021-clock-gates.rst` |
 | Starting utilization | 54% | 54.0% | `scripts/check_floorplan.py` |
-| Outline | 1.5:1, long edges north and south | core 210.8 x 139.6 um (1.51:1), die 215.1 x 143.9 um | floorplan log |
-| Setup and hold, three modes, SS, TT and FF | no negative slack | 63 of 63 items pass; worst setup +25.5 ps (SS), hold +7.1 ps (FF) | sign-off, run 013 layout |
-| Clock insertion delay | 350 ps | 270.9 (core), 293.8 (chan), 254.6 (reg) ps | `make checks` |
-| Clock skew per domain | 80 ps | 63.3 (core), 56.9 (chan), 22.4 (reg) ps | `make checks` |
-| SLVT share of cells | at most 25% | 2.3% (1,679 of 74,489) | `make checks` |
-| Idle to full standard-cell power, TT | at most 15% | **19.8%** (8.6 of 43.5 mW), open | `make checks` |
-| Static IR drop per rail | 3% | 2.0% (14.0 mV) with 3 mW per macro | sign-off, run 020 |
+| Outline | 1.5:1, long edges north and south | core 209.1 x 140.4 um (1.49:1), die 213.4 x 144.7 um | floorplan log |
+| Setup and hold, three modes, SS, TT and FF | no negative slack | 63 of 63 items pass; worst setup +38.9 ps (SS), hold +2.8 ps (FF) | sign-off, run 023 |
+| Clock insertion delay | 350 ps | 279.3 (core), 278.7 (chan), 269.1 (reg) ps | `make checks` |
+| Clock skew per domain | 80 ps | 70.2 (core), 56.3 (chan), 21.8 (reg) ps | `make checks` |
+| SLVT share of cells | at most 25% | 2.3% (1,732 of 74,674) | `make checks` |
+| Idle to full standard-cell power, TT | at most 15% | 13.5% (5.6 of 41.5 mW) | `make checks` |
+| Static IR drop per rail | 3% | 1.6% VDD, 1.84% VSS (12.9 mV) with 3 mW per macro | sign-off, run 023 |
 | Capture pulses per controller | exactly two | two, in each of the three domains | `make test-occ` |
 | Control outputs known after reset | none unknown | none, RTL and netlist | `make checks` |
 | Scan shift through every chain | 8 chains | 8 of 8, lengths 340 to 3,416 | `make checks` |
@@ -62,7 +68,8 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make place` | floorplan, power grid, scan flops, placement and chains |
 | `make layout` | clock trees, routing, ECO, GDS and views |
 | `make checks` | the project's own checks of the layout |
-| `make signoff` | the whole sign-off run |
+| `make checks-negative` | each project check on a faulty input, which must fail |
+| `make signoff` | from a clean checkout: synthesis, layout, the project's checks and the whole sign-off run |
 | `bash .ci/run` | the CI test: `make ci` |
 
 The tools that each step uses, with their versions, are listed in
