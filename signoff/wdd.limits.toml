@@ -84,3 +84,8 @@ min = 1000
 [[goal]]
 figure = "bench_isolation_milli"
 min = 900
+
+# outline at RTL freeze: 1.5:1, 54% starting utilization of cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 30900
