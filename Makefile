@@ -9,6 +9,8 @@ THREADS ?= 8
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
+-include scripts/model_check.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/wdd.toml
