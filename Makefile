@@ -15,7 +15,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/wdd.toml
 
-.PHONY: help ci signoff signoff-function early check-floorplan model-test equiv-place
+.PHONY: help ci signoff signoff-function early check-floorplan check-floorplan-negative model-test equiv-place
 
 help:
 	@echo "targets: bench synth equiv floorplan place ci signoff model model-test"
@@ -33,6 +33,15 @@ early: place
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --start build/pnr/1_3_scan.def build/pnr/2_place.def
+
+# The floorplan check on a start whose die is wider than the frozen one
+check-floorplan-negative: place
+	mkdir -p build/checks/negative
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 220000 144720 ) ;/' build/pnr/1_3_scan.def > build/checks/negative/wide_start.def
+	! python3 scripts/check_floorplan.py --start build/checks/negative/wide_start.def build/pnr/2_place.def \
+	  > build/checks/negative/floorplan.txt
+	grep -q "^FAIL  frozen outline, start" build/checks/negative/floorplan.txt
+	@echo "the floorplan check failed on a wider die"
 
 # the placed netlist, with its scan flops, against the RTL
 build/pnr/2_place.v: build/pnr/2_place.def

@@ -93,14 +93,20 @@ if {$channel_rows < 14.0} {
 
 # Outline
 #
-# Starting utilization counts standard cells and macros over the whole core,
-# as the plan's sizing does. The core width is a multiple of four times
-# 0.432 um, so that every slice starts on the site grid and on the M5 track
-# step.
+# The outline is frozen at the core that the RTL-freeze netlist gave at 54%
+# starting utilization and 1.5:1, so that a later netlist cannot move the
+# block's footprint at the top level. The derivation still runs, and its
+# core is reported beside the frozen one. The core width is a multiple of
+# four times 0.432 um, so that every slice starts on the site grid and on
+# the M5 track step.
+set frozen_core_width 209.088
+set frozen_core_height 140.400
 set macro_area [expr {20 * $macro_width * $macro_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] 1.728]
-set core_height [snap [expr {$core_area / $core_width}] 0.27]
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_width [snap [expr {sqrt($derived_area * $aspect)}] 1.728]
+set derived_height [snap [expr {$derived_area / $derived_width}] 0.27]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set keepout_area [expr {($core_width - 5 * $channel_rows) * $band_height}]
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -118,8 +124,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 set free_area [expr {$core_width * $core_height - $keepout_area}]
 note [format "standard cells   %.1f um2 (scan twins counted)" $cell_area]
 note [format "keep-outs        %.1f um2 (macros with halos, strips between quads)" $keepout_area]
-note [format "core             %.3f x %.3f um, aspect %.3f" \
+note [format "core             %.3f x %.3f um, aspect %.3f (frozen)" \
   $core_width $core_height [expr {$core_width / $core_height}]]
+note [format "derived core     %.3f x %.3f um at %.0f %% from this netlist" \
+  $derived_width $derived_height [expr {100 * $utilization}]]
 note [format "die              %.3f x %.3f um" $die_x1 $die_y1]
 note [format "starting utilization %.2f %% (cells and macros over the core)" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -14,6 +14,9 @@ UTILIZATION_TOLERANCE = 1.0
 CHAIN_COUNT = 8
 TOP_SIGNAL_LAYER = "M7"
 MIN_CHANNEL_ROWS = 14.0
+FROZEN_DIE = (0.0, 0.0, 213.408, 144.720)
+FROZEN_CORE = (2.16, 2.16, 211.248, 142.56)
+OUTLINE_TOLERANCE = 0.001
 EGRESS_ORDER = ["valid", "data", "mask", "addr", "credit"]
 INGRESS_ORDER = ["awvalid", "awready", "awid", "awaddr", "awlen", "awsize", "awburst",
                  "wvalid", "wready", "wdata", "wstrb", "wlast", "bvalid", "bready", "bid", "bresp"]
@@ -188,6 +191,24 @@ def check_utilization(checker, design, masters, settings):
     setting = settings.get("utilization")
     checker.item("utilization setting", setting is not None and abs(setting * 100 - UTILIZATION_TARGET) < 0.01,
                  f"floorplan stage sizes for {setting}")
+
+
+def check_outline(checker, stage, design, settings):
+    core = core_box(design)
+    die = design["die"]
+    faults = [f"{label} {name} {value:.3f} um, frozen {frozen:.3f} um"
+              for label, box, frozen_box in (("die", die, FROZEN_DIE), ("core", core, FROZEN_CORE))
+              for name, value, frozen in zip(("x0", "y0", "x1", "y1"), box, frozen_box)
+              if abs(value - frozen) > OUTLINE_TOLERANCE]
+    for key, frozen in (("frozen_core_width", FROZEN_CORE[2] - FROZEN_CORE[0]),
+                        ("frozen_core_height", FROZEN_CORE[3] - FROZEN_CORE[1])):
+        value = settings.get(key)
+        if value is None or abs(value - frozen) > OUTLINE_TOLERANCE:
+            faults.append(f"floorplan stage sets {key} to {value}, frozen {frozen:.3f}")
+    checker.item(f"frozen outline, {stage}", not faults,
+                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
+                 f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um"
+                 + ("; " + "; ".join(faults) if faults else ""))
 
 
 def check_keepouts(checker, design, masters):
@@ -429,6 +450,8 @@ def read_settings(flow_dir):
     settings = {}
     patterns = {
         "utilization": ("floorplan.tcl", r"^set utilization ([0-9.]+)", float),
+        "frozen_core_width": ("floorplan.tcl", r"^set frozen_core_width ([0-9.]+)", float),
+        "frozen_core_height": ("floorplan.tcl", r"^set frozen_core_height ([0-9.]+)", float),
         "signal_layers": ("setup.tcl", r"^set signal_layers (\S+)", str),
         "clock_layers": ("setup.tcl", r"^set clock_layers (\S+)", str),
     }
@@ -472,6 +495,8 @@ def main():
         return 2
 
     checker = Checker()
+    check_outline(checker, "start", start, settings)
+    check_outline(checker, "placed", placed, settings)
     check_utilization(checker, start, masters, settings)
     check_keepouts(checker, placed, masters)
     check_pairs(checker, placed, masters)
