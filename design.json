@@ -48,7 +48,9 @@
       "+test=shapes",
       "+test=starve",
       "+test=registers",
-      "+test=reference"
+      "+test=reference",
+      "+test=credit_trickle",
+      "+test=chan_reset_hash"
     ]
   },
   "spec": "doc/interface.rst",

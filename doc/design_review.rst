@@ -1,16 +1,15 @@
 Longyan-WDD design review
 =========================
 
-The plan was reviewed twice by engineers who had no part in writing it. The
-first review read the architecture against the requirements (rows R1 to
-R14), and the second read this plan (rows S1 to S6). Rows C1 to C4 are the
-counterexamples that the protocol model check found later (Protocol model
-check, section Counterexamples). Each row is a fault shown with a concrete
-case. The plan now carries every fix, and the last two columns name the test
-or run that covers it and its result. Run names are those of the testbench
-and the project's own scripts. "Both simulators" means Verilator and the
-four-state simulator, in which all eleven bench runs pass against the RTL as
-committed.
+Two reviews read the plan against the requirements. The first read the
+architecture (rows R1 to R14), and the second read this plan (rows S1 to
+S6). Rows C1 to C4 are the counterexamples that the protocol model check
+found later (Protocol model check, section Counterexamples). Each row is a
+fault shown with a concrete case. The plan now carries every fix, and the
+last two columns name the test or run that covers it and its result. Run
+names are those of the testbench and the project's own scripts. "Both
+simulators" means Verilator and the four-state simulator, in which all
+thirteen bench runs pass against the RTL as committed.
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +313,18 @@ committed.
      - critical
      - A ``can_grant`` that was high in the cycle before stays high only
        with two or more entries free.
-     - pipeline model, and a directed test that returns credits one at a
-       time into a nearly full buffer
-     - Pass in the pipeline model. The bench's exact depth checks and the
-       starve run reach a full buffer with no overrun. Open. The
-       directed test is not in the bench yet.
+     - pipeline model, and the credit_trickle run, which returns credits
+       one at a time into a full buffer while one port holds two lines for
+       it
+     - Pass in the pipeline model, and credit_trickle passes in both
+       simulators (2.2 µs simulated, 0.1 s in Verilator and about 1.2 s in
+       the four-state simulator). Each credit lets exactly one beat in, a
+       buffer at 127 beats takes exactly one more, and a channel reset then
+       loses exactly 128. On an RTL copy without the entry kept back, the
+       bench's bound on answered beats, checked every core cycle, fails
+       after the first credit (129 answered beats unsent with no credit
+       left). A copy that grants only with two entries free fails the reset
+       count (127), although the twelve other runs pass on it.
    * - C4
      - After ``chan_rst_n`` every limit in use is 0. A hash change pending
        at the reset waits for the buffers to drain, which needs credit, so
@@ -327,10 +333,18 @@ committed.
      - major, documented
      - None in the design. The interface specification tells software to
        write the limits at once after a channel reset.
-     - message model, channel reset during a hash change, and a directed
-       channel reset during a hash change
-     - Pass in the model with the limits written first. Open. No bench
-       run resets a channel while a change is pending.
+     - message model, channel reset during a hash change, and the
+       chan_reset_hash run, with the limits written at once and then late
+     - Pass in the model with the limits written first, and chan_reset_hash
+       passes in both simulators (3.2 µs simulated, 0.1 s in Verilator and
+       about 1.3 s in the four-state simulator). With the limits written at
+       once, the change ends 30 core cycles after the last limit write, the
+       channel loses exactly its 128 buffered beats and every window line
+       leaves at its own address. With the limits held back,
+       ``HASH_STATUS[0]`` still reads 1 after 2,000 core cycles, as
+       documented, and the change ends once they are written. The run fails
+       on RTL copies whose pending change skips its drain after a channel
+       reset or drains without waiting for the windows.
 
 Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules
 and 17 of the 20 drawn in control logic, against bars of 26 and 14. The five

@@ -1,6 +1,7 @@
 # Top-level testbench and clock controller testbench, run from the project root
 
-BENCH_RUNS ?= workload random core_reset chan_reset reg_reset hash_change credit shapes starve registers reference
+BENCH_RUNS ?= workload random core_reset chan_reset reg_reset hash_change credit shapes starve registers reference \
+  credit_trickle chan_reset_hash
 BENCH_PERIOD_NS ?= 1.0
 BENCH_TIMEOUT ?= 120
 BENCH_DIR ?= build/tb
@@ -30,7 +31,7 @@ bench: $(BENCH_DIR)/verilator/wdd_tb
 	  timeout $(BENCH_TIMEOUT) $< +verilator+quiet +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	  printf '%-12s %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$last"; \
+	  printf '%-16s %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed (logs in $(BENCH_DIR))"; exit 1; fi
@@ -44,7 +45,7 @@ bench-sim: $(BENCH_FILES)
 	  log=$(BENCH_DIR)/sim/$$run.log; \
 	  timeout $(BENCH_TIMEOUT) $(SIM_RUN) wdd_tb $(BENCH_FILES) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  printf '%-12s %s\n' $$run "$$last"; \
+	  printf '%-16s %s\n' $$run "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed (logs in $(BENCH_DIR)/sim)"; exit 1; fi

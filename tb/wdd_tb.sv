@@ -427,6 +427,7 @@ module wdd_tb;
   int     queue_depth [CHANNELS] = '{16, 16, 16, 16};
   int     credit_latency [CHANNELS] = '{3, 3, 3, 3};
   bit     withhold [CHANNELS] = '{0, 0, 0, 0};
+  int     credit_release [CHANNELS] = '{0, 0, 0, 0};
   longint arrivals [CHANNELS][$];
   int     occupancy [CHANNELS] = '{0, 0, 0, 0};
   int     occupancy_peak [CHANNELS] = '{0, 0, 0, 0};
@@ -715,6 +716,16 @@ module wdd_tb;
     return withhold[c] && chan_cycle - last_beat_cycle[c] >= 8;
   endfunction
 
+  function automatic int answered_unsent(int c);
+    int held;
+    held = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < expected[c][p].size(); i++)
+        if (expected[c][p][i].answered && !expected[c][p][i].optional)
+          held++;
+    return held;
+  endfunction
+
   // An OKAY says both beats are in the buffer, so the answered beats not yet sent can never be more
   // than a buffer holds, plus what egress has read ahead
   function automatic void answer_line(int p, int c, logic [31:0] tag);
@@ -723,11 +734,7 @@ module wdd_tb;
     for (int i = 0; i < expected[c][p].size(); i++)
       if (expected[c][p][i].tag == tag)
         expected[c][p][i].answered = 1'b1;
-    held = 0;
-    for (int q = 0; q < PORTS; q++)
-      for (int i = 0; i < expected[c][q].size(); i++)
-        if (expected[c][q][i].answered && !expected[c][q][i].optional)
-          held++;
+    held = answered_unsent(c);
     bound = BUFFER_BEATS + (channel_stalled(c) ? 0 : READ_AHEAD);
     if (held > bound)
       fail($sformatf("port %0d: OKAY for a line to channel %0d leaves %0d answered beats unsent, more than the buffer's %0d",
@@ -994,14 +1001,45 @@ module wdd_tb;
         pc_credit[c] <= 1'b1;
         spurious_sent[c]++;
         last_credit_cycle[c] = chan_cycle;
-      end else if (!withhold[c] && arrivals[c].size() > 0 &&
+      end else if ((!withhold[c] || credit_release[c] > 0) && arrivals[c].size() > 0 &&
                    chan_cycle - arrivals[c][0] >= longint'(credit_latency[c])) begin
+        if (withhold[c])
+          credit_release[c]--;
         void'(arrivals[c].pop_front());
         occupancy[c]--;
         pc_credit[c] <= 1'b1;
         last_credit_cycle[c] = chan_cycle;
       end else
         pc_credit[c] <= 1'b0;
+    end
+  end
+
+  // Buffer bound, every core cycle. Answered beats not yet sent are in the buffer or in egress, and
+  // egress reads a beat only with a credit in hand, so beyond a full buffer they may exceed it only by
+  // the credits egress can still hold (the limit less what the controller holds, four at most).
+  int held_peak [CHANNELS] = '{0, 0, 0, 0};
+  bit held_over [CHANNELS] = '{0, 0, 0, 0};
+
+  function automatic int read_ahead_room(int c);
+    int spare;
+    spare = limit_bound[c] - occupancy[c];
+    if (spare < 0)
+      spare = 0;
+    return spare < READ_AHEAD ? spare : READ_AHEAD;
+  endfunction
+
+  always @(negedge core_clk) begin : buffer_bound
+    int held;
+    int room;
+    for (int c = 0; c < CHANNELS; c++) begin
+      held = answered_unsent(c);
+      room = read_ahead_room(c);
+      if (held > held_peak[c])
+        held_peak[c] = held;
+      if (held > BUFFER_BEATS + room && !held_over[c])
+        fail($sformatf("channel %0d: %0d answered beats unsent with %0d outstanding at limit %0d, so the buffer holds at least %0d of its %0d",
+                       c, held, occupancy[c], limit_bound[c], held - room, BUFFER_BEATS));
+      held_over[c] = (held > BUFFER_BEATS + room);
     end
   end
 
@@ -2389,6 +2427,194 @@ module wdd_tb;
     expect_register(REG_HASH_STATUS, 32'd0);
   endtask
 
+  function automatic void push_lines_to(int port, int channel, int count);
+    repeat (count) begin
+      push_line(port, line_to_channel(stream_upper[port], 2'(channel), hash_in_use[0], hash_in_use[1]));
+      stream_upper[port]++;
+    end
+  endfunction
+
+  // With egress holding nothing, the answered beats not yet sent are the whole lines in the buffer
+  task automatic expect_fill(int channel, int held, int owed, string where);
+    if (answered_unsent(channel) != held || pending_beats(channel) != owed)
+      fail($sformatf("%s: channel %0d has %0d answered beats unsent and %0d owed, expected %0d and %0d",
+                     where, channel, answered_unsent(channel), pending_beats(channel), held, owed));
+  endtask
+
+  task automatic return_credit(int channel, string where);
+    int sent;
+    real deadline;
+    sent = beats_out[channel];
+    credit_release[channel]++;
+    deadline = $realtime + 200.0 * core_period;
+    while (beats_out[channel] == sent && $realtime < deadline)
+      @(negedge core_clk);
+    wait_core(60);
+    if (beats_out[channel] != sent + 1)
+      fail($sformatf("%s: channel %0d sent %0d beats for one credit", where, channel, beats_out[channel] - sent));
+  endtask
+
+  task automatic run_credit_trickle();
+    int answered;
+
+    set_up(SELECT0, SELECT1, 16, 16, 3);
+
+    // Channel 0 at its limit of 16, its buffer full and two more lines in port 0's window. W beats
+    // come one every eight cycles, so no two grants meet while the buffer fills and the first back
+    // to back grants near full are those for the two held lines after a credit.
+    step = "filling channel 0 from port 0";
+    withhold[0] = 1'b1;
+    w_enable[0] = 1'b0;
+    push_lines_to(0, 0, (16 + BUFFER_BEATS) / 2 + 2);
+    while (w_queue[0].size() > 0) begin
+      w_enable[0] = 1'b1;
+      wait_core(1);
+      w_enable[0] = 1'b0;
+      wait_core(7);
+    end
+    w_enable[0] = 1'b1;
+    wait_stuck(3000.0, step);
+    if (beats_out[0] != 16 || occupancy[0] != 16)
+      fail($sformatf("channel 0 sent %0d beats with %0d outstanding, expected 16 at limit 16", beats_out[0], occupancy[0]));
+    expect_fill(0, BUFFER_BEATS, BUFFER_BEATS + 4, "full buffer");
+    answered = b_count[0];
+    wait_core(200);
+    if (b_count[0] != answered)
+      fail("port 0 got an OKAY while channel 0's buffer was full and no credit came back");
+    expect_fill(0, BUFFER_BEATS, BUFFER_BEATS + 4, "full buffer, 200 cycles on");
+
+    // Every credit frees one entry and exactly one beat of the window takes it. After an odd
+    // credit the last entry holds beat 0 of a line, so 127 beats are answered.
+    step = "credits one at a time";
+    for (int k = 1; k <= 4; k++) begin
+      return_credit(0, step);
+      expect_fill(0, BUFFER_BEATS - k % 2, BUFFER_BEATS + 4 - k, $sformatf("after credit %0d", k));
+    end
+
+    // At 127 beats with the window empty, of two new lines exactly one beat gets in
+    step = "two lines into 127 beats";
+    return_credit(0, step);
+    expect_fill(0, BUFFER_BEATS - 1, BUFFER_BEATS - 1, "127 beats, window empty");
+    push_lines_to(0, 0, 2);
+    wait_core(100);
+    expect_fill(0, BUFFER_BEATS - 1, BUFFER_BEATS + 3, "two lines offered at 127 beats");
+
+    // Only a channel reset shows where beat 0 of the first new line is. In the buffer it is lost
+    // with the other 127 beats, in the window it would be sent after the reset. Lines offered
+    // during the reset keep AW and W valid at its release.
+    step = "clearing 128 beats";
+    lost_beats = '{0, 0, 0, 0};
+    fork
+      chan_reset_pulse(reset_cycles(chan_period), 0);
+      begin
+        wait_core(12);
+        for (int p = 0; p < PORTS; p++)
+          push_lines_to(p, 1 + p % 3, 1);
+      end
+    join
+    for (int c = 0; c < CHANNELS; c++)
+      write_limit(c, 16);
+    finish_traffic("credit_trickle");
+    note($sformatf("credit_trickle: at most %0d answered beats of channel 0 unsent, %0d beats lost to the reset",
+                   held_peak[0], lost_beats[0]));
+    for (int c = 0; c < CHANNELS; c++)
+      if (lost_beats[c] != (c == 0 ? BUFFER_BEATS : 0))
+        fail($sformatf("channel %0d lost %0d beats to the reset, expected %0d",
+                       c, lost_beats[c], c == 0 ? BUFFER_BEATS : 0));
+  endtask
+
+  // A driver that waits for HASH_STATUS[0] before it writes the limits would wait for good, so
+  // the late case is given this many core cycles and then released
+  localparam int LATE_LIMIT_CYCLES = 2000;
+
+  task automatic wait_hash_done(int cycles, output bit done, output int waited);
+    logic [31:0] status;
+    longint start;
+    // Register reads end on a core rising edge, so the count is taken at falling edges only
+    @(negedge core_clk);
+    start = core_cycle;
+    do begin
+      wait_core(20);
+      read_register(REG_HASH_STATUS, status);
+      @(negedge core_clk);
+    end while (status[0] !== 1'b0 && core_cycle - start < longint'(cycles));
+    done = (status[0] === 1'b0);
+    waited = int'(core_cycle - start);
+  endtask
+
+  task automatic reset_during_change(int channel, int index, logic [30:0] value, bit late);
+    string where;
+    logic [31:0] status;
+    bit done;
+    int waited;
+    int start [CHANNELS];
+
+    where = late ? "C4 late limits" : "C4 limits first";
+    step = where;
+
+    // Channel at its limit with credit withheld, its buffer full and two of its lines in each window
+    withhold[channel] = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      push_lines_to(p, channel, (16 + BUFFER_BEATS) / 2 / PORTS + 2);
+    wait_stuck(3000.0, where);
+    wait_aw_sent(100.0, where);
+    if (pending_beats(channel) != BUFFER_BEATS + 16)
+      fail($sformatf("%s: channel %0d owes %0d beats before the change, expected %0d",
+                     where, channel, pending_beats(channel), BUFFER_BEATS + 16));
+
+    // The change waits at its drain step. Lines offered meanwhile are taken after it, with the new masks.
+    write_hash(index, value);
+    streams(MODE_RANDOM, 1'b1, 2);
+    wait_core(40);
+    read_register(REG_HASH_STATUS, status);
+    if (status !== 32'd1)
+      fail($sformatf("%s: HASH_STATUS %08h before the channel reset, the change should wait for credit", where, status));
+
+    lost_beats = '{0, 0, 0, 0};
+    chan_reset_pulse(reset_cycles(chan_period), 0);
+    withhold[channel] = 1'b0;
+
+    if (late) begin
+      start = beats_out;
+      wait_hash_done(LATE_LIMIT_CYCLES, done, waited);
+      if (done)
+        fail($sformatf("%s: hash change ended %0d cycles after the channel reset with no limit written, and channel %0d has sent %0d of the beats left in the windows",
+                       where, waited, channel, beats_out[channel] - start[channel]));
+      else
+        note($sformatf("%s: hash change still pending after %0d cycles, as documented", where, waited));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      write_limit(c, 16);
+    wait_hash_done(LATE_LIMIT_CYCLES, done, waited);
+    if (!done)
+      fail($sformatf("%s: HASH_STATUS[0] still set %0d cycles after the last limit write", where, waited));
+    else
+      note($sformatf("%s: hash change ended %0d cycles after the last limit write", where, waited));
+
+    // Window lines leave at the addresses of the old masks, later lines at those of the new
+    streams(MODE_RANDOM, 1'b1, 12);
+    wait_core(4);
+    wait_aw_sent(2000.0, where);
+    finish_traffic(where);
+    note($sformatf("%s: channel reset lost %0d %0d %0d %0d beats", where,
+                   lost_beats[0], lost_beats[1], lost_beats[2], lost_beats[3]));
+    for (int c = 0; c < CHANNELS; c++)
+      if (lost_beats[c] != (c == channel ? BUFFER_BEATS : 0))
+        fail($sformatf("%s: channel %0d lost %0d beats, expected %0d (its full buffer, and none of the window lines)",
+                       where, c, lost_beats[c], c == channel ? BUFFER_BEATS : 0));
+    expect_register(REG_HASH_STATUS, 32'd0);
+    expect_register(index == 0 ? REG_HASH_SELECT0 : REG_HASH_SELECT1, {1'b0, value});
+    check_error_register(4'd0);
+  endtask
+
+  task automatic run_chan_reset_hash();
+    set_up(SELECT0, SELECT1, 16, 16, 3);
+    reset_during_change(1, 0, 31'h1B7E_5A93, 1'b0);
+    reset_during_change(2, 1, 31'h64D2_0F4B, 1'b1);
+    // End on a core falling edge, so both simulators print the same cycle count
+    wait_core(10);
+  endtask
+
   // Reference case written by the reference model
   logic [255:0] reference_config [4];
   logic [255:0] reference_stim [65536];
@@ -2518,6 +2744,8 @@ module wdd_tb;
       "starve": run_starve();
       "registers": run_registers();
       "reference": run_reference();
+      "credit_trickle": run_credit_trickle();
+      "chan_reset_hash": run_chan_reset_hash();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
