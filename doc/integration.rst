@@ -1,0 +1,450 @@
+Longyan-WDD integration notes
+=============================
+
+Longyan-WDD (module ``wdd``) is the HBM3 write data distributor of the
+accelerator, one instance for every four pseudo-channels. It takes line
+writes from the NoC on four AXI4 write ports along its north edge and sends
+32-byte beats to the memory controller over four credit links along its south
+edge. Registers, clocks and test sit on the west edge. The block is one flat
+hard macro in the ASAP7 kit with signals up to M7 and its supply pins on M9.
+
+Unless another run is named, the figures below come from the routed layout
+of run 022 and the whole sign-off run on it (run 023), which ended in
+``SIGNOFF PASS`` in the func, shift and capture modes at SS, TT and FF. The
+ports and registers themselves are specified in the interface specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database and collects them
+in one folder with a ``MANIFEST.txt`` that lists its files, as the
+requirements ask (exit criterion 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - Files
+     - Content
+   * - Layout
+     - GDS
+     - The routed design merged with the kit's cell GDS.
+   * - Abstract
+     - ``wdd.lef``
+     - ``CLASS BLOCK``, 213.408 x 144.72 um, 2,879 signal pins, ``VDD`` and
+       ``VSS`` as ten M9 straps each, obstructions over the whole outline.
+   * - Netlist
+     - ``wdd.v``
+     - The final netlist with scan flops, the eight stitched chains, clock
+       trees and hold cells (74,674 cells).
+   * - Parasitics
+     - ``wdd_slow.spef``, ``wdd_fast.spef``
+     - One extraction, written once under each corner's name.
+   * - Timing models
+     - ``wdd_MODE_CORNER.lib``
+     - Six Liberty models, for ``func``, ``shift`` and ``capture`` at
+       ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C).
+   * - Constraints
+     - one SDC per mode
+     - Clocks, uncertainties, derates, port budgets and exceptions of the
+       mode, written from the final database.
+
+The kit has one set of extraction rules. Both SPEF files therefore hold the
+same parasitics, and sign-off reads 102.3 pF of wire capacitance at the slow
+corner and at the fast one (run 023). The two corners differ only in their
+cells (1.97 times slower at SS), so any figure that depends on wires is an
+estimate at either corner.
+
+Each Liberty model is written in a session of its own with only its corner
+loaded, so that no other corner's delays reach it. The session reads the
+mode's constraints with ``set_driving_cell`` removed. A driving cell at the
+clock ports would be counted into every arc (about 25 ps) and make hold at
+the top look better than flat timing gives, so the top level's own drivers
+are what count at the block's inputs. Pick the model of the mode that the top
+level is timing (``func`` for normal operation, ``shift`` and ``capture`` on
+the tester).
+
+The block SDC of each mode reads no other file. Its port delays are written
+against the register clock pin of the domain whose arrival is nearest the
+mean (``-reference_pin``), so the budgets count from the mean arrival.
+
+The buffers are built from the kit's ``fakeregfile_128x64``, 20 instances,
+which has a typical Liberty view only. The constraints derate its cell delays
+by 10% (0.90 early, 1.10 late) on top of the 5% on-chip variation. Every
+figure that rests on the macro (its timing paths, the power and the static
+drop) is an estimate. No port path passes a macro, since every input enters a
+register and every output leaves one.
+
+Outline and pins
+----------------
+
+====================  ==================================================
+Die                   213.408 x 144.720 um (30,884 um2, goal at most 30,900)
+Core                  209.088 x 140.400 um from (2.16, 2.16), aspect 1.489
+Bands                 south 6.50 um, macros 71.52 um, north 62.38 um
+Macros                20, in five quads at a pitch of 41.818 um
+Starting utilization  54.01% of the core (cells and macros)
+====================  ==================================================
+
+The floorplan stage keeps the outline frozen at these figures, so a later
+netlist cannot move the footprint at the top level. The long edges face
+north and south, where the NoC router and the memory controller abut
+(requirements, Targets). The east edge has no pins.
+
+===============================  =======  =====  ======  ==================
+Interface                        Pins     Edge   Layers  Place
+===============================  =======  =====  ======  ==================
+``in0_`` to ``in3_``             4 x 365  north  M5, M7  port p over slice p
+``pc0_`` to ``pc3_``             4 x 324  south  M5, M7  channel p under
+                                                         slice p
+registers, core and reg clocks   102      west   M4, M6  y = 80.5 to 141.3
+test and scan                    19       west   M4, M6  y = 10.5 to 78.3
+``chan_clk``, ``chan_rst_n``     2        west   M4, M6  y = 4.5 and 7.3
+===============================  =======  =====  ======  ==================
+
+Slice p spans a quarter of the core (52.272 um), and its pins leave 1 um
+free at each end, so ``in0_`` runs from x = 3.228 to 53.340 um. Consecutive
+pins alternate between the two layers of their edge and sit on that layer's
+tracks. Ingress pins stand 0.138 um apart on average (0.275 um on one layer)
+and egress pins 0.155 um (0.310 um). On the west edge the register group has
+a mean pitch of 0.602 um and the test group 3.77 um. Pin shapes lie on the
+die edge and measure 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7,
+0.084 x 0.024 um on M4 and 0.070 x 0.032 um on M6.
+
+Within a stretch the order runs west to east, or north to south on the west
+edge, with bit 0 first in every bus:
+
+* Ingress port: ``awvalid awready awid awaddr awlen awsize awburst wvalid
+  wready wdata wstrb wlast bvalid bready bid bresp``.
+* Egress channel: ``valid data mask addr credit``, the controller's order.
+* West, north band: the ``csr_`` signals from ``csr_awvalid`` to
+  ``csr_rresp``, then ``reg_clk``, ``reg_rst_n``, ``core_clk`` and
+  ``core_rst_n``, the last nearest the macros.
+* West, macro band: ``test_mode``, ``scan_en``, ``scan_clk``,
+  ``scan_in[0]`` to ``[7]``, then ``scan_out[0]`` to ``[7]``.
+* West, south band: ``chan_rst_n`` above ``chan_clk``.
+
+Signals are routed on M2 to M7, and the sign-off routing check found no net
+above M7 (run 023). M8 and M9 carry only the supply mesh. No layer stays free
+over the block, because the abstract obstructs M1 to M9 over the whole
+outline, and top-level signals route around it. All halos lie inside the
+core (1.08 um around each macro, the blocked strips between the quads and M5
+over each macro pin column). Between the die edge and the core there is a
+2.16 um margin without cells.
+
+Power
+-----
+
+The grid runs from the M1 and M2 rails through M5, M6 and M7 straps to an
+M8 and M9 mesh. The M9 straps are the block's supply pins.
+
+======  ==========  ============  ===========  ===============================
+Layer   Direction   Width (um)    Pitch (um)   Role
+======  ==========  ============  ===========  ===============================
+M1, M2  horizontal  0.018         rows         rails
+M5      vertical    0.216         5.4          straps, two of each net over
+                                               every macro
+M6      horizontal  0.288         21.6         ties the straps across
+M7      vertical    0.544         21.6         joins M6 to the mesh
+M8      horizontal  1.6           10.8         mesh
+M9      vertical    1.6           21.6         mesh and supply pins
+======  ==========  ============  ===========  ===============================
+
+Pitches are per net, and over each macro M6 and M7 are denser (5.4 and 4.18
+um). Each net has ten M9 pin straps from y = 2.151 to 142.569 um. ``VSS`` straps
+start at x = 3.36 um and ``VDD`` straps at x = 14.16 um, each 21.6 um from
+the next. The top-level M9 grid must land on all twenty, because the drop
+below was measured with ideal supplies on exactly those shapes. Top-level M8
+cannot enter the outline, since the abstract obstructs it.
+
+=============================  ==========================  ==========================
+Static drop (run 023)          ``VDD``                     ``VSS``
+=============================  ==========================  ==========================
+Block, measured                1.6%, 11.2 mV               1.84%, 12.9 mV
+Worst point (um)               (203.823, 2.43)             (29.106, 42.12)
+Left for the top level         9.8 mV                      8.1 mV
+=============================  ==========================  ==========================
+
+The requirements hold the static drop to 3% per rail (21 mV at 0.7 V) and
+share that limit out between the levels, because their drops add
+(requirements, Targets and Deliverable). The drop was analysed with
+3 mW per macro, the figure that the requirements take and that the limits
+hold as ``power.macro_mw``. Sign-off's power check gives 188.9 mW for the
+block on the workload at TT, and 159.7 mW of that for the macros from their
+typical view (run 023). That is about 8 mW a macro, so the macro current is
+the least certain input to the drop.
+
+Clocks
+------
+
+============  =======  ============================  ===========  ==========
+Clock         Period   Source                        Setup        Hold
+                                                     uncertainty  uncertainty
+============  =======  ============================  ===========  ==========
+``core_clk``  1.0 ns   chip PLL                      30 ps        8 ps
+``chan_clk``  1.25 ns  HBM PHY, asynchronous         35 ps        8 ps
+``reg_clk``   2.0 ns   the core clock's generator    60 ps        8 ps
+``scan_clk``  10 ns    tester, shift only            300 ps       8 ps
+============  =======  ============================  ===========  ==========
+
+Each clock passes its domain's clock controller before it fans out. The
+table gives the delay from each pin to the registers, as sign-off's mean
+arrival (run 023) and as the project's clock check at SS, which includes the
+macro clock pins (clocked early on purpose).
+
+=============  =====  =====  =====  ============  ==============  ============
+Clock          Mean   Mean   Mean   Latest        Earliest        Skew
+               SS     TT     FF     SS            SS              SS
+=============  =====  =====  =====  ============  ==============  ============
+``core_clk``   242.8  186.7  157.3  279.3         198.2           70.2
+``chan_clk``   250.7  190.2  158.5  278.7         216.5           56.3
+``reg_clk``    248.2  189.7  157.7  269.1         229.6           21.8
+``scan_clk``   229.9  176.9  148.7
+=============  =====  =====  =====  ============  ==============  ============
+
+Times are in ps, and ``scan_clk`` is measured in shift. The limits are 350
+ps of insertion and 80 ps of skew per domain (requirements, Targets). The
+registers at the ports sit close to the mean, within 6.8 ps for
+``core_clk``, 5.0 ps for ``chan_clk`` and 1.1 ps for ``reg_clk`` at SS
+(sign-off's clock check, run 023).
+
+The top level balances its own registers at each interface against the
+block's mean. For example, a NoC register on ``core_clk`` should see its edge
+when the block's port registers do, about 243 ps after the edge at the
+block's ``core_clk`` pin at SS and 157 ps at FF.
+
+``reg_clk`` runs at half the rate of ``core_clk`` from the same generator,
+with its rising edges on rising edges of ``core_clk``. The block defines it
+as a clock of its own on its own pin with the same zero phase, so paths
+between the two domains are timed both ways, and the trees were built to the
+same insertion (mean 242.8 and 248.2 ps at SS). The top level must bring both
+edges to the two pins aligned. Any offset between the pins comes straight off
+the margins of the paths between the two domains.
+
+``chan_clk`` has no phase relation to the other clocks, and every crossing
+inside the block goes through a two-flop synchronizer. The top level only
+balances it between the block and the memory controller.
+
+Port budgets
+------------
+
+The block was closed to the budgets below (``wdd_interfaces.sdc``). Each
+delay counts from the mean clock arrival at the block's registers, so the
+insertion delay cancels. Minimum input and output delays are 0, inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
+
+===============================  ============  ==============  =========  ==========
+Interface                        Clock         Modes           Input,     Output,
+                                                               max (ps)   max (ps)
+===============================  ============  ==============  =========  ==========
+Ingress ``in0_`` to ``in3_``     ``core_clk``  func, capture   450        500
+Egress ``pc0_`` to ``pc3_``      ``chan_clk``  func, capture   500        550
+Registers ``csr_``               ``reg_clk``   func, capture   1,000      1,000
+``scan_in``, ``scan_out``        ``scan_clk``  shift           4,000      4,000
+===============================  ============  ==============  =========  ==========
+
+With its own registers balanced to the block's mean arrival as above, the
+top level must therefore deliver each input at the block's pin within the
+input delay after the clock edge, and not before that edge. For example, an
+ingress ``wdata`` bit launched by the NoC router on a ``core_clk`` edge must
+reach ``in0_wdata`` within 450 ps of that edge, wire and buffers included.
+For an output, the top level has the output delay for its path from the
+block's pin to its capturing register, setup included (500 ps from
+``in0_awready`` to the NoC router). The only egress input is ``pcN_credit``.
+
+The block was closed with a minimum output delay of 0, so the hold of each
+capturing register outside must be met by the top level's own path. The
+worst port paths at sign-off (run 023) are these:
+
+=======================  ==========  ===============================================
+Check                    Slack (ps)  Path
+=======================  ==========  ===============================================
+Setup, func, SS          +38.9       ``in3_awvalid`` to
+                                     ``u_ingress3.entry_rx_count[1][0]``
+Hold, func, FF           +2.8        ``in0_wdata[71]`` to
+                                     ``u_ingress0.entry_data[1][1][71]``
+Output setup, func, SS   +161.6      ``u_ingress3.wready`` to ``in3_wready``
+Output hold, func, FF    +56.2       ``u_egress0.pc_mask[4]`` to ``pc0_mask[4]``
+Hold, shift, FF          +6.7        ``scan_in[0]`` to ``u_egress0.pc_data[9]/SI``
+=======================  ==========  ===============================================
+
+Resets
+------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released inside the block after two edges of its own clock. A reset must be
+held low for at least 16 cycles of its own clock and at least 20 ns, with all
+three functional clocks running (interface specification, section Clocks and
+resets). Each reset pin is bounded to one period of its domain (1,000,
+1,250 and 2,000 ps) and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - What the top level sees
+   * - ``core_rst_n``
+     - ``awready``, ``wready`` and ``bvalid`` are low, and lines in the
+       windows are lost without a B response. Egress sends the beats it has
+       already read, then ``pcN_valid`` stays low. After release the core
+       reloads the hash masks into itself and every egress, and only then
+       accepts AW.
+   * - ``chan_rst_n``
+     - ``pcN_valid`` is low and ``pcN_credit`` is ignored. Outstanding
+       counts, limits in use (to 0), stall counters and ``ERROR`` clear, and
+       beats in the buffers are lost. Lines in the windows are kept and
+       every accepted line still gets its B response. ``awready`` stays low
+       until the core has reloaded every egress.
+   * - ``reg_rst_n``
+     - The ``csr_`` ready and valid outputs are low and the registers return
+       to their reset values. Masks and limits in use do not change, and
+       traffic goes on.
+
+The block forgets the beats it has sent when ``chan_rst_n`` is asserted, so
+the memory controller's write queue and its credit return must be reset with
+``chan_rst_n``. A credit pulse after that reset would find nothing
+outstanding and set the channel's ``ERROR`` bit.
+
+After a channel reset every limit in use is 0 and nothing is sent. Software
+must write the credit limits as soon as the reset has ended. A hash change
+that was pending holds at its drain step, which needs credit, so a driver
+that first waits for ``HASH_STATUS[0]`` to clear hangs (protocol model check,
+counterexample 4). The sequence is:
+
+.. code-block:: text
+
+   release chan_rst_n
+   write CREDIT_LIMIT0..3 (0x10, 0x14, 0x18, 0x1C)    at once
+   poll HASH_STATUS (0x0C) until bit 0 reads 0        only after the limits
+
+Each limit must cover the credit loop, which is six channel clocks inside
+the block plus the controller's return time (plan, section Credits).
+
+Test
+----
+
+``test_mode`` is 0 in functional operation. The tester sets it before any
+clock starts and never moves it in a session. It is bounded to one core
+period (1,000 ps, and 5,000 ps to ``scan_out``, which passes an AND with
+``test_mode``), and it has no hold check. With ``test_mode`` high each reset
+pin drives its domain's synchronous resets directly, and the tester moves a
+reset only with the clocks stopped.
+
+In shift, ``scan_en`` and ``test_mode`` are high, and every clock mux passes
+``scan_clk`` at 100 MHz. The tester keeps ``scan_clk`` low while ``scan_en``
+changes and leaves at least 20 ns between the fall of ``scan_en`` and the
+next ``scan_clk`` edge. In capture, each clock controller synchronizes the
+fall of ``scan_en`` in its own clock, waits 8 of its cycles and then passes
+exactly two at-speed pulses, and none after until ``scan_en`` has risen and
+fallen again. The shortest wait is 8 ns, on ``core_clk``, so ``scan_en``
+must settle at every scan-enable pin within 8 ns of its port
+(``set_max_delay`` of 8,000 ps in capture, no hold check).
+
+The eight chains never mix clock domains, and chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its data on from
+``QN``, so a chain of odd length delivers the complement of what was shifted
+in.
+
+=====  ============  =========  ============  ======================
+Chain  Ports         Domain     Scan flops    ``scan_out`` inverted
+=====  ============  =========  ============  ======================
+0      ``[0]``       chan       3,416         no
+1      ``[1]``       core       2,179         yes
+2      ``[2]``       core       2,178         no
+3      ``[3]``       core       2,179         yes
+4      ``[4]``       core       2,178         no
+5      ``[5]``       core       2,179         yes
+6      ``[6]``       core       2,178         no
+7      ``[7]``       reg        340           no
+=====  ============  =========  ============  ======================
+
+The project's shift simulation passed through all eight chains on the
+routed netlist (run 023). At 10 ns per cycle the longest chain loads in
+34.2 us. The reset synchronizers stay out of the chains, and so do the clock
+controllers' own flops, which run on the functional clocks in shift.
+
+What the timing models do not carry
+-----------------------------------
+
+A Liberty model holds arcs between the block's pins and its clocks. The
+exceptions below bound paths without a clock at one end, or between clocks
+that the model does not relate, and have no place in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 40
+
+   * - Paths
+     - Bound
+     - Reason
+   * - Between ``chan_clk`` and ``core_clk`` or ``reg_clk``, both ways
+     - 1,000 ps, ``-ignore_clock_latency``, no hold
+     - Gray pointers and handshakes into synchronizers. The bound keeps the
+       bits of a pointer within a core period of each other.
+   * - From ``core_rst_n``, ``chan_rst_n``, ``reg_rst_n``
+     - 1,000, 1,250, 2,000 ps, no hold
+     - Asynchronous assertion, one period of the domain.
+   * - From ``test_mode``
+     - 1,000 ps, and 5,000 ps to ``scan_out``, no hold
+     - Static, bounded so that its wide net is buffered.
+   * - From ``scan_en``
+     - 8,000 ps in capture, no hold
+     - The controllers' shortest wait after the fall.
+   * - ``scan_in`` and ``scan_out`` outside shift, the functional ports in
+       shift
+     - 4,000 ps, no hold
+     - The tester holds these inputs still and does not read these outputs
+       in that mode.
+
+The crossings lie wholly inside the block and were closed there (run 023),
+so timing with the models neither sees them nor needs them. The other bounds
+run from a top-level source through the block's pin to registers inside, and
+the model cannot split them. The top level must either apply the block SDC's
+exceptions at the top, on the block's pins and with the instance path in
+front of each internal name, or time the block flat from its netlist and
+SPEF. In flat timing the crossing exceptions must come along too, or the
+timer will treat ``chan_clk`` as related to the core clocks, or drop the
+1 ns bound if the clocks are declared asynchronous.
+
+Model and constraint checks
+---------------------------
+
+Two checks compare the hand-off views with flat timing of the final netlist
+and its parasitics. ``make check-sdc`` holds the block SDC of each mode
+against the timing that the project's constraints give, and
+``make check-model`` holds each Liberty model against flat timing of the
+block at the same mode and corner. Each check writes a report with the
+tolerances it applies. Their results are added here when the release build
+has run.
+
+Estimates and weak points
+-------------------------
+
+=========================  ==================================================
+Item                       Status
+=========================  ==================================================
+Macro model                Typical view only, derated by 10%. Paths through
+                           the macros, the power and the drop are estimates.
+Extraction                 One set of rules for both corners. The SPEF files
+                           are identical, and the wire part of every figure
+                           is an estimate.
+Hold at the ingress        +2.8 ps at FF at ``in0_wdata[71]`` (run 023), 1.8
+                           ps by the flow's own extraction (run 022). Any
+                           lateness of the block's ``core_clk`` against the
+                           launching registers outside comes off it.
+Isolation, nearly empty    Bench figure ``isolation_empty`` 950 against 1000
+                           with full buffers (run 023, limit 900). In the
+                           throughput model, ports that keep sending lines
+                           for the stalled channel hold the other channels
+                           to 13 to 17% of their rate.
+Starved controller         A channel without credit keeps its beats. Once
+                           every window holds only its lines, no port
+                           accepts anything, and ``STALL_COUNTn`` shows the
+                           channel.
+Random traffic             Reported, not limited: ingress 700, drain 902,
+                           isolation 880 (sign-off record).
+Capture at the top level   No capture simulation with the controllers'
+                           pulses through the stitched chains has been run.
+=========================  ==================================================

@@ -60,7 +60,7 @@ Every result is rebuilt from the committed files and the installed tools.
 
 | Command | What it does |
 |---|---|
-| `make bench` | the self-checking testbench, eleven runs |
+| `make bench` | the self-checking testbench, thirteen runs |
 | `make test-occ` | the clock controller testbench |
 | `make model` | the protocol model check (not in CI, about ten minutes) |
 | `make model-test` | self-test of the Python reference model |
@@ -82,6 +82,7 @@ project and is not part of it. `build/` may be a link to a cache folder.
   sizes.
 - `doc/interface.rst` gives every port and register and the outcome wherever
   requests meet.
+- `doc/integration.rst` gives the top level its views, pins, clocks and budgets.
 - `doc/design_review.rst` is the review table with the test or run for each
   finding.
 - `doc/model_check.rst`, `doc/performance.rst` and `doc/verification.rst`
