@@ -62,6 +62,37 @@ def cut_chain(args):
     return 0
 
 
+def one_pulse(args):
+    """Let one domain's clock controller give a single capture pulse."""
+    with open(args.netlist) as stream:
+        text = stream.read()
+
+    # Bit 0 of the wait counter toggles every cycle, so ANDed into the pulse
+    # gate's enable it passes one of the two pulses.
+    prefix = re.escape(f"\\u_{args.domain}_occ.")
+    gate = re.search(rf"^\s*ICG\w+\s+{prefix}u_pulse_gate\.u_icg\s*\([^;]*;", text, flags=re.MULTILINE)
+    counter = re.search(rf"^\s*DFF\w+\s+{prefix}wait_count\[0\]\S*\s*\([^;]*;", text, flags=re.MULTILINE)
+    declaration = re.search(r"^\s*wire\s", text, flags=re.MULTILINE)
+    if not gate or not counter or not declaration:
+        print(f"{args.netlist}: no pulse gate or wait counter in u_{args.domain}_occ")
+        return 1
+    enable = re.search(r"\.ENA\s*\(\s*([^)\s]+)\s*\)", gate.group(0))
+    count = re.search(r"\.QN\s*\(\s*([^)\s]+)\s*\)", counter.group(0))
+    if not enable or not count:
+        print(f"{args.netlist}: the pulse gate has no enable or the counter no output")
+        return 1
+    net = f"one_pulse_{args.domain}_enable"
+    cell = (f" AND2x2_ASAP7_75t_R one_pulse_{args.domain}_gate (.A({enable.group(1)}),\n"
+            f"    .B({count.group(1)}),\n    .Y({net}));\n")
+    statement = gate.group(0).replace(enable.group(0), f".ENA({net})")
+    text = text[:gate.start()] + statement + "\n" + cell + text[gate.end() + 1:]
+    text = text[:declaration.start()] + f" wire {net};\n" + text[declaration.start():]
+    with open(args.out, "w") as stream:
+        stream.write(text)
+    print(f"{args.out}: pulse gate of u_{args.domain}_occ enabled by {enable.group(1)} and {count.group(1)}")
+    return 0
+
+
 def more_slvt(args):
     """Turn RVT and LVT logic cells into their SLVT twins until the share is reached."""
     with open(args.netlist) as stream:
@@ -119,6 +150,11 @@ def main():
     command.add_argument("--chain", type=int, default=3)
     command.add_argument("--out", required=True)
     command.set_defaults(run=cut_chain)
+    command = commands.add_parser("one-pulse")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--domain", choices=("core", "chan", "reg"), default="core")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=one_pulse)
     command = commands.add_parser("more-slvt")
     command.add_argument("--netlist", required=True)
     command.add_argument("--share", type=float, default=26.0, help="percent")

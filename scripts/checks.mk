@@ -1,4 +1,4 @@
-# Project checks beyond sign-off: clock tree, Vt share, idle power, reset X and scan shift
+# Project checks beyond sign-off: clock tree, Vt share, idle power, reset X, scan shift and capture
 
 CHECK_DIR := build/checks
 CHECK_RUN_DIR ?= $(CHECK_DIR)
@@ -23,9 +23,9 @@ CHECK_KIT_MODELS := $(CHECK_FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SDC := constraints/wdd_func.sdc
 CHECK_RESULTS := $(CHECK_RUN_DIR)/results
 CHECK_VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal --timescale 1ns/1ps
-CHECK_NAMES := clock vt power reset scan
+CHECK_NAMES := clock vt power reset scan capture
 
-.PHONY: checks checks-negative check-clock check-vt check-power check-reset check-scan
+.PHONY: checks checks-negative check-clock check-vt check-power check-reset check-scan check-capture
 
 # The layout for OpenROAD's own commands
 CHECK_LAYOUT = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC=$(CHECK_SDC)
@@ -137,6 +137,24 @@ check-scan:
 	$(call check_report,python3 scripts/scan_shift.py judge --out-dir $(CHECK_SCAN_DIR) \
 	  --log $(CHECK_SCAN_DIR)/shift.log --summary $(CHECK_RESULTS)/scan.txt,$(CHECK_SCAN_DIR)/report.txt)
 
+# Capture of each domain through its clock controller, against a run whose
+# controller output is forced to two ideal pulses. Every run is one thread,
+# so the six go side by side.
+CHECK_CAPTURE_DIR := $(CHECK_RUN_DIR)/capture
+check-capture:
+	$(check_netlist)
+	@mkdir -p $(CHECK_RESULTS)
+	@rm -rf $(CHECK_CAPTURE_DIR) $(CHECK_RESULTS)/capture.txt
+	python3 scripts/capture_sim.py prepare --netlist $(CHECK_NETLIST) --report $(CHECK_CHAINS) --out-dir $(CHECK_CAPTURE_DIR)
+	$(VERILATOR) $(CHECK_VERILATOR_FLAGS) --top-module wdd_capture_sim -I$(CHECK_CAPTURE_DIR) \
+	  -Mdir $(CHECK_CAPTURE_DIR)/obj -o wdd_capture_sim $(CHECK_CELLS) $(CHECK_MACRO_MODEL) $(CHECK_NETLIST) \
+	  scripts/capture_sim_tb.sv > $(CHECK_CAPTURE_DIR)/build.log 2>&1 || $(call check_log,$(CHECK_CAPTURE_DIR)/build.log)
+	-xargs -P $(CHECK_THREADS) -L 1 sh -c 'timeout $(CHECK_TIMEOUT) $(CHECK_CAPTURE_DIR)/obj/wdd_capture_sim \
+	  +pattern=$(CHECK_CAPTURE_DIR)/$$0.hex +domain=$$1 +mode=$$2 +cycles=$$3 +unload=$$4 \
+	  > $(CHECK_CAPTURE_DIR)/$$0_$$2.log 2>&1' < $(CHECK_CAPTURE_DIR)/runs
+	$(call check_report,python3 scripts/capture_sim.py judge --out-dir $(CHECK_CAPTURE_DIR) \
+	  --summary $(CHECK_RESULTS)/capture.txt,$(CHECK_CAPTURE_DIR)/report.txt)
+
 # All checks on the current layout. A check that stops before its verdict
 # leaves no result, and its line reads "not measured".
 checks:
@@ -168,6 +186,9 @@ checks-negative:
 	python3 scripts/bad_inputs.py cut-chain --netlist $(CHECK_NETLIST) --chain 3 --out $(CHECK_BAD_DIR)/cut.v
 	! $(MAKE) --no-print-directory check-scan CHECK_RUN_DIR=$(CHECK_BAD_DIR)/scan CHECK_NETLIST=$(CHECK_BAD_DIR)/cut.v
 	grep -q "^3 .*FAIL" $(CHECK_BAD_DIR)/scan/scan/report.txt
+	python3 scripts/bad_inputs.py one-pulse --netlist $(CHECK_NETLIST) --domain core --out $(CHECK_BAD_DIR)/one_pulse.v
+	! $(MAKE) --no-print-directory check-capture CHECK_RUN_DIR=$(CHECK_BAD_DIR)/capture CHECK_NETLIST=$(CHECK_BAD_DIR)/one_pulse.v
+	grep -q "^  core: .* clock pins: capture gave 1 of 2 edges" $(CHECK_BAD_DIR)/capture/capture/report.txt
 	python3 scripts/bad_inputs.py open-gates --netlist $(CHECK_NETLIST) --out $(CHECK_BAD_DIR)/open_gates.v
 	! $(MAKE) --no-print-directory check-power CHECK_RUN_DIR=$(CHECK_BAD_DIR)/power CHECK_NETLIST=$(CHECK_BAD_DIR)/open_gates.v
 	grep -q "idle power is over the limit" $(CHECK_BAD_DIR)/power/power/report.txt
