@@ -609,23 +609,29 @@ before scan. The registers are 28% more than the 13,400 we first counted,
 and the windows take most of the difference, with twelve entries of 611 bits
 instead of eight. The locked ceiling of 96,000 cells is far off.
 
-The floorplan stage sizes the core from the synthesized netlist. It counts
-each register that will be scanned at its scan twin, which gives 10,269 um2
-of standard cells. Starting utilization is cells and macros over the whole
-core, so at 54% the core is (10,269 + 5,618) / 0.54 = 29,421 um2, or 210.1 x
-140.0 um at 1.5:1. The width is rounded to a multiple of 1.728 um, so that
-every slice starts on the site grid and on the M5 track step, and the height
-to the 0.27 um rows. The core as built is 210.816 x 139.590 um (3,904 sites
-by 517 rows) at a starting utilization of 54.0%, and with 2.16 um around it
-the die is 215.136 x 143.910 um. Outside the keep-outs the cells fill 53.0%
-of the 19,371 um2 that is left. The floorplan check holds the starting
-utilization to 54 +- 1%.
+The core was sized from the synthesized netlist of the RTL freeze (run
+022). Each register that will be scanned counts at its scan twin, which gives
+10,238 um2 of standard cells. Starting utilization is cells and macros over
+the whole core, so at 54% the core is (10,238 + 5,618) / 0.54 = 29,363 um2,
+or 209.9 x 139.9 um at 1.5:1. The width is rounded to a multiple of 1.728
+um, so that every slice starts on the site grid and on the M5 track step,
+and the height to the 0.27 um rows. That gives a core of 209.088 x 140.400
+um (3,872 sites by 520 rows) at a starting utilization of 54.0%, and with
+2.16 um around it a die of 213.408 x 144.720 um (30,884 um2). Outside the
+keep-outs the cells fill 52.7% of the 19,423 um2 that is left.
+
+This outline is now frozen, and the specification's goal holds the die to
+30,900 um2. The floorplan stage no longer derives the core from each
+netlist. It still runs the derivation above and reports that core beside
+the frozen one, so that a netlist that has grown shows at once. The
+floorplan check fails on any other die or core and still holds the
+starting utilization to 54 +- 1%.
 
 Floorplan
 ~~~~~~~~~
 
 The core is cut into three bands. It is also split into four vertical
-slices of 52.7 um, one per pseudo-channel, from ``pc0`` in the west to
+slices of 52.3 um, one per pseudo-channel, from ``pc0`` in the west to
 ``pc3`` in the east, each above its quarter of the south pins and below
 its port's stretch of north pins.
 
@@ -709,6 +715,71 @@ needs (see Crossbar wiring). The larger netlist made the core taller, and all
 of the extra height went to the north band, where most registers sit. The
 floorplan stage fails if the band comes out under 46.8 um. The south band
 holds about 560 um2 of cells (an estimate), 41% of its area.
+
+.. figure:: images/place_units.png
+   :width: 100%
+
+   Placement of run 022, standard cells coloured by unit
+
+The figure shows how the units fill this floorplan in the placement of run
+022 (``2_place.def``, scan chains stitched, no clock trees yet), drawn by
+``flow/image_units.tcl``. The 20 macros are the pale green blocks. The
+hatched areas are placement blockages, over the macro halos, the strips
+between quads and the two ends of the macro band, and the five pin channels
+are the cell-filled columns between the two macro columns of each quad.
+Ingress fills the north band above its pins, the crossbar gathers along the
+band's south edge around the centre and runs down into the middle channels,
+the buffers' registers sit in the channels beside their macros, and egress
+lines the south band.
+
+After synthesis only the registers and macros carry the name of their unit.
+Each remaining gate is coloured and counted with the unit of the cells it
+drives, or with that of its drivers where it drives no named cell, so a gate
+on a boundary (a crossbar mux fed by ingress registers, for example) goes to
+the receiving unit. Buffers from timing repair and at the ports keep their
+own names and are left as grey outlines, as are 84 gates that could not be
+assigned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Colour
+     - Unit
+     - Instances
+     - Cells
+   * - green
+     - ingress ports 0 to 3
+     - ``u_ingress0`` to ``u_ingress3``
+     - 36,975
+   * - yellow
+     - allocator and crossbar
+     - ``u_allocator``, ``u_crossbar``
+     - 8,849
+   * - cyan
+     - buffers
+     - ``u_buffer0`` to ``u_buffer3``
+     - 7,079
+   * - magenta
+     - egress channels 0 to 3
+     - ``u_egress0`` to ``u_egress3``
+     - 7,154
+   * - orange
+     - register file
+     - ``u_csr``
+     - 1,779
+   * - red
+     - hash control
+     - ``u_hash_control``
+     - 577
+   * - pink
+     - clock controllers and reset synchronizers
+     - ``u_*_occ``, ``u_*_reset_sync``
+     - 118
+   * - grey outline
+     - none (repair and port buffers, scan-out gates, unassigned gates)
+     - other names
+     - 7,497
 
 Each macro pin must leave on M4 into its channel. The macro's M4 supply
 stripes start 24 nm inside its pin edge, and a via that the router dropped

@@ -23,9 +23,9 @@ TIMING := flow/timing.tcl
 floorplan: $(PNR_DIR)/1_1_floorplan.def
 pdn: $(PNR_DIR)/1_2_pdn.def
 scan: $(PNR_DIR)/1_3_scan.def
-place: $(PNR_DIR)/2_place.def $(PNR_DIR)/reports/place_summary.rpt $(PNR_DIR)/place.png
+place: $(PNR_DIR)/2_place.def $(PNR_DIR)/reports/place_summary.rpt $(PNR_DIR)/place.png $(PNR_DIR)/place_units.png
 place_report: $(PNR_DIR)/reports/place_summary.rpt
-place_image: $(PNR_DIR)/place.png
+place_image: $(PNR_DIR)/place.png $(PNR_DIR)/place_units.png
 cts: $(PNR_DIR)/3_cts.def
 route: $(PNR_DIR)/4_route.def
 eco: $(PNR_DIR)/5_eco.def
@@ -57,6 +57,7 @@ $(STAMPS)/gds.sum: flow/gds.py $(PNR_DIR)/final.def
 $(STAMPS)/final_image.sum: flow/image.tcl $(SETUP) $(PNR_DIR)/final.def
 $(STAMPS)/views.sum: flow/views.tcl $(SETUP) $(wildcard constraints/*.sdc) $(PNR_DIR)/final.odb
 $(STAMPS)/place_image.sum: flow/image.tcl $(SETUP) $(PNR_DIR)/2_place.def
+$(STAMPS)/place_units_image.sum: flow/image_units.tcl $(SETUP) $(PNR_DIR)/2_place.def
 
 # A stage writes its database first and its DEF last
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.def ;
@@ -142,3 +143,12 @@ $(PNR_DIR)/place.png: $(STAMPS)/place_image.sum
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=2_place IMAGE_FILE=$@ \
 	  $(or $(OPENROAD),openroad -exit) flow/image.tcl < /dev/null > $(LOGS)/2_4_image.log 2>&1 \
 	  && test -s $@ || (tail -30 $(LOGS)/2_4_image.log; exit 1)
+
+# The placement with the units' cells coloured, drawn in the GUI because
+# highlights exist only there
+$(PNR_DIR)/place_units.png: $(STAMPS)/place_units_image.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ \
+	  $(or $(OPENROAD),openroad -exit) -gui flow/image_units.tcl < /dev/null > $(LOGS)/2_5_image_units.log 2>&1 \
+	  && test -s $@ || (tail -30 $(LOGS)/2_5_image_units.log; exit 1)
