@@ -15,7 +15,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/wdd.toml
 
-.PHONY: help ci signoff signoff-function early check-floorplan check-floorplan-negative model-test equiv-place
+.PHONY: help ci signoff release signoff-function early check-floorplan check-floorplan-negative model-test equiv-place
 
 help:
 	@echo "targets: bench synth equiv floorplan place ci signoff model model-test"
@@ -53,10 +53,34 @@ equiv-place: build/pnr/2_place.v
 
 ci: model-test signoff-function place equiv-place early check-floorplan
 
-# From a clean checkout: synthesis, layout to GDS and views, the project's own
-# checks and the whole sign-off run. Both verdicts are shown before make stops.
-signoff: layout
+# From a clean checkout: synthesis, layout to GDS and views, then the whole
+# sign-off run with the project's own checks beside it. The steps in BESIDE
+# run one after another while sign-off runs, and every step's time goes to
+# build/steps.tsv. Both verdicts are shown before make stops.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 6
+BESIDE ?= checks
+STEPS := build/steps.tsv
+step = scripts/step.sh $(STEPS)
+
+signoff:
+	@mkdir -p build
+	rm -f $(STEPS)
+	$(step) synthesis $(MAKE) --no-print-directory synth
+	$(step) layout $(MAKE) --no-print-directory layout
 	status=0; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/wdd || status=1; \
+	( for target in $(BESIDE); do \
+	    $(step) $$target $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1 || failed=1; \
+	  done; exit $${failed:-0} ) & beside=$$!; \
+	$(step) signoff $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/wdd || status=1; \
+	wait $$beside || status=1; \
+	for target in $(BESIDE); do echo "== $$target"; tail -n 25 build/$$target.log; done; \
+	echo "== steps"; cat $(STEPS); \
 	exit $$status
+
+# The release build: sign-off with the release bars, and the hand-off set
+# with its constraint and model checks beside it
+RUN ?= unnamed
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" \
+	  BESIDE="checks handoff check-sdc check-model" RUN="$(RUN)"
