@@ -34,7 +34,15 @@ SYNTH_NETLIST := $(SYNTH_DIR)/wdd.v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+# Synthesis reruns when its inputs' content changes, not their dates, so a
+# fresh clone of unchanged sources keeps a netlist that is already built
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sum
+$(SYNTH_STAMP): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)/reports
 	SYNTH_LIBERTY="$(SYNTH_LIBS) $(MACRO_LIBS)" SYNTH_SOURCES="$(RTL_FILES)" \
