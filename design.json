@@ -49,8 +49,7 @@
       "+test=starve",
       "+test=registers",
       "+test=reference",
-      "+test=credit_trickle",
-      "+test=chan_reset_hash"
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/interface.rst",

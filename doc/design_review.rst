@@ -9,7 +9,7 @@ fault shown with a concrete case. The plan now carries every fix, and the
 last two columns name the test or run that covers it and its result. Run
 names are those of the testbench and the project's own scripts. "Both
 simulators" means Verilator and the four-state simulator, in which all
-thirteen bench runs pass against the RTL as committed.
+twelve bench runs pass against the RTL as committed.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,8 @@ thirteen bench runs pass against the RTL as committed.
      - critical
      - A ``can_grant`` that was high in the cycle before stays high only
        with two or more entries free.
-     - pipeline model, and the credit_trickle run, which returns credits
+     - pipeline model, and the counterexamples run (its credit_trickle
+       part), which returns credits
        one at a time into a full buffer while one port holds two lines for
        it
      - Pass in the pipeline model, and credit_trickle passes in both
@@ -334,7 +335,8 @@ thirteen bench runs pass against the RTL as committed.
      - None in the design. The interface specification tells software to
        write the limits at once after a channel reset.
      - message model, channel reset during a hash change, and the
-       chan_reset_hash run, with the limits written at once and then late
+       counterexamples run (its chan_reset_hash part), with the limits
+       written at once and then late
      - Pass in the model with the limits written first, and chan_reset_hash
        passes in both simulators (3.2 µs simulated, 0.1 s in Verilator and
        about 1.3 s in the four-state simulator). With the limits written at

@@ -96,7 +96,7 @@ Runs
 ----
 
 The review rows are those of the design review. The last column is the
-simulated time of each run. In Verilator the thirteen runs take about 2 s of
+simulated time of each run. In Verilator the twelve runs take about 2 s of
 wall time together, and in the four-state simulator, which compiles for each
 run, about 5.5 s (both measured at a machine load of about 15).
 
@@ -207,8 +207,9 @@ run, about 5.5 s (both measured at a machine load of about 15).
        the bench's own scoreboard.
      -
      - 0.7
-   * - credit_trickle
-     - Port 0 alone fills channel 0 with its credit withheld at a limit of
+   * - counterexamples
+     - Two parts in one run, because the bench may have twelve runs. The
+       first part (``credit_trickle``): port 0 alone fills channel 0 with its credit withheld at a limit of
        16, one W beat every eight cycles, until the buffer holds 128 beats
        and two more lines wait in the window. Credits then come back one at
        a time, and after each exactly one beat leaves and one enters, so
@@ -218,10 +219,7 @@ run, about 5.5 s (both measured at a machine load of about 15).
        the window lines. In every run the bench also checks, each core
        cycle, that the answered beats of a channel not yet sent exceed 128
        by no more than the credits egress can still hold.
-     - C3
-     - 2.2
-   * - chan_reset_hash
-     - Channel 1 is starved with a full buffer and two of its lines in every
+       The second part (``chan_reset_hash``): channel 1 is starved with a full buffer and two of its lines in every
        window when a hash-select write arrives, so the change waits at its
        drain step. New lines are offered and a 20 ns channel reset follows.
        The limits are written at once after the release, and the change
@@ -232,8 +230,8 @@ run, about 5.5 s (both measured at a machine load of about 15).
        core cycles of waiting for ``HASH_STATUS[0]``. The run prints that the
        change is still pending, as documented, and fails if the change ends
        with no limit written. Once the limits are written it must end.
-     - C4
-     - 3.2
+     - C3, C4
+     - 5.4
 
 Workload figures
 ----------------
@@ -314,7 +312,7 @@ held at 1.
 Status
 ------
 
-Against the RTL as committed, all thirteen runs pass in Verilator and in the
+Against the RTL as committed, all twelve runs pass in Verilator and in the
 four-state simulator, which print the same lines. A port may take the first
 W beat of a line ahead of its AW, as the specification allows, and each run
 ends with a note of how many beats came early. The figures above are

@@ -1,7 +1,7 @@
 # Top-level testbench and clock controller testbench, run from the project root
 
 BENCH_RUNS ?= workload random core_reset chan_reset reg_reset hash_change credit shapes starve registers reference \
-  credit_trickle chan_reset_hash
+  counterexamples
 BENCH_PERIOD_NS ?= 1.0
 BENCH_TIMEOUT ?= 120
 BENCH_DIR ?= build/tb

@@ -2746,6 +2746,11 @@ module wdd_tb;
       "reference": run_reference();
       "credit_trickle": run_credit_trickle();
       "chan_reset_hash": run_chan_reset_hash();
+      // The bench may have twelve runs, so the two counterexamples share one
+      "counterexamples": begin
+        run_credit_trickle();
+        run_chan_reset_hash();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -60,7 +60,7 @@ Every result is rebuilt from the committed files and the installed tools.
 
 | Command | What it does |
 |---|---|
-| `make bench` | the self-checking testbench, thirteen runs |
+| `make bench` | the self-checking testbench, twelve runs |
 | `make test-occ` | the clock controller testbench |
 | `make model` | the protocol model check (not in CI, about ten minutes) |
 | `make model-test` | self-test of the Python reference model |
