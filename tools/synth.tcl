@@ -14,9 +14,11 @@ foreach liberty $::env(SYNTH_LIBERTY) {
 # reset synchronizers are barred. Scan flops are swapped in after the
 # floorplan, and clock gates come only from the RTL. The x1p and xp sizes are
 # barred as in the platform, because their pins crowd the router in the
-# crossbar's wiring.
+# crossbar's wiring. The full adder is barred because its sum has a timing arc
+# from its own carry output, which the layout tool's timing-model writer
+# leaves out of setup arcs (5.5 ps optimistic at a port, see README.rst).
 set_dont_use {
-    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* FAx1_ASAP7_75t_*
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
 }
