@@ -365,7 +365,11 @@ estimate_parasitics -placement
 set summary [timing_summary "after the tree, before repair"]
 
 # Setup at SS
-repair_timing -setup -verbose
+#
+# Setup is repaired to 20 ps in hand. Without the margin the ingress
+# handshake paths (in*_bready to awready) were left at +8 ps after routing,
+# and the flow's estimate runs about 5 ps from sign-off's either way.
+repair_timing -setup -setup_margin 20 -verbose
 
 # Hold at FF and SS
 #

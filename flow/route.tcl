@@ -94,7 +94,7 @@ check_overflow $route_log $report_dir/route_overflow.rpt
 estimate_parasitics -global_routing
 set summary [timing_summary "after global route"]
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 repair_hold 5
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -verbose -allow_congestion \
