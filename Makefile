@@ -24,12 +24,16 @@ help:
 model-test:
 	python3 -m unittest model.model_test
 
+# Cores for the two partial sign-off runs, all of the machine's unless set
+PARTIAL_JOBS ?=
+PARTIAL_CORES = $(if $(PARTIAL_JOBS),-j $(PARTIAL_JOBS))
+
 # sign-off of the sources alone
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) $(PARTIAL_CORES) --only lock,design,bench,mutants --out build/signoff/function
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early build/pnr/2_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) $(PARTIAL_CORES) --early build/pnr/2_place.def --out build/signoff/early
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --start build/pnr/1_3_scan.def build/pnr/2_place.def
@@ -51,6 +55,8 @@ build/pnr/2_place.v: build/pnr/2_place.def
 equiv-place: build/pnr/2_place.v
 	$(MAKE) equiv EQUIV_NETLIST=build/pnr/2_place.v
 
+# One step after another. .ci/run takes the same steps side by side, with the
+# cores shared out among them.
 ci: model-test signoff-function place equiv-place early check-floorplan
 
 # From a clean checkout: synthesis, layout to GDS and views, then the whole
@@ -67,7 +73,7 @@ signoff:
 	@mkdir -p build
 	rm -f $(STEPS)
 	$(step) synthesis $(MAKE) --no-print-directory synth
-	$(step) layout $(MAKE) --no-print-directory layout
+	$(step) layout $(MAKE) --no-print-directory -j 3 layout
 	status=0; \
 	( for target in $(BESIDE); do \
 	    $(step) $$target $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1 || failed=1; \
