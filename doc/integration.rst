@@ -46,9 +46,10 @@ requirements ask (exit criterion 4).
      - Six Liberty models, for ``func``, ``shift`` and ``capture`` at
        ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C).
    * - Constraints
-     - one SDC per mode
-     - Clocks, uncertainties, derates, port budgets and exceptions of the
-       mode, written from the final database.
+     - ``wdd_MODE_CORNER.sdc``
+     - Clocks, uncertainties, case analysis, derates, port budgets and
+       exceptions of the mode, written from the final database, one file
+       for each mode at each corner.
 
 The kit has one set of extraction rules. Both SPEF files therefore hold the
 same parasitics, and sign-off reads 102.3 pF of wire capacitance at the slow
@@ -65,9 +66,26 @@ are what count at the block's inputs. Pick the model of the mode that the top
 level is timing (``func`` for normal operation, ``shift`` and ``capture`` on
 the tester).
 
-The block SDC of each mode reads no other file. Its port delays are written
-against the register clock pin of the domain whose arrival is nearest the
-mean (``-reference_pin``), so the budgets count from the mean arrival.
+The models' setup and hold arcs already hold the block's 5% on-chip
+variation and the macro's 10%. Their delay arcs (clock to output, input to
+output and the clock tree's insertion) do not, so the top level must derate
+the block's cell delays as the block's constraints do (0.95 early, 1.05
+late, ``-cell_delay``) and put no ``-cell_check`` derate on it. Synthesis
+keeps the kit's full adder out of the netlist. Its sum has a timing arc from
+its own carry output, which the model writer drops from setup arcs, and with
+it the models were up to 5.5 ps optimistic at the ingress handshake inputs
+(run 032).
+
+The block SDCs read no other file. Each exception keeps the reason that the
+project's constraints give for it, as a comment above it. The port delays
+are written against the register clock pin of their domain whose arrival is
+nearest the domain's mean arrival at that corner (``-reference_pin``), so the
+budgets count from the mean arrival. That pin differs between SS and FF, so
+there is one file for each mode at each corner, and the slow and fast files
+of a mode differ only in those reference pins (the hand-off step compares
+them and stops on any other difference). Use the file of the corner being
+timed. For example, ``wdd_func_slow.sdc`` with ``wdd_func_slow.lib`` and
+``wdd_slow.spef`` at SS.
 
 The buffers are built from the kit's ``fakeregfile_128x64``, 20 instances,
 which has a typical Liberty view only. The constraints derate its cell delays
@@ -445,6 +463,14 @@ Starved controller         A channel without credit keeps its beats. Once
                            channel.
 Random traffic             Reported, not limited: ingress 700, drain 902,
                            isolation 880 (sign-off record).
-Capture at the top level   No capture simulation with the controllers'
-                           pulses through the stitched chains has been run.
+Capture at the top level   Simulated on the routed netlist without delays,
+                           one domain at a time (``make checks``). It shows
+                           two pulses at every flop and macro of a domain,
+                           not that the paths meet timing.
+Supply pin access          The M9 pin straps stop 2.151 um inside the north
+                           and south die edges, and the abstract obstructs
+                           all of M9 over the outline. The top's M9 straps
+                           must lie over the pin shapes on their 21.6 um
+                           pitch, since they cannot run into them along M9
+                           from outside the outline.
 =========================  ==================================================
