@@ -69,8 +69,13 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make layout` | clock trees, routing, ECO, GDS and views |
 | `make checks` | the project's own checks of the layout |
 | `make checks-negative` | each project check on a faulty input, which must fail |
-| `make signoff` | from a clean checkout: synthesis, layout, the project's checks and the whole sign-off run |
-| `bash .ci/run` | the CI test: `make ci` |
+| `make check-floorplan` | the frozen outline, starting utilization, keep-outs, pins and chains (`-negative` on a wider die) |
+| `make handoff` | the hand-off set in `build/handoff` with its manifest |
+| `make check-sdc` | each handed SDC against the project's constraints in fresh timing sessions (`-negative` with a budget left out) |
+| `make check-model` | each Liberty model against flat timing at its ports (`-negative` at the wrong corner) |
+| `make signoff` | from a clean checkout: synthesis, layout, the whole sign-off run with `--record` and the project's checks beside it, each step timed in `build/steps.tsv` |
+| `make release RUN=NAME` | the same with sign-off's release bars, and the hand-off set with its SDC and model checks |
+| `bash .ci/run` | the CI test: the steps of `make ci`, side by side |
 
 The tools that each step uses, with their versions, are listed in
 `tools/README.rst`. Sign-off needs the `signoff` command, which judges the
