@@ -85,8 +85,9 @@ signoff:
 	exit $$status
 
 # The release build: sign-off with the release bars, and the hand-off set
-# with its constraint and model checks beside it
+# with its constraint and model checks beside it. Sign-off refuses --record
+# in a release run, which holds the figures to the last record instead.
 RUN ?= unnamed
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release" \
 	  BESIDE="checks handoff check-sdc check-model" RUN="$(RUN)"
