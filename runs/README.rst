@@ -82,11 +82,19 @@ real capacity after the slash. Area is standard-cell area without macros.
      - 62 / 0
      - 0 (router)
      - 58.3% of core (cells and macros)
+   * - 032 no full adders, setup repaired to 20 ps in hand
+     - slack, placement and routing sign-off; project checks
+     - +42.6
+     - 0
+     - +2.1
+     - -
+     - 0 (router)
+     - 11,254 um2 of cells
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
 holds the figures of the last recorded whole run (023), against which later
-runs are compared.
+runs are compared. A release run compares with it and may not write it.
 
 RTL freeze
 ----------
@@ -103,3 +111,7 @@ check (19.8% against the limit of 15% on the layout of run 013): clock gates
 on the buffers' read-data registers, the ports' entry addresses and the
 egress mask copies and stall counters (run 022). The bench, coverage and
 mutant checks were run again on it.
+
+After the freeze synthesis also changed, with no RTL change: it bars the
+kit's full adder, whose carry-to-sum arc the timing-model writer drops
+(run 032).
