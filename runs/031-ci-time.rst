@@ -163,6 +163,22 @@ took the list in ``design.json`` to 13::
   FAIL  design       13 of 14 items passed, 12 s
           fail bench/runs: 13 runs (at most 12)
 
-The old sequence was timed on an earlier commit. CI on the current main
-fails in either form until the run count is settled. Neither
-run was repeated, and ``make ci`` was not run.
+The old sequence was timed on an earlier commit. Commit 000679d folded the
+two new runs into one, and the bench has twelve runs again.
+
+A second clean clone, of commit 8616845, ran while the release build (run
+033) was in its exception audits (load 3 at the start, 3 at the end). All
+six steps passed in 2,262 s (37.7 minutes)::
+
+  model-test            3 s  pass
+  signoff-function    548 s  pass
+  place               284 s  pass
+  equiv-place          40 s  pass
+  early              1978 s  pass
+  check-floorplan       8 s  pass
+  total wall time 2262 s
+  ci: 6 passed, 0 failed
+
+The early run took 33 minutes of it, in its audits (sdc 1,899 s,
+exceptions 1,888 s, constrained 1,975 s), as in the first run. ``make ci``
+was not run.
