@@ -709,8 +709,8 @@ span 50.5 um and lie within 6 um of their quarter of the south pins. Write
 nets come down from the crossbar registers into the channels, and read nets
 leave the channels for the south band.
 
-The north band is what is left of the height (139.59 - 71.52 - 6.50 =
-61.57 um). The first outline left it at exactly the 46.8 um that the crossbar
+The north band is what is left of the height (140.40 - 71.52 - 6.50 =
+62.38 um). The first outline left it at exactly the 46.8 um that the crossbar
 needs (see Crossbar wiring). The larger netlist made the core taller, and all
 of the extra height went to the north band, where most registers sit. The
 floorplan stage fails if the band comes out under 46.8 um. The south band
@@ -719,10 +719,10 @@ holds about 560 um2 of cells (an estimate), 41% of its area.
 .. figure:: images/place_units.png
    :width: 100%
 
-   Placement of run 022, standard cells coloured by unit
+   Placement of run 033, standard cells coloured by unit
 
 The figure shows how the units fill this floorplan in the placement of run
-022 (``2_place.def``, scan chains stitched, no clock trees yet), drawn by
+033, the release build (``2_place.def``, scan chains stitched, no clock trees yet), drawn by
 ``flow/image_units.tcl``. The 20 macros are the pale green blocks. The
 hatched areas are placement blockages, over the macro halos, the strips
 between quads and the two ends of the macro band, and the five pin channels

@@ -90,6 +90,14 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router)
      - 11,254 um2 of cells
+   * - 033 release build, clean clone of a326368
+     - whole sign-off with the release bars, project checks, hand-off set
+     - +42.6
+     - 0
+     - +2.1
+     - -
+     - 0 (router and deck)
+     - 57.9% of core (cells and macros)
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
