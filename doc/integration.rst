@@ -9,8 +9,8 @@ edge. Registers, clocks and test sit on the west edge. The block is one flat
 hard macro in the ASAP7 kit with signals up to M7 and its supply pins on M9.
 
 Unless another run is named, the figures below come from the routed layout
-of run 022 and the whole sign-off run on it (run 023), which ended in
-``SIGNOFF PASS`` in the func, shift and capture modes at SS, TT and FF. The
+of the release build (run 033), whose whole sign-off run with the release
+bars ended in ``SIGNOFF PASS`` in the func, shift and capture modes at SS, TT and FF. The
 ports and registers themselves are specified in the interface specification.
 
 Hand-off views
@@ -52,8 +52,8 @@ requirements ask (exit criterion 4).
        for each mode at each corner.
 
 The kit has one set of extraction rules. Both SPEF files therefore hold the
-same parasitics, and sign-off reads 102.3 pF of wire capacitance at the slow
-corner and at the fast one (run 023). The two corners differ only in their
+same parasitics, and sign-off reads 103.7 pF of wire capacitance at the slow
+corner and at the fast one (run 033). The two corners differ only in their
 cells (1.97 times slower at SS), so any figure that depends on wires is an
 estimate at either corner.
 
@@ -144,7 +144,7 @@ edge, with bit 0 first in every bus:
 * West, south band: ``chan_rst_n`` above ``chan_clk``.
 
 Signals are routed on M2 to M7, and the sign-off routing check found no net
-above M7 (run 023). M8 and M9 carry only the supply mesh. No layer stays free
+above M7 (run 033). M8 and M9 carry only the supply mesh. No layer stays free
 over the block, because the abstract obstructs M1 to M9 over the whole
 outline, and top-level signals route around it. All halos lie inside the
 core (1.08 um around each macro, the blocked strips between the quads and M5
@@ -177,20 +177,20 @@ below was measured with ideal supplies on exactly those shapes. Top-level M8
 cannot enter the outline, since the abstract obstructs it.
 
 =============================  ==========================  ==========================
-Static drop (run 023)          ``VDD``                     ``VSS``
+Static drop (run 033)          ``VDD``                     ``VSS``
 =============================  ==========================  ==========================
-Block, measured                1.6%, 11.2 mV               1.84%, 12.9 mV
-Worst point (um)               (203.823, 2.43)             (29.106, 42.12)
-Left for the top level         9.8 mV                      8.1 mV
+Block, measured                1.56%, 10.9 mV              1.76%, 12.3 mV
+Worst point (um)               (203.067, 2.43)             (29.241, 41.58)
+Left for the top level         10.1 mV                     8.7 mV
 =============================  ==========================  ==========================
 
 The requirements hold the static drop to 3% per rail (21 mV at 0.7 V) and
 share that limit out between the levels, because their drops add
 (requirements, Targets and Deliverable). The drop was analysed with
 3 mW per macro, the figure that the requirements take and that the limits
-hold as ``power.macro_mw``. Sign-off's power check gives 188.9 mW for the
+hold as ``power.macro_mw``. Sign-off's power check gives 189.0 mW for the
 block on the workload at TT, and 159.7 mW of that for the macros from their
-typical view (run 023). That is about 8 mW a macro, so the macro current is
+typical view (run 033). That is about 8 mW a macro, so the macro current is
 the least certain input to the drop.
 
 Clocks
@@ -208,35 +208,35 @@ Clock         Period   Source                        Setup        Hold
 
 Each clock passes its domain's clock controller before it fans out. The
 table gives the delay from each pin to the registers, as sign-off's mean
-arrival (run 023) and as the project's clock check at SS, which includes the
+arrival (run 033) and as the project's clock check at SS, which includes the
 macro clock pins (clocked early on purpose).
 
 =============  =====  =====  =====  ============  ==============  ============
 Clock          Mean   Mean   Mean   Latest        Earliest        Skew
                SS     TT     FF     SS            SS              SS
 =============  =====  =====  =====  ============  ==============  ============
-``core_clk``   242.8  186.7  157.3  279.3         198.2           70.2
-``chan_clk``   250.7  190.2  158.5  278.7         216.5           56.3
-``reg_clk``    248.2  189.7  157.7  269.1         229.6           21.8
-``scan_clk``   229.9  176.9  148.7
+``core_clk``   245.4  188.6  158.7  279.7         205.2           70.0
+``chan_clk``   269.6  205.0  171.0  304.1         242.4           54.4
+``reg_clk``    256.9  196.6  163.7  277.0         237.9           21.0
+``scan_clk``   233.9  179.9  151.3
 =============  =====  =====  =====  ============  ==============  ============
 
 Times are in ps, and ``scan_clk`` is measured in shift. The limits are 350
 ps of insertion and 80 ps of skew per domain (requirements, Targets). The
 registers at the ports sit close to the mean, within 6.8 ps for
 ``core_clk``, 5.0 ps for ``chan_clk`` and 1.1 ps for ``reg_clk`` at SS
-(sign-off's clock check, run 023).
+(sign-off's clock check, run 023; not read again for run 033).
 
 The top level balances its own registers at each interface against the
 block's mean. For example, a NoC register on ``core_clk`` should see its edge
-when the block's port registers do, about 243 ps after the edge at the
-block's ``core_clk`` pin at SS and 157 ps at FF.
+when the block's port registers do, about 245 ps after the edge at the
+block's ``core_clk`` pin at SS and 159 ps at FF.
 
 ``reg_clk`` runs at half the rate of ``core_clk`` from the same generator,
 with its rising edges on rising edges of ``core_clk``. The block defines it
 as a clock of its own on its own pin with the same zero phase, so paths
 between the two domains are timed both ways, and the trees were built to the
-same insertion (mean 242.8 and 248.2 ps at SS). The top level must bring both
+same insertion (mean 245.4 and 256.9 ps at SS). The top level must bring both
 edges to the two pins aligned. Any offset between the pins comes straight off
 the margins of the paths between the two domains.
 
@@ -273,15 +273,16 @@ block's pin to its capturing register, setup included (500 ps from
 
 The block was closed with a minimum output delay of 0, so the hold of each
 capturing register outside must be met by the top level's own path. The
-worst port paths at sign-off (run 023) are these:
+worst port paths at sign-off are these (run 023 for the output and shift
+rows, run 033 for the first two):
 
 =======================  ==========  ===============================================
 Check                    Slack (ps)  Path
 =======================  ==========  ===============================================
-Setup, func, SS          +38.9       ``in3_awvalid`` to
-                                     ``u_ingress3.entry_rx_count[1][0]``
-Hold, func, FF           +2.8        ``in0_wdata[71]`` to
-                                     ``u_ingress0.entry_data[1][1][71]``
+Setup, func, SS          +42.6       ``in0_bready`` to
+                                     ``u_ingress0.awready``
+Hold, func, FF           +2.1        ``in3_wdata[170]`` to
+                                     ``u_ingress3.entry_data[2][0][170]``
 Output setup, func, SS   +161.6      ``u_ingress3.wready`` to ``in3_wready``
 Output hold, func, FF    +56.2       ``u_egress0.pc_mask[4]`` to ``pc0_mask[4]``
 Hold, shift, FF          +6.7        ``scan_in[0]`` to ``u_egress0.pc_data[9]/SI``
@@ -379,7 +380,7 @@ Chain  Ports         Domain     Scan flops    ``scan_out`` inverted
 =====  ============  =========  ============  ======================
 
 The project's shift simulation passed through all eight chains on the
-routed netlist (run 023). At 10 ns per cycle the longest chain loads in
+routed netlist (run 033). At 10 ns per cycle the longest chain loads in
 34.2 us. The reset synchronizers stay out of the chains, and so do the clock
 controllers' own flops, which run on the functional clocks in shift.
 
@@ -416,7 +417,7 @@ that the model does not relate, and have no place in it.
      - The tester holds these inputs still and does not read these outputs
        in that mode.
 
-The crossings lie wholly inside the block and were closed there (run 023),
+The crossings lie wholly inside the block and were closed there (run 033),
 so timing with the models neither sees them nor needs them. The other bounds
 run from a top-level source through the block's pin to registers inside, and
 the model cannot split them. The top level must either apply the block SDC's
@@ -434,8 +435,25 @@ and its parasitics. ``make check-sdc`` holds the block SDC of each mode
 against the timing that the project's constraints give, and
 ``make check-model`` holds each Liberty model against flat timing of the
 block at the same mode and corner. Each check writes a report with the
-tolerances it applies. Their results are added here when the release build
-has run.
+tolerances it applies. Both passed in the release build (run 033).
+
+* ``make check-sdc`` read each handed SDC and the project's mode file into
+  fresh timing sessions of the handed netlist and SPEF, one corner a
+  session, and compared the worst setup and hold slack of every path group
+  and the endpoint counts. All 88 rows agreed exactly (0.0000 ps, against
+  a tolerance of 1 ps).
+* ``make check-model`` compared each model with flat timing at the ports,
+  at zero input slew and 10 fF plus the pin's own capacitance. A judged arc
+  may differ by 0.5 ps plus its table-interpolation bound, and by 1 ps more
+  where the model is pessimistic. The worst differences were 0.27 ps on
+  setup and hold, 0.76 ps on clock to output (pessimistic, ``pc3_data``),
+  and 0.01 ps on insertion. The most optimistic arc was 0.50 ps
+  (``in2_bid[3]`` at SS, within its bound of 2.1 ps).
+* Ports whose only bound is a max delay that ignores clock latency get a
+  clocked arc in the model, which cannot carry such a bound. Those arcs are
+  reported and not judged. They differ by up to 12 ps, pessimistic in every
+  case, and the top level applies the block SDC's bound to them as
+  described above.
 
 Estimates and weak points
 -------------------------
@@ -448,12 +466,12 @@ Macro model                Typical view only, derated by 10%. Paths through
 Extraction                 One set of rules for both corners. The SPEF files
                            are identical, and the wire part of every figure
                            is an estimate.
-Hold at the ingress        +2.8 ps at FF at ``in0_wdata[71]`` (run 023), 1.8
-                           ps by the flow's own extraction (run 022). Any
+Hold at the ingress        +2.1 ps at FF at ``in3_wdata[170]`` (run 033),
+                           +4.6 ps by the flow's own extraction. Any
                            lateness of the block's ``core_clk`` against the
                            launching registers outside comes off it.
 Isolation, nearly empty    Bench figure ``isolation_empty`` 950 against 1000
-                           with full buffers (run 023, limit 900). In the
+                           with full buffers (run 033, limit 900). In the
                            throughput model, ports that keep sending lines
                            for the stalled channel hold the other channels
                            to 13 to 17% of their rate.
