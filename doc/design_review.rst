@@ -357,7 +357,8 @@ survived it at first. The starve run now stalls every channel in turn and
 catches both.
 
 Gate-level simulation, idle power, static IR drop and the whole sign-off run
-have been run on the routed layout of run 022 (runs/023). A capture
-simulation at the top level, with the controllers' pulses through the
-stitched chains, has not been run. The clock controller bench covers the
-pulses on their own.
+with the release bars have been run on the routed layout of the release
+build (runs/033). A capture simulation of that routed netlist, with the
+controllers' pulses through the stitched chains, is one of the project's
+checks (runs/030). It has no delays, so it shows the pulses and not their
+timing.

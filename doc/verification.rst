@@ -362,4 +362,5 @@ survive, and no run at the pins can see any of them:
        bench and to a shift simulation of the stitched netlist.
 
 Scan shift and capture at the top level, gate-level runs and power are not
-covered by these benches. Sign-off repeats the bench on both netlists.
+covered by these benches. The project's checks shift and capture through the
+stitched chains of the routed netlist (runs/030). Sign-off repeats the bench on both netlists.
