@@ -87,6 +87,11 @@ six runs, four at a time, of about 90 s each, because ``scan_en`` is not a
 constant here and the simulator evaluates the functional logic on every
 shift.
 
+The release build (run 033) ran the check on its own netlist, which has no
+full adders (run 032). Every pin again saw two edges one period apart, and
+no compared bit differed. There 1,494 core, 1,386 channel and 87 register
+flops changed between load and unload.
+
 Negative test
 -------------
 
