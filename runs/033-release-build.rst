@@ -133,6 +133,86 @@ to the outline goal::
      - +2.8
      - +2.1
 
+.. list-table:: Worst path per mode and corner, run 033
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack (ps)
+     - Startpoint
+     - Endpoint
+   * - func, SS, setup
+     - +42.6
+     - ``in0_bready``
+     - ``u_ingress0.awready$_DFF_P_``
+   * - func, SS, hold
+     - +29.2
+     - ``u_ingress2.word_entry[1]$_DFFE_PP_``
+     - ``u_ingress2.word_entry[2]$_DFFE_PP_``
+   * - func, TT, setup
+     - +178.8
+     - ``in0_bready``
+     - ``u_ingress0.awready$_DFF_P_``
+   * - func, TT, hold
+     - +14.5
+     - ``in3_wdata[204]``
+     - ``u_ingress3.entry_data[1][0][204]$_DFFE_PP_``
+   * - func, FF, setup
+     - +252.1
+     - ``in0_bready``
+     - ``u_ingress0.awready$_DFF_P_``
+   * - func, FF, hold
+     - +2.1
+     - ``in3_wdata[170]``
+     - ``u_ingress3.entry_data[2][0][170]$_DFFE_PP_``
+   * - shift, SS, setup
+     - +174.4
+     - ``test_mode``
+     - ``u_ingress2.bq_ready[11]$_DFFE_PP_``
+   * - shift, SS, hold
+     - +29.2
+     - ``u_ingress2.word_entry[1]$_DFFE_PP_``
+     - ``u_ingress2.word_entry[2]$_DFFE_PP_``
+   * - shift, TT, setup
+     - +439.8
+     - ``test_mode``
+     - ``u_ingress3.bq_ready[2]$_DFFE_PP_``
+   * - shift, TT, hold
+     - +17.1
+     - ``u_ingress2.word_entry[1]$_DFFE_PP_``
+     - ``u_ingress2.word_entry[2]$_DFFE_PP_``
+   * - shift, FF, setup
+     - +584.4
+     - ``test_mode``
+     - ``u_ingress3.bq_ready[2]$_DFFE_PP_``
+   * - shift, FF, hold
+     - +7.2
+     - ``u_buffer0.rd_word[38]$_DFFE_PP_``
+     - ``u_buffer0.released_ptr[3]$_DFF_P_``
+   * - capture, SS, setup
+     - +42.6
+     - ``in0_bready``
+     - ``u_ingress0.awready$_DFF_P_``
+   * - capture, SS, hold
+     - +29.2
+     - ``u_ingress2.word_entry[1]$_DFFE_PP_``
+     - ``u_ingress2.word_entry[2]$_DFFE_PP_``
+   * - capture, TT, setup
+     - +178.8
+     - ``in0_bready``
+     - ``u_ingress0.awready$_DFF_P_``
+   * - capture, TT, hold
+     - +14.5
+     - ``in3_wdata[204]``
+     - ``u_ingress3.entry_data[1][0][204]$_DFFE_PP_``
+   * - capture, FF, setup
+     - +252.1
+     - ``in0_bready``
+     - ``u_ingress0.awready$_DFF_P_``
+   * - capture, FF, hold
+     - +2.1
+     - ``in3_wdata[170]``
+     - ``u_ingress3.entry_data[2][0][170]$_DFFE_PP_``
+
 The worst setup path is now ``in0_bready`` to ``u_ingress0.awready``
 through the gates that replaced the full adders, and the worst hold path an
 ingress data bit, as before::
