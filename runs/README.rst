@@ -98,6 +98,22 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 57.9% of core (cells and macros)
+   * - 034 depth-2 baseline, depth 2
+     - synthesis (bench 12 of 12 in both simulators)
+     - +1 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 7,614
+   * - 034 depth-2 baseline, depth 3
+     - synthesis (bench 12 of 12 in both simulators)
+     - +9 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 9,048
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
