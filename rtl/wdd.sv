@@ -2,7 +2,7 @@
 module wdd
   import wdd_pkg::*;
 #(
-  parameter int LOOKASIDE_DEPTH = 3
+  parameter int LOOKASIDE_DEPTH = 2
 ) (
   input  logic         core_clk,
   input  logic         chan_clk,
@@ -195,6 +195,7 @@ module wdd
   logic [NUM_PORTS-1:0]                       window_empty;
   logic [NUM_PORTS-1:0][NUM_CHANNELS-1:0]     request;
   logic [NUM_PORTS-1:0][NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] request_older;
+  logic [NUM_PORTS-1:0][NUM_CHANNELS-1:0]     request_first;
   logic [NUM_PORTS-1:0]                       port_grant_valid;
   logic [NUM_PORTS-1:0][1:0]                  port_grant_channel;
   logic [NUM_PORTS-1:0][WORD_W-1:0]           port_word;
@@ -258,6 +259,7 @@ module wdd
     .accept_enable (accept_enable),
     .request       (request[0]),
     .request_older (request_older[0]),
+    .request_first (request_first[0]),
     .grant_valid   (port_grant_valid[0]),
     .grant_channel (port_grant_channel[0]),
     .port_word     (port_word[0]),
@@ -291,6 +293,7 @@ module wdd
     .accept_enable (accept_enable),
     .request       (request[1]),
     .request_older (request_older[1]),
+    .request_first (request_first[1]),
     .grant_valid   (port_grant_valid[1]),
     .grant_channel (port_grant_channel[1]),
     .port_word     (port_word[1]),
@@ -324,6 +327,7 @@ module wdd
     .accept_enable (accept_enable),
     .request       (request[2]),
     .request_older (request_older[2]),
+    .request_first (request_first[2]),
     .grant_valid   (port_grant_valid[2]),
     .grant_channel (port_grant_channel[2]),
     .port_word     (port_word[2]),
@@ -357,6 +361,7 @@ module wdd
     .accept_enable (accept_enable),
     .request       (request[3]),
     .request_older (request_older[3]),
+    .request_first (request_first[3]),
     .grant_valid   (port_grant_valid[3]),
     .grant_channel (port_grant_channel[3]),
     .port_word     (port_word[3]),
@@ -369,6 +374,7 @@ module wdd
     .core_rst_n         (core_reset_n),
     .request            (request),
     .request_older      (request_older),
+    .request_first      (request_first),
     .can_grant          (can_grant),
     .grant_enable       (grant_enable),
     .port_grant_valid   (port_grant_valid),

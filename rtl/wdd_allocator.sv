@@ -2,7 +2,9 @@
 // channels in two passes of a separable allocator: every unmatched port
 // offers its oldest eligible request to that channel, and each channel takes
 // one offer in round-robin order. The matching goes back to the ports in the
-// same cycle and is registered for the crossbar and the buffers.
+// same cycle and is registered for the crossbar and the buffers. A channel
+// that grants a beat 0 keeps its round-robin turn at that port, so that the
+// line's beat 1 follows and the port can take its next line sooner.
 module wdd_allocator
   import wdd_pkg::*;
 (
@@ -11,6 +13,7 @@ module wdd_allocator
 
   input  logic [NUM_PORTS-1:0][NUM_CHANNELS-1:0]               request,
   input  logic [NUM_PORTS-1:0][NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] request_older,
+  input  logic [NUM_PORTS-1:0][NUM_CHANNELS-1:0]               request_first,
   input  logic [NUM_CHANNELS-1:0]                              can_grant,
   input  logic                                                 grant_enable,
 
@@ -86,11 +89,16 @@ module wdd_allocator
   // Grant register
   logic [NUM_CHANNELS-1:0]      channel_granted;
   logic [NUM_CHANNELS-1:0][1:0] channel_port;
+  logic [NUM_CHANNELS-1:0]      channel_first;
 
   always_comb begin
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       channel_granted[channel] = win[0][channel] | win[1][channel] | win[2][channel] | win[3][channel];
       channel_port[channel]    = {win[3][channel] | win[2][channel], win[3][channel] | win[1][channel]};
+      channel_first[channel]   = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        channel_first[channel] = channel_first[channel] | (win[port][channel] & request_first[port][channel]);
+      end
     end
   end
 
@@ -102,7 +110,7 @@ module wdd_allocator
       grant_valid <= channel_granted;
       for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
         if (channel_granted[channel]) begin
-          round_robin[channel] <= channel_port[channel] + 2'd1;
+          round_robin[channel] <= channel_port[channel] + {1'b0, !channel_first[channel]};
         end
       end
     end

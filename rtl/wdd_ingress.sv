@@ -1,12 +1,13 @@
 // One AXI4 write port on core_clk. Each accepted AW takes a window entry and
-// a B queue place, and is shape-checked and hashed in the cycle after it is
-// registered. For each channel we request the next received beat of the oldest
-// line to it, and an entry is freed at the edge that registers its beat 1
-// grant. B responses leave in AW order once a line is written or dropped.
+// a B queue place, and is shape-checked and hashed from the AW inputs as it is
+// taken, so that its beat 0 can request in the next cycle. For each channel we
+// request the next received beat of the oldest line to it, and an entry is
+// freed at the edge that registers its beat 1 grant. B responses leave in AW
+// order once a line is written or dropped.
 module wdd_ingress
   import wdd_pkg::*;
 #(
-  parameter int LOOKASIDE_DEPTH = 3
+  parameter int LOOKASIDE_DEPTH = 2
 ) (
   input  logic                                     core_clk,
   input  logic                                     core_rst_n,
@@ -38,6 +39,7 @@ module wdd_ingress
 
   output logic [NUM_CHANNELS-1:0]                  request,
   output logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] request_older,
+  output logic [NUM_CHANNELS-1:0]                  request_first,
   input  logic                                     grant_valid,
   input  logic [1:0]                               grant_channel,
   output logic [WORD_W-1:0]                        port_word,
@@ -59,7 +61,6 @@ module wdd_ingress
   // Window entry control
   entry_state_t            entry_state    [ENTRIES];
   logic [ENTRIES-1:0]      entry_older    [ENTRIES];
-  logic [ENTRIES-1:0]      entry_hashed;
   logic [ENTRIES-1:0]      entry_supported;
   logic [1:0]              entry_channel  [ENTRIES];
   logic [LINE_W-3:0]       entry_line     [ENTRIES];
@@ -73,17 +74,6 @@ module wdd_ingress
   // Window entry data, on the gated clock
   logic [DATA_W-1:0]       entry_data     [ENTRIES][2];
   logic [STRB_W-1:0]       entry_strb     [ENTRIES][2];
-
-  // Registered AW
-  logic                    aw_valid;
-  logic [ENTRIES-1:0]      aw_entry;
-  logic [7:0]              aw_id;
-  logic [LINE_W-1:0]       aw_line;
-  logic [7:0]              aw_len;
-  logic [2:0]              aw_size;
-  logic [1:0]              aw_burst;
-  logic [5:0]              aw_offset;
-  logic [SLOT_W-1:0]       aw_slot;
 
   // B queue
   logic [SLOT_W-1:0]       bq_head;
@@ -159,7 +149,7 @@ module wdd_ingress
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      line_valid[entry] = is_line[entry] && entry_hashed[entry] && entry_supported[entry];
+      line_valid[entry] = is_line[entry] && entry_supported[entry];
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
       head[entry] = line_valid[entry];
@@ -176,9 +166,11 @@ module wdd_ingress
   always_comb begin
     request       = '0;
     request_older = '0;
+    request_first = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (head_ready[entry]) begin
-        request[entry_channel[entry]] = 1'b1;
+        request[entry_channel[entry]]       = 1'b1;
+        request_first[entry_channel[entry]] = !entry_granted0[entry];
       end
       for (int other = 0; other < ENTRIES; other++) begin
         if (other != entry && head_ready[entry] && head_ready[other] && entry_older[entry][other]) begin
@@ -200,7 +192,7 @@ module wdd_ingress
     for (int entry = 0; entry < ENTRIES; entry++) begin
       granted[entry] = grant_valid && head_ready[entry] && (entry_channel[entry] == grant_channel);
       freed[entry]   = (granted[entry] && entry_granted0[entry]) ||
-                       (is_line[entry] && entry_hashed[entry] && !entry_supported[entry] && entry_rx_done[entry]);
+                       (is_line[entry] && !entry_supported[entry] && entry_rx_done[entry]);
       if (granted[entry] && entry_granted0[entry]) begin
         line_granted = 1'b1;
         granted_slot = entry_slot[entry];
@@ -241,7 +233,6 @@ module wdd_ingress
         entry_state[entry]    <= ENTRY_FREE;
         entry_older[entry]    <= '0;
         entry_rx_done[entry]  <= 1'b0;
-        entry_hashed[entry]   <= 1'b0;
         entry_granted0[entry] <= 1'b0;
         entry_received[entry] <= 2'b00;
       end else begin
@@ -249,7 +240,6 @@ module wdd_ingress
         entry_rx_done[entry] <= rx_done_next[entry];
 
         if (aw_take && aw_select[entry]) begin
-          entry_hashed[entry]   <= 1'b0;
           entry_granted0[entry] <= 1'b0;
           entry_received[entry] <= {1'b0, rx_first[entry]};
           for (int other = 0; other < ENTRIES; other++) begin
@@ -267,10 +257,6 @@ module wdd_ingress
           if (w_write1[entry]) begin
             entry_received[entry][1] <= 1'b1;
           end
-        end
-
-        if (aw_valid && aw_entry[entry]) begin
-          entry_hashed[entry] <= 1'b1;
         end
 
         if (granted[entry]) begin
@@ -295,58 +281,37 @@ module wdd_ingress
     end
   end
 
-  // Registered AW, then shape check and hash
+  // Shape check and hash on the AW inputs
   logic       shape_ok;
   logic [1:0] aw_channel;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      aw_valid <= 1'b0;
-    end else begin
-      aw_valid <= aw_take;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (aw_take) begin
-      aw_entry  <= aw_select;
-      aw_id     <= awid;
-      aw_line   <= awaddr[38:6];
-      aw_len    <= awlen;
-      aw_size   <= awsize;
-      aw_burst  <= awburst;
-      aw_offset <= awaddr[5:0];
-      aw_slot   <= bq_tail;
-    end
-  end
-
-  assign shape_ok = (aw_len == 8'd1) && (aw_size == 3'd5) && (aw_burst == 2'd1) && (aw_offset == 6'd0);
+  assign shape_ok = (awlen == 8'd1) && (awsize == 3'd5) && (awburst == 2'd1) && (awaddr[5:0] == 6'd0);
 
   wdd_hash u_hash (
-    .line    (aw_line),
+    .line    (awaddr[38:6]),
     .select0 (select0),
     .select1 (select1),
     .pc      (aw_channel)
   );
 
-  // Entry address fields. The clock runs only while an AW is taken into an
-  // entry, since these registers were a large share of idle power, and
-  // test_mode opens the gate for shift and capture.
+  // Entry address fields. The clock runs only while an AW is taken, since
+  // these registers were a large share of idle power, and test_mode opens the
+  // gate for shift and capture.
   logic entry_clk;
 
   wdd_clock_gate u_entry_gate (
     .clk         (core_clk),
-    .enable      (aw_valid),
+    .enable      (aw_take),
     .test_enable (test_mode),
     .gated_clk   (entry_clk)
   );
 
   always_ff @(posedge entry_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (aw_valid && aw_entry[entry]) begin
+      if (aw_take && aw_select[entry]) begin
         entry_supported[entry] <= shape_ok;
         entry_channel[entry]   <= aw_channel;
-        entry_line[entry]      <= aw_line[LINE_W-1:2];
+        entry_line[entry]      <= awaddr[38:8];
       end
     end
   end
@@ -433,7 +398,7 @@ module wdd_ingress
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      dropped[entry] = is_line[entry] && entry_hashed[entry] && !entry_supported[entry] && entry_rx_done[entry];
+      dropped[entry] = is_line[entry] && !entry_supported[entry] && entry_rx_done[entry];
     end
   end
 
@@ -482,20 +447,20 @@ module wdd_ingress
     end
   end
 
-  // B queue IDs, written from the registered AW
+  // B queue IDs, written as the AW is taken
   logic bqueue_clk;
 
   wdd_clock_gate u_bqueue_gate (
     .clk         (core_clk),
-    .enable      (aw_valid),
+    .enable      (aw_take),
     .test_enable (test_mode),
     .gated_clk   (bqueue_clk)
   );
 
   always_ff @(posedge bqueue_clk) begin
-    if (aw_valid) begin
-      bq_id[aw_slot]    <= aw_id;
-      bq_error[aw_slot] <= !shape_ok;
+    if (aw_take) begin
+      bq_id[bq_tail]    <= awid;
+      bq_error[bq_tail] <= !shape_ok;
     end
   end
 
