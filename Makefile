@@ -38,14 +38,14 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --start build/pnr/1_3_scan.def build/pnr/2_place.def
 
-# The floorplan check on a start whose die is wider than the frozen one
+# The floorplan check on a start with release 1.0's die
 check-floorplan-negative: place
 	mkdir -p build/checks/negative
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 220000 144720 ) ;/' build/pnr/1_3_scan.def > build/checks/negative/wide_start.def
-	! python3 scripts/check_floorplan.py --start build/checks/negative/wide_start.def build/pnr/2_place.def \
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 213408 144720 ) ;/' build/pnr/1_3_scan.def > build/checks/negative/old_start.def
+	! python3 scripts/check_floorplan.py --start build/checks/negative/old_start.def build/pnr/2_place.def \
 	  > build/checks/negative/floorplan.txt
 	grep -q "^FAIL  frozen outline, start" build/checks/negative/floorplan.txt
-	@echo "the floorplan check failed on a wider die"
+	@echo "the floorplan check failed on release 1.0's die"
 
 # the placed netlist, with its scan flops, against the RTL
 build/pnr/2_place.v: build/pnr/2_place.def
