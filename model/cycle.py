@@ -35,10 +35,31 @@ Schemes (--scheme) change the ingress only:
   beat-skid   an entry whose beat 0 is granted (beat 1 received) is freed
               and its beat 1 moves to a one-beat skid register per port,
               which requests as the oldest line of its channel.
+  line-turn   input-hash, and the allocator leaves a channel's round-robin
+              turn at the port it granted a beat 0 to (round_robin <= port,
+              not port + 1), so that port comes first at that channel until
+              the channel grants its beat 1 or, while the port does not
+              request it (beat 1 not yet received), grants another port.
+              This is the RTL of commit 222cab5.
+Two variants of line-turn that keep two lines per port and add no holding
+or skid register (not in the RTL; for the random-traffic analysis):
+  max-match   the allocator takes a maximum matching of ports to channels
+              whenever the two-pass result is not one (most ports given
+              their oldest request, then the round-robin order): the most
+              grants any allocator can give in a cycle.
+  sure-free   a port offers a line's beat 1 before any beat 0; awready and
+              wready are also registered high when the next cycle's beat 1
+              grant is certain (the port's oldest line with beat 0 granted
+              has beat 1 received, the channel's turn is at the port and its
+              registered can_grant is high), and the AW or beat 0 then goes
+              into the entry that grant frees at the same edge. This removes
+              the free cycle an entry spends between lines.
 --lag N makes the master hold W beat 0 of each line until N cycles after its
 AW handshake (W beats back to back otherwise); lag 0 is the bench's master.
+A negative N holds each AW until -N cycles after its line's W beat 0
+handshake (W before AW; beat 1 still needs the AW, as wready allows).
 
-Python 3 standard library only, about two to three minutes with the default
+Python 3 standard library only, about five minutes with the default
 two worker processes. Run from anywhere: python3 model/cycle.py --help
 """
 
@@ -74,7 +95,13 @@ CHAN_PS = 1250
 # streams start, so set_up() returned at 167 ns.
 SETUP_END_NS = 167
 
-SCHEMES = ("base", "input-hash", "early-aw", "beat-skid")
+SCHEMES = ("base", "input-hash", "early-aw", "beat-skid", "line-turn", "max-match", "sure-free")
+# Schemes whose shape check and hash work on the AW inputs (the entry holds
+# its channel from the AW handshake edge).
+INPUT_HASH = ("input-hash", "line-turn", "max-match", "sure-free")
+# Schemes whose allocator leaves a channel's round-robin turn at the port it
+# granted a beat 0 to (round_robin <= port rather than port + 1).
+KEEP_TURN = ("line-turn", "max-match", "sure-free")
 
 MODE_SEQUENTIAL, MODE_CHANNEL, MODE_RANDOM, MODE_AVOID = range(4)
 
@@ -267,6 +294,12 @@ class Sim:
         self.strobe_random = False
         self.avoid_channel = 0
         self.hold_peak = 0
+        self.bq_peak = 0
+        self.bq_full_ns = None      # first edge at which a port's B queue is full
+        self.stats = None           # --analyse: per-port cycle classes
+        self.input_hash = scheme in INPUT_HASH
+        self.keep_turn = scheme in KEEP_TURN
+        self.finish_first = scheme == "sure-free"
         self.engine_due = False
         self.all_lines = []
 
@@ -488,7 +521,9 @@ class Sim:
         for c, i in heads.items():
             e = ents[i]
             if e.rec1 if e.granted0 else e.rec0:
-                requests[c] = e.seq
+                # sure-free: a port offers a line's beat 1 before any beat 0,
+                # whatever the age; otherwise oldest first
+                requests[c] = ((0 if e.granted0 else 1), e.seq) if self.finish_first else e.seq
         skid = port.skid
         if skid is not None:
             # the skid line is the oldest line to its channel
@@ -524,7 +559,71 @@ class Sim:
         for c, ps in offers.items():
             rr = chans[c].rr
             port_channel[min(ps, key=lambda q: (q - rr) % PORTS)] = c
+        if self.scheme == "max-match":
+            port_channel = self.maximum_matching(eligible, port_channel)
         return port_channel
+
+    def maximum_matching(self, eligible, separable):
+        """max-match: the two-pass result when it is a maximum matching,
+        else the maximum matching that grants the most ports their oldest
+        request and then follows the channels' round-robin order."""
+        size = sum(1 for c in separable if c is not None)
+        best = None
+        best_key = None
+
+        def walk(p, used, chosen, oldest, order):
+            nonlocal best, best_key
+            if p == PORTS:
+                key = (len(used), oldest, -order)
+                if best_key is None or key > best_key:
+                    best_key = key
+                    best = list(chosen)
+                return
+            el = eligible[p]
+            first = min(el, key=el.get) if el else None
+            for c in el:
+                if c not in used:
+                    used.add(c)
+                    chosen.append(c)
+                    walk(p + 1, used, chosen, oldest + (c == first),
+                         order + (p - self.chans[c].rr) % PORTS)
+                    chosen.pop()
+                    used.discard(c)
+            chosen.append(None)
+            walk(p + 1, used, chosen, oldest, order)
+            chosen.pop()
+
+        walk(0, set(), [], 0, 0)
+        return separable if best_key[0] == size else best
+
+    def collect(self, combs, port_channel):
+        """--analyse: sorts each port's core cycle by what it did or what
+        held it (see STAT_CLASSES)."""
+        stats = self.stats
+        for p, port in enumerate(self.ports):
+            requests = combs[p][6]
+            lines = [e for e in port.ents if e.state == LINE]
+            pinned = sum(1 for e in lines if e.hashed and not self.chans[e.line.channel].can_grant)
+            if port_channel[p] is not None:
+                cls = "granted"
+            elif any(self.chans[c].can_grant for c in requests):
+                # an eligible request lost: which port took its channel(s)
+                cls = "lost"
+            elif requests:
+                cls = "buffer full"
+            elif pinned:
+                cls = "buffer full"
+            elif not lines:
+                cls = "no line"
+            elif not any(e.hashed for e in lines):
+                cls = "hash pending"
+            else:
+                cls = "beat not in"
+            key = (cls, len(lines), pinned)
+            stats[key] = stats.get(key, 0) + 1
+            if requests:
+                n = "requests %d" % len(requests)
+                stats[n] = stats.get(n, 0) + 1
 
     def core_edge(self):
         k = self.core_cycle + 1
@@ -545,6 +644,8 @@ class Sim:
 
         combs = [self.port_comb(port) for port in ports]
         port_channel = self.allocate([comb[6] for comb in combs])
+        if self.stats is not None:
+            self.collect(combs, port_channel)
 
         new_grant = [None] * CHANNELS
         for p, port in enumerate(ports):
@@ -571,7 +672,15 @@ class Sim:
             g = new_grant[c]
             chan.grant = g
             if g is not None:
-                chan.rr = (g[0].port + 1) % PORTS
+                # line-turn: a beat 0 grant keeps the turn at that port, so
+                # the port comes first at this channel until the channel
+                # grants a beat 1 or another port (the turn stays put while
+                # the channel grants nothing, e.g. beat 1 not yet received)
+                step = 0 if self.keep_turn and g[1] == 0 else 1
+                chan.rr = (g[0].port + step) % PORTS
+
+        if self.scheme == "sure-free":
+            self.sure_free()
 
         # bench masters: scoreboard and next valids
         lag = self.lag
@@ -586,14 +695,40 @@ class Sim:
                 port.w_count += 1
             if not port.awvalid or line is not None:
                 port.awvalid = bool(port.aw_queue)
+                if lag < 0 and port.awvalid:
+                    # W before AW: the AW waits until -lag cycles after its
+                    # line's W beat 0 handshake
+                    head = port.aw_queue[0]
+                    port.awvalid = head.w_edge[0] is not None and head.w_edge[0] - lag <= k + 1
             if port.w_queue:
-                if lag:
+                if lag > 0:
                     head, beat = port.w_queue[0]
                     port.wvalid = beat == 1 or (head.aw_edge is not None and head.aw_edge + lag <= k + 1)
                 else:
                     port.wvalid = True
             else:
                 port.wvalid = False
+
+    def sure_free(self):
+        """sure-free: awready (and wready for an early beat 0) are also
+        registered high when the next cycle's grant of a beat 1 is certain,
+        so the AW (or beat 0) goes into the entry that grant frees at the
+        same edge. Certain means: the port's oldest line with beat 0 granted
+        has beat 1 received (the port offers it first, finish-first), its
+        channel's turn is at this port (kept after the beat 0 grant) and its
+        channel's registered can_grant is high. grant_enable is high
+        throughout these runs (an RTL would also need it registered high)."""
+        for port in self.ports:
+            sure = None
+            for e in port.ents:
+                if e.state == LINE and e.granted0 and (sure is None or e.seq < sure.seq):
+                    sure = e
+            if sure is None or not sure.rec1:
+                continue
+            chan = self.chans[sure.line.channel]
+            if chan.can_grant and chan.rr == port.p:
+                port.awready = port.awready or port.room
+                port.wready = port.wready or not port.any_early
 
     def port_edge(self, port, k, comb, aw_line, w_item, gch, b_take):
         lowest_free, early, aw_sel, target, w_dest, heads, requests = comb
@@ -630,8 +765,15 @@ class Sim:
         port.aw_reg = None
         hold = port.hold
         aw_target = aw_sel
+        if w_take and w_dest is None:
+            # sure-free: W beat 0 into the entry freed at this edge
+            assert scheme == "sure-free" and freed is not None, "W taken with no entry"
+            w_dest = freed
         if aw_take and aw_sel is None:
-            if scheme == "early-aw":
+            if scheme == "sure-free":
+                assert freed is not None, "AW taken but the sure beat 1 grant did not come"
+                aw_target = freed
+            elif scheme == "early-aw":
                 if freed is not None:
                     aw_target = freed
                 else:
@@ -651,14 +793,15 @@ class Sim:
                 e.line = aw_line
                 e.seq = aw_line.seq
                 e.rx_done = False
-                e.hashed = scheme == "input-hash"
+                e.hashed = self.input_hash
                 e.granted0 = False
                 e.rec0 = rx_first
                 e.rec1 = False
                 e.rx_count = 1 if rx_first else 0
-                if scheme != "input-hash":
+                if not self.input_hash:
                     port.aw_reg = i
-            elif w_take and w_dest == i and e.state == FREE:
+            elif w_take and w_dest == i and (e.state == FREE or freed == i):
+                loaded = True
                 e.state = EARLY
                 e.rec0 = True
                 e.rec1 = False
@@ -712,6 +855,10 @@ class Sim:
             port.bq_count -= 1
         if aw_take:
             port.bq_count += 1
+            if port.bq_count > self.bq_peak:
+                self.bq_peak = port.bq_count
+                if self.bq_peak == BQUEUE_DEPTH and self.bq_full_ns is None:
+                    self.bq_full_ns = int(round(self.now_ns()))
         port.bvalid = False
         if port.bq:
             head = port.bq[0]
@@ -740,6 +887,8 @@ class Sim:
         else:
             port.awready = room and (any_free or any_early)
         port.wready = any_waiting or (any_free and not any_early)
+        port.room = room
+        port.any_early = any_early
         return grant_item
 
     # ---------------------------------------------------------------- chan
@@ -816,6 +965,13 @@ def run_workload(depth, scheme="base", lag=0, setup_end_ns=SETUP_END_NS):
     # saturated sequential streams
     sim.streams(MODE_SEQUENTIAL)
     fig["filled"] = sim.wait_full(4000.0)
+    if not fig["filled"]:
+        # the state that the bench's "buffers did not fill" note prints
+        fig["unfilled_ns"] = int(round(sim.now_ns()))
+        fig["unfilled_ports"] = " ".join("%d/%d/%d" % (len(port.aw_queue), len(port.w_queue), port.bq_count)
+                                         for port in sim.ports)
+        fig["unfilled_owed"] = " ".join("%d/%d" % (sim.pending(c), len(chan.arrivals))
+                                        for c, chan in enumerate(sim.chans))
     sim.wait_chan(50)
     fig["full_start_ns"] = int(round(sim.now_ns()))
     fig["drain_milli"] = sim.measure_drain(400)
@@ -849,7 +1005,9 @@ def run_workload(depth, scheme="base", lag=0, setup_end_ns=SETUP_END_NS):
         if c != stalled:
             while chan.beats_out - start[c] < 8 and sim.now_ns() < deadline:
                 sim.wait_chan(1)
+    fig["empty_start_ns"] = int(round(sim.now_ns()))
     fig["isolation_empty_milli"] = sim.measure_drain(100, stalled)
+    fig["empty_end_ns"] = int(round(sim.now_ns()))
     sim.chans[stalled].withhold = False
     fig["isolation_milli"] = min(fig["isolation_full_milli"], fig["isolation_empty_milli"])
     fig["b_queue_peak"] = max(port.bq_count for port in sim.ports)
@@ -867,6 +1025,8 @@ def run_workload(depth, scheme="base", lag=0, setup_end_ns=SETUP_END_NS):
     fig["latency_max"] = hi
     fig["early_beats"] = sum(port.early_count for port in sim.ports)
     fig["held_aw"] = sim.hold_peak
+    fig["bq_peak_workload"] = sim.bq_peak
+    fig["bq_full_ns"] = sim.bq_full_ns if sim.bq_full_ns is not None else "never"
     return fig
 
 
@@ -890,7 +1050,92 @@ def run_random(depth, scheme="base", lag=0, setup_end_ns=SETUP_END_NS):
     sim.chans[1].withhold = True
     fig["random_isolation_milli"] = sim.measure_drain(100, 1)
     sim.chans[1].withhold = False
+    fig["bq_peak_random"] = sim.bq_peak
     return fig
+
+
+def run_random_long(depth, scheme="base", lag=0, rounds=16):
+    """--analyse: the bench's random run, then the stream goes on with
+    `rounds` rounds of a 400-clock drain window and a 100-clock stall of
+    channel (round + 1) % 4, 300 clocks apart (round 0 is the bench's own
+    drain and isolation figure), with each port's cycles sorted by what
+    held it (collect()) in the drain windows and in the stalls, and the
+    share of lines whose beat 1 was granted the cycle after beat 0."""
+    sim = new_sim(depth, scheme, lag, "random")
+    select0 = (sim.rng.word() & MASK31) | 1
+    select1 = (sim.rng.word() & MASK31) | 2
+    sim.selects = (select0, select1)
+    sim.set_up()
+    sim.strobe_random = True
+    start = sim.now_ns()
+    sim.streams(MODE_RANDOM)
+    while sim.now_ns() < start + 1000.0:
+        sim.wait_core(1)
+    w_start = sum(port.w_count for port in sim.ports)
+    c_start = sim.core_cycle
+    drains, isolations, drain_means, stall_info = [], [], [], []
+    drain_stats, stall_stats = {}, {}
+    for index in range(rounds):
+        sim.stats = drain_stats
+        before = [chan.beats_out for chan in sim.chans]
+        j0 = sim.chan_cycle
+        drains.append(sim.measure_drain(400))
+        drain_means.append(round(1000 * sum(chan.beats_out - before[c] for c, chan in enumerate(sim.chans))
+                                 / (4 * (sim.chan_cycle - j0))))
+        sim.stats = None
+        stalled = (1 + index) % CHANNELS
+        sim.wait_chan(1)
+        owed0 = sim.pending(stalled)
+        sim.chans[stalled].withhold = True
+        sim.stats = stall_stats
+        # when the stalled channel's buffer stops taking grants
+        sim.wait_chan(1)
+        start_beats = [chan.beats_out for chan in sim.chans]
+        full_at = None
+        for clock in range(100):
+            sim.wait_chan(1)
+            if full_at is None and not sim.chans[stalled].can_grant:
+                full_at = clock + 1
+        isolations.append(min((chan.beats_out - start_beats[c]) * 1000 // 100
+                              for c, chan in enumerate(sim.chans) if c != stalled))
+        stall_info.append((stalled, owed0, sim.pending(stalled), full_at))
+        sim.stats = None
+        sim.chans[stalled].withhold = False
+        sim.wait_chan(300)
+    ingress = 1000 * (sum(port.w_count for port in sim.ports) - w_start) / (PORTS * (sim.core_cycle - c_start))
+    gaps = [line.grant_edge[1] - line.grant_edge[0] for line in sim.all_lines
+            if line.grant_edge[0] is not None and line.grant_edge[1] is not None and line.grant_edge[0] > c_start]
+    return {"next_cycle": round(100.0 * sum(1 for g in gaps if g == 1) / len(gaps), 1),"drains": drains, "drain_means": drain_means, "isolations": isolations, "stall_info": stall_info,
+            "drain_stats": drain_stats, "stall_stats": stall_stats, "ingress_mean": round(ingress)}
+
+
+def run_sequential_long(depth, scheme="base", lag=0, windows=40):
+    """--analyse: the workload run's ingress phase and saturated sequential
+    streams, then `windows` windows of 1000 core cycles: beats owed per
+    channel at each window's end, W beats per port and cycle, and the
+    lowest channel's beats per chan clock."""
+    sim = new_sim(depth, scheme, lag, "workload")
+    sim.set_up()
+    for port in sim.ports:
+        port.stream_target = port.p
+    sim.streams(MODE_CHANNEL)
+    sim.wait_core(40)
+    sim.measure_ingress(256)
+    sim.streams(MODE_SEQUENTIAL)
+    rows = []
+    w0 = sum(port.w_count for port in sim.ports)
+    c0 = sim.core_cycle
+    b0 = [chan.beats_out for chan in sim.chans]
+    j0 = sim.chan_cycle
+    for _ in range(windows):
+        sim.wait_core(1000)
+        w = sum(port.w_count for port in sim.ports)
+        b = [chan.beats_out for chan in sim.chans]
+        rows.append((int(round(sim.now_ns())), [sim.pending(c) for c in range(CHANNELS)],
+                     round(1000 * (w - w0) / (PORTS * (sim.core_cycle - c0))),
+                     min(b[c] - b0[c] for c in range(CHANNELS)) * 1000 // (sim.chan_cycle - j0)))
+        w0, c0, b0, j0 = w, sim.core_cycle, b, sim.chan_cycle
+    return rows
 
 
 def check_depth(depth, scheme="base", lag=0):
@@ -939,9 +1184,11 @@ def run_starve(depth, scheme="base", lag=0):
 
 
 # -------------------------------------------------------------------------
-# The earlier model's workloads, reported only: sequential lines from
-# (p + 1) << shift under eight sets of hash selects, drain as the mean of the
-# channels, and the near-empty case with channel 0 full. They run on this
+# The hash-set workloads (first defined for the earlier model): sequential
+# lines from (p + 1) << shift under eight sets of hash selects, drain as the
+# mean of the channels over 4000 clocks after 3 us, a 100-clock stall of
+# channel 0, the drain over 8000 clocks from 1000 clocks after it, and a
+# near-empty case with channel 0 full (reported only). They run on this
 # model with the bench's controller (limit 16, latency 3).
 
 OLD_SELECTS = (0x5A3C96E1, 0x2E971B4D)
@@ -1030,6 +1277,9 @@ def job(task):
         fig["depth_owed"], fig["depth_accepted"] = check_depth(depth, scheme, lag)
         fig["starve"] = run_starve(depth, scheme, lag)
         return task, fig
+    if kind == "analyse":
+        return task, {"sequential": run_sequential_long(depth, scheme, lag),
+                      "random": run_random_long(depth, scheme, lag)}
     if kind == "align":
         return task, run_bench_cases(depth, scheme, lag, extra)
     return task, run_old_set(depth, scheme, lag, extra)
@@ -1056,6 +1306,41 @@ def read_bench(path):
                 figures[depth]["filled"] = False
     for values in figures.values():
         values.setdefault("filled", True)
+    return figures
+
+
+def read_bench_logs(directory):
+    """FIGURE lines of DIR/workload.log and DIR/random.log, as the bench
+    prints them for the RTL it was built from, with the "buffers did not
+    fill" note's port and channel counts and the early W beats per port."""
+    figures = {}
+    for run in ("workload", "random"):
+        path = os.path.join(directory, run + ".log")
+        if not os.path.exists(path):
+            continue
+        early = {}
+        for text in open(path):
+            words = text.split()
+            if text.startswith("FIGURE ") and len(words) == 3 and words[1] != "cycles":
+                figures[words[1]] = int(words[2])
+            elif "buffers did not fill" in text:
+                figures["filled"] = False
+                figures["unfilled_ns"] = int(float(words[2].rstrip(":").split()[0]))
+                ports = []
+                owed = []
+                for part in text.split("; "):
+                    w = part.replace(",", "").split()
+                    if "AW" in w and "unsent" in w:
+                        ports.append("%s/%s/%s" % (w[w.index("AW") - 1], w[w.index("W") - 1], w[w.index("B") - 1]))
+                    if "beats" in w and "owed" in w:
+                        owed.append("%s/%s" % (w[w.index("beats") - 1], w[w.index("at") - 1]))
+                figures["unfilled_ports"] = " ".join(ports)
+                figures["unfilled_owed"] = " ".join(owed)
+            elif "W beats before their AW" in text:
+                early[int(words[words.index("port") + 1])] = int(words[words.index("took") + 1])
+        if run == "workload":
+            figures.setdefault("filled", True)
+            figures["early_per_port"] = " ".join(str(early.get(p, 0)) for p in range(PORTS))
     return figures
 
 
@@ -1087,18 +1372,120 @@ TARGETS = (("ingress", lambda r: r["ingress_milli"] >= 1000),
            ("latency <= 6", lambda r: r["latency_max"] <= 6))
 
 
+STAT_CLASSES = ("granted", "lost", "buffer full", "hash pending", "beat not in", "no line")
+
+
+def analyse(configs, lags, jobs, started):
+    tasks = [("analyse", depth, scheme, lag, None) for scheme, depth in configs for lag in lags]
+    if jobs > 1:
+        import multiprocessing
+        with multiprocessing.Pool(jobs) as pool:
+            done = pool.map(job, tasks, chunksize=1)
+    else:
+        done = [job(task) for task in tasks]
+    out = []
+    width = max(depth for _, depth in configs)
+    for lag in lags:
+        out.append("Sequential streams (the workload run's saturated phase) in windows of 1000 core cycles "
+                   "from 1.46 us to 40.46 us, %s" % lag_name(lag))
+        rows = []
+        for (kind, depth, scheme, lg, _), value in done:
+            if lg != lag:
+                continue
+            seq = value["sequential"]
+            late = [r for r in seq if r[0] > 4000]
+            rows.append(["%s d%d" % (scheme, depth),
+                         spread([r[3] for r in seq]), spread([r[3] for r in late]),
+                         sum(1 for r in seq if r[3] < 1000),
+                         spread([r[2] for r in seq]),
+                         spread([min(r[1]) for r in seq]) + " / " + spread([max(r[1]) for r in seq])])
+        out.append(table(("scheme", "drain, all windows", "drain after 4 us", "windows < 1000",
+                          "W per port (milli)", "owed at window ends (lowest / highest ch)"), rows))
+        out.append("")
+    for lag in lags:
+        out.append("Random stream (the random run's lines), 16 rounds from 1 us: a 400-clock drain window "
+                   "(lowest channel, as the bench) and a 100-clock stall of channel (round + 1) %% 4, "
+                   "300 clocks apart, %s" % lag_name(lag))
+        rows = []
+        for (kind, depth, scheme, lg, _), value in done:
+            if lg != lag:
+                continue
+            r = value["random"]
+            filled = sum(1 for info in r["stall_info"] if info[3] is not None)
+            rows.append(["%s d%d" % (scheme, depth), r["ingress_mean"],
+                         "%d (%s)" % (round(sum(r["drains"]) / len(r["drains"])), spread(r["drains"])),
+                         round(sum(r["drain_means"]) / len(r["drain_means"])),
+                         "%d (%s)" % (round(sum(r["isolations"]) / len(r["isolations"])), spread(r["isolations"])),
+                         "%s / %s" % (spread([i[1] for i in r["stall_info"]]), spread([i[2] for i in r["stall_info"]])),
+                         filled, r["next_cycle"]])
+        out.append(table(("scheme", "W per port", "drain mean (range)", "drain, mean of ch",
+                          "isolation mean (range)", "stalled ch owed start / end", "stalls it filled",
+                          "beat 1 next cycle (%)"), rows))
+        out.append("")
+        out.append("Each port's core cycles in those drain windows and stalls (per cent): granted a beat; lost "
+                   "(an eligible request, its channel(s) granted to other ports), split by lines in the window; "
+                   "buffer full (no eligible request, a line's channel cannot grant); other (no line, hash or "
+                   "beat not in); and how many channels it requested")
+        rows = []
+        for (kind, depth, scheme, lg, _), value in done:
+            if lg != lag:
+                continue
+            r = value["random"]
+            stats = {}
+            for name in ("drain_stats", "stall_stats"):
+                for key, count in r[name].items():
+                    stats[key] = stats.get(key, 0) + count
+            total = sum(v for k, v in stats.items() if isinstance(k, tuple))
+
+            def share(test):
+                return "%.1f" % (100.0 * sum(v for k, v in stats.items() if isinstance(k, tuple) and test(k))
+                                 / total)
+            row = ["%s d%d" % (scheme, depth), share(lambda k: k[0] == "granted")]
+            row += [share(lambda k, n=n: k[0] == "lost" and k[1] == n) if n <= depth else "-"
+                    for n in range(1, width + 1)]
+            row += [share(lambda k: k[0] == "buffer full"),
+                    share(lambda k: k[0] not in ("granted", "lost", "buffer full")),
+                    share(lambda k: k[0] in ("granted", "lost") and k[1] < depth)]
+            cycles = sum(v for k, v in stats.items() if isinstance(k, tuple))
+            row.append(" ".join("%.0f" % (100.0 * stats.get("requests %d" % n, 0) / cycles)
+                                for n in range(1, depth + 1)))
+            rows.append(row)
+        out.append(table(["scheme", "granted"] + ["lost, %d line%s" % (n, "s" if n > 1 else "")
+                                                  for n in range(1, width + 1)] +
+                         ["buffer full", "other", "window not full", "channels requested 1..d (%)"], rows))
+        out.append("")
+    out.append("%.1f s, %d jobs" % (time.time() - started, jobs))
+    print("\n".join(out))
+    return 0
+
+
+def lag_name(lag):
+    if lag == 0:
+        return "W lag 0 (the bench's master)"
+    if lag > 0:
+        return "W lag %d (W beat 0 %d cycle%s after its AW)" % (lag, lag, "s" if lag > 1 else "")
+    return "W lag %d (AW %d cycle%s after its W beat 0)" % (lag, -lag, "s" if lag < -1 else "")
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description="Longyan-WDD cycle model (follows the RTL)")
     parser.add_argument("--scheme", default="all",
-                        help="base, input-hash, early-aw, beat-skid, or all (default)")
+                        help="comma-separated schemes of " + ", ".join(SCHEMES) + ", or all (default)")
     parser.add_argument("--depth", default=None,
-                        help="LOOKASIDE_DEPTH values (default: 2, and 3 for base)")
+                        help="LOOKASIDE_DEPTH values (default: 2, and 3 for base and line-turn)")
     parser.add_argument("--lag", default="0,1,2",
-                        help="W beat 0 held until this many cycles after its AW (0: the bench's master)")
+                        help="W beat 0 held until this many cycles after its AW (0: the bench's master); "
+                             "a negative value holds the AW until that many cycles after its W beat 0")
     parser.add_argument("--bench", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                          "..", "build", "base", "figures.txt"),
                         help="bench figures for the agreement table")
-    parser.add_argument("--no-old", action="store_true", help="skip the reported-only hash-set rows")
+    parser.add_argument("--bench-logs", default=None, metavar="DIR",
+                        help="compare DIR/workload.log and DIR/random.log (a bench run of the RTL) with the "
+                             "first scheme and depth given, at W lag 0")
+    parser.add_argument("--analyse", action="store_true",
+                        help="only the long runs: the sequential streams over 40 us and the random stream "
+                             "over 16 drain windows and stalls, with each port's cycles sorted by what held it")
+    parser.add_argument("--no-old", action="store_true", help="skip the hash-set workloads (eight sets)")
     parser.add_argument("--no-align", action="store_true", help="skip the clock-alignment spread")
     parser.add_argument("--jobs", type=int, default=2, help="worker processes (default 2)")
     args = parser.parse_args(argv)
@@ -1109,9 +1496,12 @@ def main(argv):
     configs = []
     for scheme in schemes:
         depths = [int(v) for v in args.depth.split(",")] if args.depth else \
-            ([2, 3] if scheme == "base" else [2])
+            ([2, 3] if scheme in ("base", "line-turn") else [2])
         for depth in depths:
             configs.append((scheme, depth))
+
+    if args.analyse:
+        return analyse(configs, lags, args.jobs, started)
 
     tasks = []
     for scheme, depth in configs:
@@ -1184,22 +1574,57 @@ def main(argv):
         out.append(table(("figure", "bench d2", "model d2", "diff", "bench d3", "model d3", "diff"), rows))
         out.append("")
 
+    out.append("latency: core cycles from the later of a beat's AW and W handshakes to its buffer write, "
+               "uncontended ingress phase, min-max; B peak: most lines of one port waiting for their B "
+               "response (workload run/random run)")
+    out.append("")
+    if args.bench_logs:
+        scheme, depth = configs[0]
+        model = results.get((scheme, depth, 0))
+        logs = read_bench_logs(args.bench_logs)
+        if model is not None and logs:
+            out.append("Bench logs (%s) against the model, %s at depth %d, W lag 0"
+                       % (os.path.relpath(args.bench_logs), scheme, depth))
+            rows = []
+            names = BENCH_FIGURES + ("full_start_ns", "full_end_ns", "filled", "unfilled_ns",
+                                     "unfilled_ports", "unfilled_owed", "idle_start_ns", "idle_end_ns",
+                                     "early_per_port", "empty_start_ns", "empty_end_ns", "bq_peak_workload",
+                                     "bq_full_ns", "bq_peak_random")
+            for name in names:
+                if name not in logs and name not in model:
+                    continue
+                value = logs.get(name, "-")
+                mine = model.get(name, "-")
+                if isinstance(value, int) and not isinstance(value, bool) and isinstance(mine, int):
+                    diff = mine - value
+                elif name not in logs:
+                    diff = "model only"
+                else:
+                    diff = "same" if value == mine else "differs"
+                rows.append([name, value, mine, diff])
+            out.append("unfilled_ports: AW unsent/W unsent/B owed per port; unfilled_owed: beats owed/at the"
+                       " controller per channel; the model alone gives the near-empty window (empty_start/end_ns),"
+                       " the B queue peak of one port (workload and random runs) and when it first held 48 lines")
+            out.append(table(("figure", "bench", "model", "diff"), rows))
+            out.append("")
+
     for lag in lags:
-        out.append("Bench cases, W lag %d%s" % (lag, " (the bench's master)" if lag == 0 else ""))
+        out.append("Bench cases, %s" % lag_name(lag))
         rows = []
         for scheme, depth in configs:
             r = results.get((scheme, depth, lag))
             if r is None:
                 continue
             rows.append(["%s d%d" % (scheme, depth)] + [r[name] for name in BENCH_FIGURES] +
-                        ["%d-%d" % (r["latency_min"], r["latency_max"])])
-        out.append(table(["scheme"] + [SHORT[n] for n in BENCH_FIGURES] + ["latency"], rows))
+                        ["%d-%d" % (r["latency_min"], r["latency_max"]),
+                         "%d/%d" % (r["bq_peak_workload"], r["bq_peak_random"])])
+        out.append(table(["scheme"] + [SHORT[n] for n in BENCH_FIGURES] + ["latency", "B peak"], rows))
         out.append("")
 
     if not args.no_align:
         for lag in lags:
             out.append("Spread over the five alignments of chan_clk to the stream start "
-                       "(set_up() ending at 163 to 167 ns), W lag %d" % lag)
+                       "(set_up() ending at 163 to 167 ns), %s" % lag_name(lag))
             rows = []
             for scheme, depth in configs:
                 r = results.get((scheme, depth, lag))
@@ -1212,8 +1637,8 @@ def main(argv):
 
     if not args.no_old:
         for lag in lags:
-            out.append("Reported only: the earlier model's workloads (lowest of %d hash sets, mean of "
-                       "the channels), W lag %d" % (OLD_SETS, lag))
+            out.append("Hash-set workloads (lowest of %d hash sets, mean of the channels; drain and after "
+                       "stall are targets), %s" % (OLD_SETS, lag_name(lag)))
             rows = []
             for scheme, depth in configs:
                 r = results.get((scheme, depth, lag))
