@@ -114,11 +114,19 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - -
      - 9,048
+   * - 035 record run of the release 1.1 candidate (repeated as 036)
+     - whole sign-off with --record, project checks, hand-off set
+     - +65.6
+     - 0
+     - +5.9
+     - -
+     - 0 (router and deck)
+     - 9,435
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
-holds the figures of the last recorded whole run (023), against which later
-runs are compared. A release run compares with it and may not write it.
+holds the figures of the last recorded whole run (035, repeated as 036 with
+the same file), against which later runs are compared. A release run compares with it and may not write it.
 
 RTL freeze
 ----------

@@ -1,27 +1,27 @@
 name,figure,value
-wdd,bench_cycles,3100
+wdd,bench_cycles,6212
 wdd,bench_drain_milli,1000
-wdd,bench_full_end_ns,1897
-wdd,bench_full_start_ns,1396
-wdd,bench_idle_end_ns,3100
-wdd,bench_idle_start_ns,2800
+wdd,bench_full_end_ns,5027
+wdd,bench_full_start_ns,4526
+wdd,bench_idle_end_ns,6212
+wdd,bench_idle_start_ns,5912
 wdd,bench_ingress_milli,1000
-wdd,bench_isolation_empty_milli,950
+wdd,bench_isolation_empty_milli,1000
 wdd,bench_isolation_full_milli,1000
-wdd,bench_isolation_milli,950
-wdd,bench_random_drain_milli,902
-wdd,bench_random_ingress_milli,700
-wdd,bench_random_isolation_milli,880
-wdd,cell_area_um2,11315.1
-wdd,core_area_um2,29356
-wdd,die_area_um2,30884.4
-wdd,excepted_endpoints,69898
+wdd,bench_isolation_milli,1000
+wdd,bench_random_drain_milli,847
+wdd,bench_random_ingress_milli,690
+wdd,bench_random_isolation_milli,640
+wdd,cell_area_um2,9435.49
+wdd,core_area_um2,26183.3
+wdd,die_area_um2,27629.7
+wdd,excepted_endpoints,62050
 wdd,exceptions,26
-wdd,hold_slack_ns,0.00277
+wdd,hold_slack_ns,0.005934
 wdd,max_delays_ns,21.25
 wdd,period_ns,1
-wdd,power_mw,188.874
-wdd,setup_slack_ns,0.03889
-wdd,synth_cells,61460
-wdd,timed_endpoints,127800
-wdd,wire_length_um,648977
+wdd,power_mw,188.71
+wdd,setup_slack_ns,0.065588
+wdd,synth_cells,51807
+wdd,timed_endpoints,107724
+wdd,wire_length_um,552426
