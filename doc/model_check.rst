@@ -158,6 +158,107 @@ The times are for four threads on a shared machine with a load of about 12.
 The six message runs take 245 s together, and ``make model`` took 9 min 40 s
 with the builds.
 
+Release 1.1
+-----------
+
+Release 1.1 keeps two window entries per port, takes the hash and the shape
+check from the AW inputs, and lets a channel that grants a beat 0 at a port
+keep its round-robin turn there for the line's beat 1. An entry is still
+freed at the edge that registers its beat 1 grant.
+
+The message model needed no change. Its window already holds two lines per
+port, and its "AW and both W beats accepted" step hashes the line with the
+core masks at the handshake, which is what the RTL now does at one edge.
+Its allocator has no round-robin state and may grant any port that holds a
+line for a free channel, so line-turn only removes some of the grants it
+explores. The six runs gave the same state counts as before.
+
+The pipeline model fixes both the arbitration and the timing, so we changed
+it to follow the RTL:
+
+* ``LINE_TURN`` (true) leaves ``round_robin`` at the granted port after a
+  beat 0 grant and moves it past the port after a beat 1 grant, as the
+  allocator does with ``request_first``.
+* A W beat may now arrive in the same cycle as its own AW when no older line
+  of the port waits for a beat. The line's channel is known at the
+  handshake, so its beat 0 requests in the next cycle. Before, the first W
+  came a cycle after the AW, which matched the earliest request of release
+  1.0 with its registered AW.
+* Within the cycle the AW now takes its entry before the W beat is written,
+  so that the beat can land in the new line.
+
+Every check of the earlier run is kept. When the beat 1 grant that frees an
+entry is registered at one edge, a new AW and its beat 0 can be written into
+the entry at the next edge, which is the edge at which the crossbar register
+reads the old beat 1. The old beat 0 was read an edge or more before, so the
+check that a window beat is read before it is overwritten now has one cycle
+of slack instead of two.
+
+The results, from ``make model`` (each run built into ``build/murphi``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+   * - messages, 1 hash change
+     - 4,005,459
+     - 22,560,964
+     - 39 s
+   * - messages, 2 credit-limit change
+     - 5,777,811
+     - 30,617,550
+     - 56 s
+   * - messages, 3 core reset
+     - 2,631,413
+     - 13,076,537
+     - 21 s
+   * - messages, 4 channel reset
+     - 1,123,600
+     - 5,662,270
+     - 7 s
+   * - messages, 5 register reset
+     - 1,310,576
+     - 6,810,767
+     - 11 s
+   * - messages, 6 channel reset during a hash change
+     - 3,305,012
+     - 17,768,999
+     - 24 s
+   * - pipeline, depth 2 with line-turn
+     - 5,687,713
+     - 16,334,615
+     - 112 s
+
+Every run ended with "No error found". The machine had a load of about 6
+during the message runs and under 1 during the pipeline run. The six message
+runs took 3 min 29 s with their builds and the pipeline run 1 min 56 s. The
+pipeline run has fewer states than release 1.0's (5,762,705), because the
+turn kept after a beat 0 leaves fewer distinct pointer values.
+
+Two faults were put into copies of the pipeline model and both failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check that failed
+     - Trace
+   * - ``KEEP_ONE_BACK`` false
+     - beat granted with no free buffer entry counted
+     - 6 cycles, 922 states
+   * - window entry freed with its beat 0 grant
+     - Rumur stops on a read of the freed entry, when the line's beat 1
+       is written into it
+     - 3 cycles, 48 states
+
+The line-turn rule itself was not seen to fail. No property of the model
+depends on it, since both pointer rules are legal choices of the message
+model's allocator, and a fault in it could only show up as a drain that
+takes longer than 40 cycles.
+
 What the models leave out
 -------------------------
 

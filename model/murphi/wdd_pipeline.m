@@ -10,6 +10,8 @@ const
   -- The free count sees a grant an edge late, so can_grant keeps one entry
   -- back. Without it a third beat is granted into a two-beat buffer.
   KEEP_ONE_BACK: true;
+  -- A channel that grants a beat 0 keeps its turn at that port for beat 1.
+  LINE_TURN: true;
   DRAIN_LIMIT: 40;
 
 type
@@ -146,6 +148,13 @@ begin
   return exists e: entry_t do window[p][e].busy & window[p][e].arrived < 2 end;
 end;
 
+-- The hash is taken from the AW inputs, so beat 0 may come with its own AW
+-- when no older line waits for a beat, and it requests in the next cycle.
+function w_with_aw(p: port_t; a: aw_t): boolean;
+begin
+  return a != 0 & !w_possible(p);
+end;
+
 function empty(): boolean;
 begin
   return (forall p: port_t do bcount[p] = 0 end)
@@ -200,7 +209,8 @@ end;
 ruleset aw0: aw_t; aw1: aw_t; w0: boolean; w1: boolean; rd0: boolean; rd1: boolean do
 rule "core cycle"
   (aw0 != 0 -> aw_possible(0)) & (aw1 != 0 -> aw_possible(1))
-  & (w0 -> w_possible(0)) & (w1 -> w_possible(1))
+  & (w0 -> (w_possible(0) | w_with_aw(0, aw0)))
+  & (w1 -> (w_possible(1) | w_with_aw(1, aw1)))
   & (rd0 -> rptr[0] != wptr[0]) & (rd1 -> rptr[1] != wptr[1])
   & (draining -> (aw0 = 0 & aw1 = 0
                   & w0 = w_possible(0) & w1 = w_possible(1)
@@ -300,6 +310,9 @@ begin
           end;
         end;
       end;
+      if w_entry[q] = LOOKASIDE_DEPTH then
+        w_entry[q] := aw_entry[q];
+      end;
     end;
   end;
 
@@ -380,7 +393,11 @@ begin
         undefine window[p][e].arrived;
         undefine window[p][e].granted;
       end;
-      round_robin[c] := (p + 1) % PORTS;
+      if LINE_TURN & grant[c].beat = 0 then
+        round_robin[c] := p;
+      else
+        round_robin[c] := (p + 1) % PORTS;
+      end;
     end;
     grant_reg[c] := grant[c];
   end;
@@ -396,13 +413,8 @@ begin
     end;
   end;
 
-  -- edge 0: W beat into its line, AW into the lowest free entry
+  -- edge 0: AW into the lowest free entry, W beat into its line
   for q: port_t do
-    if w_entry[q] != LOOKASIDE_DEPTH then
-      e := w_entry[q];
-      window[q][e].slot_seq[window[q][e].arrived] := window[q][e].seq;
-      window[q][e].arrived := window[q][e].arrived + 1;
-    end;
     if aw_entry[q] != LOOKASIDE_DEPTH then
       assert !window[q][aw_entry[q]].busy "AW into a window entry in use";
       e := aw_entry[q];
@@ -418,6 +430,11 @@ begin
       gone[q][issued[q]][0] := false;
       gone[q][issued[q]][1] := false;
       issued[q] := issued[q] + 1;
+    end;
+    if w_entry[q] != LOOKASIDE_DEPTH then
+      e := w_entry[q];
+      window[q][e].slot_seq[window[q][e].arrived] := window[q][e].seq;
+      window[q][e].arrived := window[q][e].arrived + 1;
     end;
   end;
 
