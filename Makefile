@@ -6,6 +6,7 @@ THREADS ?= 8
 
 -include tools/tools.mk
 -include tb/bench.mk
+-include tests/directed/directed.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk

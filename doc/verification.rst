@@ -250,25 +250,223 @@ Workload figures
      - 1000
    * - ``isolation_milli``
      - 900 or more
-     - 950
+     - 1000
    * - ``random_ingress_milli``
      - reported
-     - 700
+     - 690
    * - ``random_drain_milli``
      - reported
-     - 902
+     - 847
    * - ``random_isolation_milli``
      - reported
-     - 880
+     - 640
 
 A figure is beats per clock times 1000, the smallest over the ports or
 channels measured, so one beat in a 100-clock window moves it by 10.
 ``isolation_milli`` is the smaller of ``isolation_full_milli`` (1000) and
-``isolation_empty_milli`` (950). The random run draws from the bench's own
+``isolation_empty_milli`` (1000). The figures are those of release 1.1 at
+``LOOKASIDE_DEPTH`` 2 (sign-off run 036). Release 1.0 at depth 3 gave 950
+near empty and 700, 902 and 880 on random lines (run 033), so the random
+figures are lower at depth 2, which is a listed weakness (Throughput model,
+section Random traffic). The random run draws from the bench's own
 generator, so it sees the same traffic in every simulator and netlist, and
 ``+seed=N`` draws another. The workload also prints ``full_start_ns``,
 ``full_end_ns``, ``idle_start_ns`` and ``idle_end_ns`` for the power script,
 and every run prints ``cycles``.
+
+Directed runs beside the locked bench
+-------------------------------------
+
+The locked bench offers W as soon as a beat is queued, so beat 0 of a line
+nearly always reaches the port with its AW or before it. Three files in
+``tests/directed`` look at the other case, where W trails its AW, and at the
+latency of a single beat.
+
+``wdd_beat_check.sv`` is bound into every instance of ``wdd``. It watches the
+ingress pins and the buffer write port (``wr_valid`` and ``wr_word``) on the
+core clock, pairs every W beat with its line and counts the core cycles from
+the later of the beat's AW and W handshakes to the edge at which the beat is
+written into its buffer. Lines are sorted by when beat 0 was taken against its
+AW: before it, with it, or one, two, or three or more cycles after. The module
+also checks that AW, W and B keep valid and payload until ready, that every
+buffer word holds the line, beat, data and mask of a beat taken for that
+channel, and that an OKAY response comes only once both beats of its line are
+in the buffer. With ``+latency_limit=N`` every beat written more than N cycles
+after its later handshake is an error, and without it no latency is checked.
+
+``wdd_lag.sv`` wraps the locked bench without changing it. With ``+w_lag=N``
+it clears the bench's ``w_enable`` of a port until beat 0 of the next line can
+be taken N core cycles after that line's AW handshake, and then checks every
+beat 0 against N. ``+w_hold=M`` holds for M cycles while still checking for N,
+which is how the check is made to fail. The lag is kept for the workload and
+random runs only, where every line has two beats. At lag 0 the wrapper leaves
+the bench alone, so every locked run can go through it with the beat checker
+bound. The wrapper prints, per port, how many cycles after its AW each beat 0
+was taken, and ends with ``LAG PASS`` or ``LAG FAIL`` after the bench's own
+verdict.
+
+``wdd_latency_tb.sv`` is a small bench of its own. It sends one line at a time
+into an empty buffer with the hash masks at reset and a credit limit of 16, so
+nothing contends for the crossbar or the buffer. There are four cases of 16
+lines (four per port), with beat 0 taken two cycles before its AW, with it, and
+one and two cycles after it. The exact offset of every line is checked, as are
+the beats at egress and the B response. ``+drop_w_valid`` lowers ``wvalid``
+once while a beat waits for ``wready``, which the beat checker must report.
+The run ends with ``LATENCY PASS`` or ``LATENCY FAIL``.
+
+Running
+~~~~~~~
+
+``make directed`` builds both benches under ``build/directed`` as ``make bench``
+builds the locked one,
+runs all twelve locked runs at lag 0, the workload and random runs at lags 1
+and 2, and the latency bench with a limit of 6 core cycles, and prints one
+line per run. A lag run passes only when the log holds ``BENCH PASS`` and its
+last line is ``LAG PASS``. A failing bench stops with ``$fatal``, which skips
+the wrapper's verdict, so such a run counts as failed. ``make
+directed-negative`` runs the cases below and fails unless each one ends in its
+bench's ``FAIL`` verdict together with the error it was built to provoke.
+``make directed`` takes about 4 s of wall time with both builds, and every run
+takes under 0.5 s.
+
+Results
+~~~~~~~
+
+The bench's figures with W beat 0 held back. Lag 0 is the locked bench's own
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Lag 0
+     - Lag 1
+     - Lag 2
+   * - ``ingress_milli``
+     - 1000
+     - 1000
+     - 1000
+     - 800
+   * - ``drain_milli``
+     - 1000
+     - 1000
+     - 1000
+     - 920
+   * - ``isolation_full_milli``
+     - 900 or more
+     - 1000
+     - 1000
+     - 890
+   * - ``isolation_empty_milli``
+     - 900 or more
+     - 1000
+     - 830
+     - 650
+   * - ``random_ingress_milli``
+     - reported
+     - 690
+     - 645
+     - 600
+   * - ``random_drain_milli``
+     - reported
+     - 847
+     - 822
+     - 742
+   * - ``random_isolation_milli``
+     - reported
+     - 640
+     - 660
+     - 730
+
+Every target holds at lag 0. At lag 1 ingress, drain and isolation with full
+buffers still reach 1000, but isolation with the buffers nearly empty falls
+to 830. At lag 2 none of the four targets is met. Each figure equals the one
+that the cycle model predicted for the same lag. The hold was as set. In the
+workload run at lag 1, 1,930 of port 0's 1,933 lines took beat 0 one cycle
+after the AW and the other three two cycles after, and at lag 2, 1,739 of
+1,742 took it two cycles after.
+All 16 runs passed, so the beat checker found no handshake, routing or
+response error in any locked run.
+
+Latency of a beat in the latency bench, in core cycles from the later of its
+AW and W handshakes to the buffer write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat 0 against AW
+     - Lines
+     - Worst, beat 0
+     - Worst, beat 1
+     - Limit
+   * - 2 cycles before
+     - 16
+     - 4
+     - 4
+     - 6
+   * - With AW
+     - 16
+     - 4
+     - 4
+     - 6
+   * - 1 cycle after
+     - 16
+     - 4
+     - 4
+     - 6
+   * - 2 cycles after
+     - 16
+     - 4
+     - 4
+     - 6
+
+All 128 beats took exactly 4 cycles. Under the contention of the workload run
+beats wait far longer (up to 177 cycles with the buffers full), and the limit
+is not applied there.
+
+Negative runs
+^^^^^^~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Outcome
+   * - ``hold1_lag2``
+     - workload, ``+w_lag=2 +w_hold=1``
+     - ``LAG FAIL``, beat 0 taken 1 cycle after its AW on 7,718 lines
+   * - ``hold0_lag1``
+     - random, ``+w_lag=1 +w_hold=0``
+     - ``LAG FAIL`` on 2,501 lines
+   * - ``latency_limit3``
+     - latency bench, ``+latency_limit=3``
+     - ``LATENCY FAIL``, all 128 beats written 4 cycles after, limit 3
+   * - ``drop_w_valid``
+     - latency bench, ``+drop_w_valid``
+     - ``LATENCY FAIL``, W dropped before ``wready`` (beat 1 of the first line
+       of the case 2 cycles before, waiting for its AW)
+   * - ``no_limit``
+     - latency bench without ``+latency_limit``
+     - ``LATENCY FAIL``, no latency checked
+
+Once, by hand, both benches were also built with a copy of the crossbar that
+delays ``wr_valid`` and ``wr_word`` by three more core cycles. All 17 runs of
+``make directed`` failed. Every beat in the latency bench took 7 cycles, and
+the beat checker also reported OKAY responses given before the beats were in
+the buffer.
+
+Open points
+^^^^~~~~~~~
+
+The lag is not applied to the other ten locked runs. On a copy of the wrapper
+with that restriction lifted, reg_reset, hash_change, credit, starve and
+registers passed at lags 1 and 2. core_reset, chan_reset and counterexamples
+failed, since they require AW and W valid in the first cycle after a reset is
+released, and shapes and reference stalled, since the wrapper counts beat 0 as
+every second W beat. These runs were made in the two-state build only,
+not in the four-state simulator.
 
 Clock controller bench
 ----------------------
