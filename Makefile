@@ -7,6 +7,8 @@ THREADS ?= 8
 -include tools/tools.mk
 -include tb/bench.mk
 -include tests/directed/directed.mk
+-include tests/extra/function.mk
+-include tests/extra/control.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk

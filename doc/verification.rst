@@ -521,9 +521,13 @@ was taken, before its response, leaves the old limit in use, and the bench
 accepts that because the write was never answered. Every later reset leaves
 the new limit in use.
 
-Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules
-and 17 of the 20 drawn in control logic, against bars of 26 and 14. Five
-survive, and no run at the pins can see any of them:
+Sign-off's mutant check draws 30 mutants over all modules and 20 in
+control logic, with bars of 26 and 14. On release 1.1 the locked bench alone
+catches 26 and 17 (run 036), which is what binds at a release. Release 1.0's
+locked bench caught 28 and 17. Two extra benches answer the seven survivors
+(next section), and with them sign-off's check catches 28 of 30 and 18 of 20
+(``signoff run signoff/wdd.toml --only bench,coverage,mutants``, which also
+gave 98.8% of lines and 97.6% of branches). Four survive:
 
 .. list-table::
    :header-rows: 1
@@ -531,34 +535,72 @@ survive, and no run at the pins can see any of them:
 
    * - Mutant
      - Why no run sees it
+   * - The allocator's age filter in its second pass is lost
+     - With two window entries the first pass already offers each port's
+       oldest eligible line and marks that channel matched, so at most one
+       candidate per port is left for the second pass and the filter there
+       never removes one. This is a reading of the RTL, not a proof.
    * - Egress of channel 0 issues reads before it has loaded its masks
      - After a core or channel reset the core accepts no AW and grants no
        beat until every egress has acknowledged its mask load, so no buffer
        holds a beat to read before the masks are in.
    * - Egress of channel 2 loads its limit in every cycle of a request
      - The register block holds the limit value from the rise of its request
-       until it has seen the acknowledge fall, and egress drops the
-       acknowledge only after it sees the request low. Every extra load
-       writes the same value.
-   * - Egress of channel 1 drops its limit acknowledge every other cycle
-       while the request is high
+       until it has seen the acknowledge fall, so every extra load writes
+       the same value. Only a register reset that cuts a handshake short,
+       followed by a new write before the channel sees the request fall,
+       could show it, and that cannot happen within the specified clocks and
+       16-cycle resets.
+   * - Egress of channel 1 drops its limit acknowledge while the request is
+       high
      - A second write to that limit can then start before egress has seen
        the request fall, but egress keeps loading while it sees a request
        and ends with the newest value. Only the delay before the second
        write is answered changes, and the specification gives no bound for
        it.
-   * - Buffer 1 keeps ``rd_valid`` for one edge into a channel reset
-     - The only trace is one more load of ``pc1_data``, ``pc1_mask`` and
-       ``pc1_addr`` while the reset holds ``pc1_valid`` at 0. The
-       specification gives those pins no value while valid is low, and the
-       bench checks them only with valid.
-   * - The core clock mux passes nothing in shift
-     - It shows only with ``scan_en = 1``. Once the chains are stitched,
-       ``scan_en = 1`` makes every swapped flop shift, and sign-off repeats
-       every run on that netlist, so a run that expects traffic in shift
-       would fail there. Shift clocking belongs to the clock controller
-       bench and to a shift simulation of the stitched netlist.
+
+The inverted ``ENTRY_EARLY`` constant in the ingress, the core clock mux
+with its select stuck at 0, and the lost read-pipeline reset of buffer 1 are
+caught by the extra benches. The third was listed in release 1.0 as
+unobservable, because it changes only ``pc1_data``, ``pc1_mask`` and
+``pc1_addr`` while ``pc1_valid`` is 0. The sign-off mutant rules count every
+output in every cycle, so the control bench checks that those pins hold
+while valid is low.
 
 Scan shift and capture at the top level, gate-level runs and power are not
 covered by these benches. The project's checks shift and capture through the
 stitched chains of the routed netlist (runs/030). Sign-off repeats the bench on both netlists.
+
+Extra benches
+-------------
+
+Both benches drive the pins of ``wdd`` alone and are listed in the sign-off
+configuration as extra benches, so sign-off counts them for coverage and
+mutants and not at a release. Each writes both hash selects to 0 after reset
+(design review, row V1). ``make extra-function`` and ``make extra-control``
+run them, and ``make extra-function-mutants`` and ``make
+extra-control-mutants`` build each on a hand-made mutated copy of the RTL
+file and fail while a mutant survives, which two of the four function
+mutants and one of the three control mutants still do. The hand-made copies
+approximate sign-off's mutants, so sign-off's own count above is the one
+that stands.
+
+Function bench
+~~~~~~~~~~~~~~
+
+The extra bench (``wdd_function_tb``) drives the pins alone and has three runs. The ``early`` run offers beat 0 ahead of its AW on each idle port in turn and then on all four ports together. It requires the beat to be taken within 32 core cycles and every beat and B response to come out in order. The ``order`` run has port 0 alternate lines to channels 0 and 1 while ports 1 to 3 load channel 0, and it checks the address, mask and data of all 192 beats against the AW order of each port. The ``scan`` run sets ``test_mode`` and ``scan_en`` and holds ``core_rst_n`` low. ``awready`` must stay high while ``scan_clk`` is low and fall after three ``scan_clk`` pulses.
+
+Every run passes in the two-state build and in the four-state simulator, in under 0.1 s each. Of the four mutants that survived the locked bench, ``early`` catches the inverted ``ENTRY_EARLY`` constant in the ingress and ``scan`` catches the core clock mux with ``B2`` stuck at 0. The other two still survive. With a lookaside depth of 2, the allocator's first pass already offers a port's oldest eligible line and marks that channel matched, so at most one candidate per port is left for the second pass and the age filter there has no effect. ``masks_valid`` of egress 0 only gates reads, and after a channel reset the buffer's read side runs again only once its write side has been cleared, while the core grants nothing until every egress has loaded its masks. We found no way to make the two differ without stopping ``core_clk`` during a channel reset, which the interface does not allow.
+
+Control-logic bench
+~~~~~~~~~~~~~~~~~~~
+
+``tests/extra/wdd_control_tb.sv`` drives port 0 and returns each credit 3 channel clocks after its beat unless a run withholds it. The hash selects are written to 0 after reset, every beat is checked against its line, and ``pcN_addr``, ``_mask`` and ``_data`` must hold while ``pcN_valid`` is low, except at the first edge of a channel reset.
+
+``+test=limit`` withholds channel 1's credits and requires exactly 5, 9 and then 10 beats as its limit is set to 5, to 9 and to 3 (with 7 credits returned). Channel 2 must stop at 7 beats after two back-to-back limit writes (4, then 7). The run catches the ``u_egress1`` mutant whose limit load request is stuck at 0.
+
+``+test=chan_reset`` holds ``chan_rst_n`` low for 20 channel clocks while channel 1 streams out of a full buffer. Nothing may leave until new lines are posted, and then exactly their 12 beats must leave. The run catches the lost read-pipeline reset in ``u_buffer1`` because ``pc1_data`` and ``pc1_addr`` change during the reset.
+
+Both runs pass in the two-state build and in the four-state simulator, and each takes under 0.1 s.
+
+The ``u_egress2`` mutant, which reloads the limit while the request is held, survives. It shows only if a register reset cuts a handshake short and the next limit write fires before the channel has seen the request fall. That cannot happen within the specified clocks and 16-cycle resets.

@@ -26,6 +26,18 @@ sdc = ["constraints/wdd_shift.sdc"]
 name = "capture"
 sdc = ["constraints/wdd_capture.sdc"]
 
+# Benches beside the locked one, for mutants that it leaves alive. Sign-off
+# counts them for coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "wdd_function_tb"
+files = ["tests/extra/wdd_function_tb.sv"]
+plusargs = ["+test=early", "+test=order", "+test=scan"]
+
+[[extra_bench]]
+top = "wdd_control_tb"
+files = ["tests/extra/wdd_control_tb.sv"]
+plusargs = ["+test=limit", "+test=chan_reset"]
+
 # the kit's model of the register file has other ports
 [[macro]]
 name = "fakeregfile_128x64"
