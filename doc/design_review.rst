@@ -61,16 +61,18 @@ twelve bench runs pass against the RTL as committed.
      - Pass. ``ingress_milli`` 1000.
    * - R4
      - With ``LOOKASIDE_DEPTH`` at 1 a new line enters only after beat 1 of
-       the old one is granted, one line every three cycles.
+       the old one is granted, one line every four cycles (the release 1.0
+       text said three, and the cycle model, which follows the RTL edge by
+       edge, gives four).
      - major
      - The depth is limited to 2 or 3 and chosen at the trial synthesis.
        The plan gives the reason.
      - allocator's cycle model at depths 1, 2 and 3, recorded with the trial
        synthesis
-     - Done. Depth 3 is the default. The cycle model gives a drain of 479,
-       733 and 1000 at depths 1 to 3 (733 to 888 at depth 2 over its hash
-       settings), and the trial synthesis 52,494 cells at depth 2 and
-       61,235 at depth 3.
+     - Done. Release 1.0 built depth 3, and release 1.1 builds depth 2 with
+       the hash on the AW inputs and the line turn (rows A1 to A5). Depth 1
+       still turns an entry over every four cycles, half a beat per cycle,
+       and stays ruled out.
    * - R5
      - In a saturated run four ports offer 4 beats per ns against 3.2 of
        drain, so every port is held to 0.8 whatever the design, and the
@@ -347,6 +349,102 @@ twelve bench runs pass against the RTL as committed.
        documented, and the change ends once they are written. The run fails
        on RTL copies whose pending change skips its drain after a channel
        reset or drains without waiting for the windows.
+
+Release 1.1
+-----------
+
+A third review read the plan for release 1.1, which recovers area with a
+two-entry window, against the requirements and release 1.0's RTL. Rows A1 to
+A5 are its faults. Row V1 is a fault that the extra benches for mutant
+survivors found in the register block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 15 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - A1
+     - In the bench's near-empty case one entry per port is pinned by a line
+       for the stalled channel, so the other entry alone must carry a beat
+       every cycle. It must turn over in three core cycles or less, and four
+       give at most about 833.
+     - critical
+     - The hash fold and shape check move onto the AW inputs, and a channel
+       keeps its turn at a port from a line's beat 0 to its beat 1. An entry
+       then turns over in three cycles.
+     - cycle model with the bench's near-empty case, locked bench workload
+       run
+     - Pass. Near-empty isolation is 1000 on the locked bench (run 036) and
+       in the model, against 470 for release 1.0's RTL at depth 2. With W
+       beat 0 one cycle behind its AW the turnover is four cycles and the
+       directed lag run gives 830 (row A4).
+   * - A2
+     - The plan judged depth 2 with a model that did not follow the RTL, and
+       no baseline of release 1.0's RTL at depth 2 existed.
+     - major
+     - Baseline run on release 1.0's RTL at depth 2 and 3, and a cycle model
+       that follows the RTL edge by edge.
+     - runs/034 (locked bench in both simulators, trial synthesis), the
+       model's comparison with the bench's figures
+     - Done. Depth 2 of release 1.0 gave drain 922, isolation 910 and 470,
+       random 802 and 720, and 52,640 cells against 61,792. The model
+       reproduces every bench figure of both depths and of release 1.1
+       (Throughput model, section Model).
+   * - A3
+     - A scheme with an AW holding register or a W skid register holds a
+       third line or an extra beat at a stall, which the locked bench's
+       depth check counts as beats owed per channel.
+     - major
+     - Each scheme is held to the bench's check_depth and run_starve
+       formulas in the model before any RTL.
+     - cycle model, depth and starve checks per scheme and W lag; locked
+       starve run
+     - Early-aw and beat-skid fail the starve check in the model and were
+       rejected without RTL. Line-turn owes 132 beats per channel and 143 to
+       144 to a starved channel, 0 to the others, at every lag, and the
+       locked starve run passes.
+   * - A4
+     - W may trail its AW. With beat 0 one or two cycles late the window
+       entry waits and the targets may not hold.
+     - major
+     - Model workloads and a directed bench with W beat 0 one and two cycles
+       behind its AW. The targets are not met there, so the interface
+       specification states that a master must offer beat 0 with its AW
+       for full rate, and the README lists the loss.
+     - cycle model at W lag 1 and 2, directed lag runs (make directed)
+     - Open as a listed loss. Lag 1 gives 1000, 1000 and 1000 but 830 near
+       empty, and lag 2 gives ingress 800, drain 920, isolation 890 and 650,
+       in the model and on the bench alike.
+   * - A5
+     - The plan's four-cycle latency holds only when AW and W come together.
+       The architecture counts from the later of the two handshakes.
+     - minor
+     - Latency counted per case in the model and in a directed test, and the
+       plan's spare corrected.
+     - cycle model latency per W lag, directed latency bench (make directed)
+     - Pass. Four core cycles with W two cycles before, with, and one and two
+       cycles after its AW, against the limit of six. Release 1.0 took five
+       when W came first. The plan now keeps one of the two spare cycles for
+       a repeater stage.
+   * - V1
+     - The hash-select registers have no reset. After power-up, the core's
+       first mask load after reset copies their power-up values while reads
+       already show 0, so lines are hashed with unknown masks until software
+       writes both selects.
+     - major, open
+     - None in this release, which changes nothing else in the function.
+       Software must write ``HASH_SELECT0`` and ``HASH_SELECT1`` after
+       power-up before it sends traffic, as the locked bench does.
+     - extra benches (function and control), four-state simulator
+     - Open. Both extra benches saw unknown masks in the four-state
+       simulator until they wrote the selects. The locked bench and the
+       reset check do not show it, because the bench writes the selects in
+       every run and the reset check judges outputs after reset only.
 
 Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules
 and 17 of the 20 drawn in control logic, against bars of 26 and 14. The five

@@ -114,6 +114,47 @@ while its lookaside window and its B queue each have a free place, the core
 domain is out of reset, and no hash-mask load is in progress. With space in
 the target channel's buffer a port takes one W beat every core cycle.
 
+Each port has two window entries (``LOOKASIDE_DEPTH`` 2), and an entry
+turns over in three core cycles only when beat 0 of its line comes in the
+same cycle as the AW. For full rate a master must therefore offer W beat 0
+together with its AW, and keep neither one behind the other. AXI4 allows
+either order, and the port stays correct in every order, but it loses rate.
+The figures below are thousandths of a beat per clock on the testbench's
+workloads (verification document, section Directed runs beside the locked
+bench; Throughput model, section W lag).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat 0 against its AW
+     - Ingress
+     - Drain
+     - Isolation, full buffers
+     - Isolation, near empty
+   * - same cycle
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+   * - one cycle later
+     - 1000
+     - 1000
+     - 1000
+     - 830
+   * - two cycles later
+     - 800
+     - 920
+     - 890
+     - 650
+   * - AW one cycle later (model only)
+     - 664
+     - 827
+     - 830
+     - 830
+
+Release 1.0, with three entries, kept full rate with beat 0 one cycle late
+and lost near-empty isolation only (810) at two cycles.
+
 Supported lines
 ~~~~~~~~~~~~~~~
 
@@ -318,6 +359,12 @@ reset does not change it.
 
 Hash change
 ~~~~~~~~~~~
+
+After power-up, software must write ``HASH_SELECT0`` and ``HASH_SELECT1``
+before it sends traffic, even to keep the reset value 0. The registers have
+no reset of their own, and the core's first mask load after reset can take
+their power-up contents while reads already return 0 (design review, row
+V1). This is open in release 1.1.
 
 A write to ``HASH_SELECT0`` or ``HASH_SELECT1`` sets ``HASH_STATUS[0]`` and
 starts this sequence:

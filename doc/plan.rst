@@ -93,10 +93,12 @@ Data flow and pipeline
 The line address ``L`` is ``awaddr[38:6]`` and a beat's address is
 ``{L, beat}``. A window entry holds a whole line: both beats with their
 strobes, ``L`` and the pseudo-channel. ``LOOKASIDE_DEPTH`` entries per port
-is the one sizing parameter. It is 3 by default and may be set to 2 (see
-Lookaside depth below). An entry is freed as soon as its beat 1 is granted.
-The AXI ID and the line's written flags wait in a separate B queue in AW
-order.
+is the one sizing parameter. It is 2 by default from release 1.1 (3 in
+release 1.0, see Lookaside depth below). The hash fold and the line-shape
+check sit on the AW inputs, ahead of the AW register, so an entry knows its
+channel at the edge that takes the AW. An entry is freed as soon as its
+beat 1 is granted. The AXI ID and the line's written flags wait in a
+separate B queue in AW order.
 
 In each core cycle a port requests, for each channel it holds lines for,
 the next beat of its oldest line to that channel, beat 0 before beat 1. The
@@ -105,8 +107,11 @@ matching in one cycle, at most one beat per channel and one per port, with
 round-robin priority. We built a separable allocator with two passes. In
 each pass every unmatched port offers its oldest eligible request to that
 request's channel, and each channel takes one offer in round-robin order.
-Lines to one channel leave a port in order, which keeps writes to one address
-from one port ordered.
+A channel that grants a line's beat 0 keeps its round-robin turn at that port
+until it has granted the line's beat 1 (the line turn), so the two beats of a
+line leave close together and the entry turns over quickly. Lines to one
+channel leave a port in order, which keeps writes to one address from one
+port ordered.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +136,19 @@ from one port ordered.
      - macro write, write pointer advances
      - macro band
 
-A beat is in its buffer four cycles after its handshake, two inside the six
-that the requirements allow. One of the two is kept for a repeater stage in
-case the placed crossbar needs one.
+Without contention a beat is in its buffer four core cycles after the later
+of its AW and W handshakes, whichever comes last. A W beat taken before its
+AW waits in the entry and requests in the cycle after the AW edge, and one
+taken with or after its AW requests in the cycle after its own edge, so the
+count is four in every order. The cycle model counts each case (Throughput
+model, section Latency) and the directed latency test measures them at the
+ports (verification document, section Directed runs beside the locked
+bench). The architecture allows six, which leaves two cycles: one is kept
+for a repeater stage in case the placed crossbar needs one, and one is
+spare. The release 1.0 text counted four cycles from the W handshake alone,
+which holds only when AW and W come together. Release 1.0 registered the
+hash after the AW, so a beat that came before its AW took five cycles from
+the AW edge.
 
 The core side of each buffer keeps a free-entry count and tells the
 allocator whether it may grant (``can_grant``). The count takes one for each
@@ -547,42 +562,69 @@ idle-to-full power ratio.
 Lookaside depth
 ~~~~~~~~~~~~~~~
 
-``LOOKASIDE_DEPTH`` is 3 by default and may be set to 2, although the
-requirements allow 1 to 3. With one entry a new line can enter only after
+``LOOKASIDE_DEPTH`` is 2 by default from release 1.1, and 3 still builds.
+The requirements allow 1 to 3. With one entry a new line can enter only after
 the old line's beat 1 is granted. Because ``awready`` and ``wready`` are
 registered, the entry then turns over every four cycles at best, and a port
 takes half a beat per cycle.
 
-Depth 2 meets ``ingress_milli``, but two entries give a port exactly one beat
-per cycle with nothing to spare, and every grant it loses to another port is
-lost for good. The cycle model (Throughput model, section Results) gives
-depth 2 a sustained drain of 733 to 888 over the hash settings it tries,
-against the 1000 that the limits require. Depth 3 gives 1000 for drain,
-isolation and the drain after a stall with every setting, and 932 for random
-lines against 816 at depth 2.
+Release 1.0 built depth 3, because the throughput model of that time gave
+depth 2 a sustained drain of 733 to 888 over its hash settings. That model
+did not follow the RTL edge by edge. The present cycle model does, and it
+reproduces the locked bench's figures for release 1.0's RTL at depth 2 (drain
+922, isolation 910 with full buffers and 470 near empty) and at depth 3
+(Throughput model, section Model). The depth-2 losses have two causes. The
+hash was registered after the AW, so a line could not request until the
+cycle after its AW had been registered, and an allocator that let another
+channel take the port between beat 0 and beat 1 held the entry a cycle
+longer. With one entry per port pinned by a stalled channel, as in the
+bench's near-empty case, the other entry alone must turn over in three
+cycles for a beat every cycle, and four cycles give at most about 833.
 
-The trial synthesis (run record Trial synthesis and the lookaside depth)
-gave these sizes at the slow corner with the functional constraints:
+Release 1.1 moves the hash fold and the line-shape check onto the AW inputs
+and keeps a channel's turn at a port from beat 0 to beat 1 (the line turn,
+Data flow and pipeline above). An entry then turns over in three cycles, and
+depth 2 gives ingress 1000, drain 1000 and isolation 1000 with full buffers
+and near empty, on the locked bench and in the model. The schemes that were
+tried and rejected, with their figures, are in the Throughput model document
+(section Results). Two losses remain at depth 2. Random lines drain at 847
+and isolate at 640, against release 1.0's 902 and 880, and with W beat 0 one
+or two cycles behind its AW the near-empty isolation falls to 830 and 650
+(the interface specification asks the master for beat 0 with its AW).
+
+The trial syntheses ran the project's synthesis script at the slow corner
+with the functional constraints. Cells include the 20 register-file macros
+and registers are flip-flops. The baseline rows are release 1.0's RTL (run
+034), and the last row is release 1.1's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Depth
+   * - RTL, depth
      - Cells
      - Registers
      - Area (um2)
-   * - 2
-     - 52,494
-     - 14,514
-     - 13,089
-   * - 3
-     - 61,235
-     - 17,098
-     - 14,490
+     - Estimated slack at 1 ns (ps)
+   * - 1.0, 2
+     - 52,640
+     - 14,518
+     - 13,118
+     - +1
+   * - 1.0, 3 (release 1.0)
+     - 61,792
+     - 17,102
+     - 14,552
+     - +9
+   * - 1.1, 2 (release 1.1)
+     - 51,827
+     - 14,234
+     - 13,008
+     - +1
 
-Depth 2 comes nearer the requirement's estimate of 48,000 cells, but only
-depth 3 reaches the drain limit, so we build depth 3. The third entry costs
-about 650 registers per port, since each entry holds a whole line.
+The line turn and the hash on the inputs remove 284 registers from release
+1.0's depth-2 netlist, because the hash result no longer waits in a register
+beside each entry. Against release 1.0 the design is 9,965 cells and 2,868
+registers smaller at synthesis.
 
 Sizes and margins
 -----------------
