@@ -643,8 +643,10 @@ and at a starting utilization of 54% the core was (7,000 + 5,618) / 0.54 =
 23,367 um2, or 187.2 x 124.8 um at 1.5:1. Counting registers already
 suggested it was small.
 
-The built design is larger, so the planned size is now about 62,000 cells and
-14,500 um2. At the default depth of 3, synthesis gives 61,956 cells, 17,098
+The planned size is now the measured one of release 1.1, about 51,800 cells
+and 13,000 um2 at synthesis (51,827 with the macros, 14,234 registers).
+Release 1.0 at depth 3 was about 62,000 cells and 14,500 um2, as the rest of
+this paragraph derives. At the default depth of 3, synthesis gives 61,956 cells, 17,098
 of them registers, in 14,547 um2. That area includes the macros at their
 Liberty area (5,504 um2), which leaves about 9,000 um2 of standard cells
 before scan. The registers are 28% more than the 13,400 we first counted,
@@ -662,8 +664,17 @@ um (3,872 sites by 520 rows) at a starting utilization of 54.0%, and with
 2.16 um around it a die of 213.408 x 144.720 um (30,884 um2). Outside the
 keep-outs the cells fill 52.7% of the 19,423 um2 that is left.
 
-This outline is now frozen, and the specification's goal holds the die to
-30,900 um2. The floorplan stage no longer derives the core from each
+Release 1.1 derives its outline the same way from the depth-2 netlist
+(commit 222cab5). Its standard cells come to 8,522 um2 with the scan twins,
+so at 54% the core is (8,522 + 5,618) / 0.54 = 26,185 um2. Rounded as above,
+that is 198.720 x 131.760 um (3,680 sites by 488 rows, 1.51:1), and with 2.16
+um around it the die is 203.040 x 136.080 um (27,630 um2), 3,254 um2 less
+than release 1.0's. The macro rows, the data flow from the north ports
+through the crossbar to the buffers and the south edge, and the order of
+every interface along its side are as before, with the slices narrower.
+
+The outline of release 1.1 is frozen, and the specification's goal holds
+the die to 30,900 um2. The floorplan stage no longer derives the core from each
 netlist. It still runs the derivation above and reports that core beside
 the frozen one, so that a netlist that has grown shows at once. The
 floorplan check fails on any other die or core and still holds the
@@ -751,8 +762,8 @@ span 50.5 um and lie within 6 um of their quarter of the south pins. Write
 nets come down from the crossbar registers into the channels, and read nets
 leave the channels for the south band.
 
-The north band is what is left of the height (140.40 - 71.52 - 6.50 =
-62.38 um). The first outline left it at exactly the 46.8 um that the crossbar
+The north band is what is left of the height (131.76 - 71.52 - 6.50 =
+53.74 um in release 1.1, 62.38 um in release 1.0). The first outline left it at exactly the 46.8 um that the crossbar
 needs (see Crossbar wiring). The larger netlist made the core taller, and all
 of the extra height went to the north band, where most registers sit. The
 floorplan stage fails if the band comes out under 46.8 um. The south band
@@ -958,6 +969,15 @@ to 223 to 328 tracks, nearly all on M6 over the upper macro row and along
 the south edge of the north band between x = 80 and 160 um. No gcell edge
 was short of real tracks, and detailed routing closed with no violation (run
 record Global route, hold margins and the ECO).
+
+In release 1.1 the north band is 53.74 um high and still above the 46.8 um
+that the table asks for, so the budget holds with 15% to spare. The
+router's use at each slice boundary is written to
+``build/pnr/reports/slice_boundaries.rpt``. After detailed routing of run
+036 the north band's busiest crossing, between slices 1 and 2, used 93.6% of
+the M4 tracks, 88.9% of M2 and 73.1% of M6, and the other two boundaries
+55 to 75%. Global routing left 151 edges over the derated capacity and none
+over the real tracks, and detailed routing ended with no violation.
 
 Power grid
 ~~~~~~~~~~
@@ -1345,7 +1365,9 @@ LVT scan flop).
 
 Ingress inputs go straight into registers in the north band above their
 pins, with the 31-input hash fold (about five XOR levels) on the way, and
-all outputs come from registers. The tightest budget, the ingress
+all outputs come from registers. Release 1.0's RTL hashed after the AW
+register, so this row held for it only as a budget. From release 1.1 the
+fold is on the input path, as the table gives. The tightest budget, the ingress
 outputs, therefore holds only a short wire and a buffer. Hold at the inputs is
 the closer figure. With a minimum input delay of 0, an input needs 9 ps at
 FF (the hold uncertainty and the flop's hold) plus any lateness of its
