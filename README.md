@@ -4,7 +4,8 @@ Longyan-WDD is the HBM3 write data distributor of the training accelerator, one
 instance per four pseudo-channels. It takes 64-byte line writes on four AXI4
 write ports (`in0_` to `in3_`, 256-bit data, two-beat bursts, core clock
 1.0 GHz), hashes each line to a pseudo-channel with a programmable XOR fold,
-holds it in a three-line lookaside window per port, and moves one 32-byte beat
+holds it in a two-line lookaside window per port (three lines in release
+1.0), and moves one 32-byte beat
 per channel and cycle through a 4x4 crossbar into four 128-beat buffers, each
 built from five two-clock 128x64 register-file macros. The buffers are read on
 the 800 MHz channel clock and sent over credit links (`pc0_` to `pc3_`). An
@@ -13,35 +14,58 @@ limits and reads stall counters. Each of the three domains has an on-chip clock
 controller for scan shift and at-speed capture. The block is one flat level,
 `wdd`, in the ASAP7 kit.
 
-![Routed layout, run 033](doc/images/wdd_layout.png)
+![Routed layout, run 036](doc/images/wdd_layout.png)
 
-**Release 1.0 is commit a326368, and it is signed off.** The release build
-(run 033, `runs/033-release-build.rst`) ran `make release` on a clean clone
-of that commit as one command: synthesis, layout to GDS and views, the whole
-sign-off run with the release bars, which ended in `SIGNOFF PASS wdd: 29
-passed` in all three modes at SS, TT and FF, and beside it the project's
-checks, the hand-off set, the SDC check and the model check, all of which
-passed. The hand-off set is described in `doc/integration.rst`, and the tools
-that run each step are listed in `tools/README.rst`.
+**Release 1.0 is commit a326368, and it is the signed-off design.** Its
+release build (run 033, `runs/033-release-build.rst`) ran `make release` on
+a clean clone of that commit and ended in `SIGNOFF PASS wdd: 29 passed` in
+all three modes at SS, TT and FF, with the project's checks, the hand-off
+set, the SDC check and the model check beside it. Release 1.0 stays
+buildable from its commit:
 
-Closed in this release: the outline is frozen at the RTL-freeze die (30,884
-um2, goal at most 30,900), the bench has directed runs for the protocol
-counterexamples C3 and C4, a capture simulation of the routed netlist shows
-two at-speed pulses at every scan flop and macro of each domain, each handed
-SDC gives the same slack as the project's constraints (0.0 ps on 88 rows),
-and each timing model agrees with flat timing (0.27 ps on setup and hold).
-To get correct models, synthesis now bars the kit's full adder
-(`runs/032-model-arcs.rst`).
+    git worktree add ../wdd-1.0 a326368
+    cd ../wdd-1.0 && ln -s /var/cache/wdd-1.0 build   # any empty folder
+    make release RUN="release 1.0 rebuild"
 
-Open: the sign-off record in `runs/signoff.csv` is still that of run 023,
-because a release run may not write it, and the release run's own record
-check held every figure within 2% of it. CI takes 38 to 43 minutes against
-an aim of 20, and the early check's exception audits take 33 of them
-(`runs/031-ci-time.rst`). Hold at FF is thin (+2.1 ps on an ingress input).
+Synthesis and layout of that worktree ran again on 2026-12-22 and gave
+61,792 synthesized cells and 17,102 registers, as in runs 033 and 034.
 
-The RTL was frozen at commit f42331d. One change followed, at commit 314ac6e,
-for the idle-power check (`runs/021-clock-gates.rst`). Later RTL changes
-need a reason from a report, a review or a failing test.
+**The head holds the release 1.1 candidate**, which recovers area with a
+two-entry lookaside window (`LOOKASIDE_DEPTH` 2). The hash fold and line
+check moved onto the AW inputs, and a channel keeps its turn at a port from
+a line's beat 0 to its beat 1, so a window entry turns over in three core
+cycles (`doc/performance.rst`, design review rows A1 to A5). Its whole
+sign-off run with `--record` (run 035, repeated as run 036 on a replacement
+machine with an identical record) ended in `SIGNOFF PASS wdd: 28 passed`
+(`runs/035-record-run.rst`). Release 1.1 is declared here once its release
+build from a clean clone has passed.
+
+Open in the candidate, each with its reason:
+
+- Random-address drain and isolation are 847 and 640 against release 1.0's
+  902 and 880, a listed weakness. The cycle model's sure-free variant
+  reaches 937 and 890 but frees an entry before the registered grant of
+  its last beat, which needs proofs that this release does not carry.
+- With W beat 0 one cycle behind its AW, near-empty isolation falls to 830,
+  and at two cycles ingress falls to 800 (directed runs, `make directed`).
+  The interface specification asks the master for beat 0 with its AW.
+- In the cycle model the sustained drain reaches 989 on one of its eight
+  hash-select sets and 991 after a stall, short of 1000. The locked bench's
+  set gives 1000. The max-match and sure-free variants reach 1000 on every
+  set and are left for a later release.
+- The hash-select registers have no reset, so the core's first mask load
+  after power-up can take their power-up contents (design review row V1,
+  found by the extra benches in the four-state simulator). Software must
+  write both selects after power-up. Release 1.0 has the same fault.
+- At a release sign-off counts the locked bench alone, which catches 26 of
+  30 mutants over all modules and 17 of 20 in control logic (release 1.0: 28
+  and 17). With the two extra benches in `tests/extra/` sign-off's check
+  catches 28 and 18.
+- CI takes about 38 minutes against an aim of 20 (`runs/031-ci-time.rst`,
+  release 1.0). Hold at FF is +5.9 ps on the credit input.
+
+The RTL was frozen at commit f42331d for release 1.0. Release 1.1 changes
+it at commit 222cab5 for the area recovery, and nothing else in the function.
 
 The design is one flat level with no hardened partitions, so timing across a
 hierarchy (flat timing of a top with its blocks' views) does not apply: the
@@ -49,32 +73,36 @@ sign-off timing of the block is already flat.
 
 ## Targets and results
 
-Figures come from the release build, run 033 (commit a326368), at SS
-(0.63 V, 100 C) with 5% OCV unless stated. Figures that rest on the macro's
-typical-only model carry its 10% derate and are estimates.
+Figures come from the release 1.1 candidate's sign-off run 036 (commit
+8feb46a, layout equal to the head's) at SS (0.63 V, 100 C) with 5% OCV
+unless stated. Figures that rest on the macro's typical-only model carry its
+10% derate and are estimates. Release 1.0's figures are in
+`runs/033-release-build.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Ingress acceptance (`ingress_milli`) | 1000 | 1000 | bench, workload run |
 | Sustained drain (`drain_milli`) | 1000 | 1000 | bench, workload run |
-| Stall isolation (`isolation_milli`) | at least 900 | 950 (full buffers 1000, near-empty 950) | bench, workload run |
-| Random-address drain and isolation | reported | 902 and 880 | bench, random run |
-| Cells (estimate) | about 48,000 | 61,772 synthesized at `LOOKASIDE_DEPTH` 3 (52,494 at 2), 73,692 after layout; planned size corrected to about 62,000 | `runs/001-trial-synthesis.rst`, `runs/032-model-arcs.rst` |
-| Starting utilization | 54% | 54.0% | `make check-floorplan` |
-| Outline | 1.5:1, long edges north and south; die at most 30,900 um2 | frozen core 209.1 x 140.4 um (1.49:1), die 213.4 x 144.7 um (30,884 um2) | sign-off goals, run 033 |
-| Setup and hold, three modes, SS, TT and FF | no negative slack | 63 of 63 items pass; worst setup +42.6 ps (SS), hold +2.1 ps (FF) | sign-off, run 033 |
-| Clock insertion delay | 350 ps | 279.7 (core), 304.1 (chan), 277.0 (reg) ps | `make checks`, run 033 |
-| Clock skew per domain | 80 ps | 70.0 (core), 54.4 (chan), 21.0 (reg) ps | `make checks`, run 033 |
-| SLVT share of cells | at most 25% | 2.3% (1,726 of 73,692) | `make checks`, run 033 |
-| Idle to full standard-cell power, TT | at most 15% | 13.5% (5.6 of 41.5 mW) | `make checks`, run 033 |
-| Static IR drop per rail | 3% | 1.56% VDD, 1.76% VSS (12.3 mV) with 3 mW per macro | sign-off, run 033 |
+| Stall isolation (`isolation_milli`) | at least 900 | 1000 (full buffers 1000, near-empty 1000) | bench, workload run |
+| Random-address drain and isolation | reported | 847 and 640 (release 1.0: 902 and 880) | bench, random run |
+| Cells (estimate) | about 48,000 | 51,807 synthesized at `LOOKASIDE_DEPTH` 2, 63,554 after layout; planned size corrected to about 51,800 | sign-off, run 036; `doc/plan.rst` |
+| Starting utilization | 54% | 54.0% | `make check-floorplan`, run 036 |
+| Outline | 1.5:1, long edges north and south; die at most 30,900 um2 | frozen core 198.7 x 131.8 um (1.51:1), die 203.0 x 136.1 um (27,630 um2) | sign-off goals, run 036 |
+| Setup and hold, three modes, SS, TT and FF | no negative slack | 63 of 63 items pass; worst setup +65.6 ps (SS), hold +5.9 ps (FF) | sign-off, run 036 |
+| Clock insertion delay | 350 ps | 261.0 (core), 273.8 (chan), 243.8 (reg) ps | `make checks`, run 036 |
+| Clock skew per domain | 80 ps | 53.6 (core), 48.2 (chan), 19.7 (reg) ps | `make checks`, run 036 |
+| SLVT share of cells | at most 25% | 3.7% (2,378 of 63,554) | `make checks`, run 036 |
+| Idle to full standard-cell power, TT | at most 15% | 12.2% (4.6 of 37.6 mW) | `make checks`, run 036 |
+| Static IR drop per rail | 3% | 2.33% VDD (16.3 mV), 1.75% VSS | sign-off, run 036 |
 | Capture pulses per controller | exactly two | two, in each of the three domains | `make test-occ` |
-| Capture through the stitched chains | two at-speed edges at every scan flop and macro | 3 of 3 domains, unloaded state equal to the reference | `make checks`, run 033 |
-| Control outputs known after reset | none unknown | none, RTL and netlist | `make checks`, run 033 |
-| Scan shift through every chain | 8 chains | 8 of 8, lengths 340 to 3,416 | `make checks`, run 033 |
-| Block SDC against the project's constraints | at most 1 ps | 0.0 ps on 88 rows | `make check-sdc`, run 033 |
-| Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | setup and hold 0.27 ps, clock to output 0.76 ps, insertion 0.01 ps | `make check-model`, run 033 |
-| CI time on a clean clone | about 20 minutes | 37.7 minutes (6 of 6 steps) | `runs/031-ci-time.rst` |
+| Capture through the stitched chains | two at-speed edges at every scan flop and macro | 3 of 3 domains | `make checks`, run 036 |
+| Control outputs known after reset | none unknown | none, RTL and netlist | `make checks`, run 036 |
+| Scan shift through every chain | 8 chains | 8 of 8, lengths 340 to 2,041 | `make checks`, run 036 |
+| Block SDC against the project's constraints | at most 1 ps | within 1 ps on 88 rows | `make check-sdc`, run 036 |
+| Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | pass | `make check-model`, run 036 |
+| W beat 0 behind its AW | reported | lag 1: near-empty isolation 830; lag 2: ingress 800, drain 920 | `make directed` |
+| Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
+| CI time on a clean clone | about 20 minutes | 37.7 minutes (6 of 6 steps, release 1.0) | `runs/031-ci-time.rst` |
 
 ## Building
 
@@ -84,7 +112,9 @@ Every result is rebuilt from the committed files and the installed tools.
 |---|---|
 | `make bench` | the self-checking testbench, twelve runs |
 | `make test-occ` | the clock controller testbench |
-| `make model` | the protocol model check (not in CI, about ten minutes) |
+| `make model` | the protocol model check (not in CI, about six minutes; needs Debian's `rumur` package) |
+| `make directed` | directed runs with W behind its AW and the latency test (`directed-negative` must fail) |
+| `make extra-function`, `make extra-control` | the extra benches for mutant survivors (`-mutants` on hand-made mutants) |
 | `make model-test` | self-test of the Python reference model |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan flops, placement and chains |
