@@ -8,10 +8,40 @@ writes from the NoC on four AXI4 write ports along its north edge and sends
 edge. Registers, clocks and test sit on the west edge. The block is one flat
 hard macro in the ASAP7 kit with signals up to M7 and its supply pins on M9.
 
-Unless another run is named, the figures below come from the routed layout
-of the release build (run 033), whose whole sign-off run with the release
-bars ended in ``SIGNOFF PASS`` in the func, shift and capture modes at SS, TT and FF. The
-ports and registers themselves are specified in the interface specification.
+These notes describe release 1.1, whose two-entry lookaside window made
+the block smaller than release 1.0. Unless another run is named, the figures
+below come from the routed layout of the release 1.1 candidate (run 036),
+whose whole sign-off run ended in ``SIGNOFF PASS`` in the func, shift and
+capture modes at SS, TT and FF. A figure marked "release 1.0, run 033" was
+not measured again on release 1.1. The ports and registers themselves are
+specified in the interface specification.
+
+Changes for the top level since release 1.0
+-------------------------------------------
+
+- The die is 203.040 x 136.080 um (27,630 um2) instead of 213.408 x 144.720
+  um. Use the new abstract and place the block again. ``VDD`` now has nine
+  M9 pin straps and ``VSS`` ten, all ending at y = 133.929 um.
+- Every interface keeps its edge, layers and order, but the slices are
+  narrower (49.680 um instead of 52.272 um), so every north and south pin
+  has moved. Ingress pins now stand 0.131 um apart on average (0.138 um in
+  release 1.0) and egress pins 0.147 um (0.155 um). The register group on
+  the west edge now ends at y = 132.7 um instead of 141.3 um.
+- The scan chains have new lengths. Release 1.0 had one channel chain of
+  3,416 flops (chain 0) and six core chains of 2,178 or 2,179 (chains 1 to
+  6). Release 1.1 has two channel chains of 1,708 (chains 0 and 1) and five
+  core chains of 2,040 or 2,041 (chains 2 to 6). Chain 7 keeps its 340
+  register flops. The inverted outputs move to chains 2, 4 and 6, and the
+  longest chain loads in 20.4 us instead of 34.2 us.
+- The netlist, the SPEF, the six Liberty models and the six block SDCs are
+  new and must all be replaced together.
+- A master gets full rate only when it offers W beat 0 of a line together
+  with its AW. With beat 0 one or two cycles late the port stays correct but
+  loses rate (interface specification, section Ingress ports). Estimates
+  and weak points below gives the figures.
+- Software must write ``HASH_SELECT0`` and ``HASH_SELECT1`` after power-up
+  before traffic, because the core's first mask load can take the registers'
+  power-up contents (design review, row V1).
 
 Hand-off views
 --------------
@@ -32,12 +62,13 @@ requirements ask (exit criterion 4).
      - The routed design merged with the kit's cell GDS.
    * - Abstract
      - ``wdd.lef``
-     - ``CLASS BLOCK``, 213.408 x 144.72 um, 2,879 signal pins, ``VDD`` and
-       ``VSS`` as ten M9 straps each, obstructions over the whole outline.
+     - ``CLASS BLOCK``, 203.04 x 136.08 um, 2,879 signal pins, ``VDD`` and
+       ``VSS`` as nine and ten M9 straps, obstructions over the whole outline.
    * - Netlist
      - ``wdd.v``
      - The final netlist with scan flops, the eight stitched chains, clock
-       trees and hold cells (74,674 cells).
+       trees and hold cells (63,554 standard cells without taps, fillers and
+       decaps, run 036).
    * - Parasitics
      - ``wdd_slow.spef``, ``wdd_fast.spef``
      - One extraction, written once under each corner's name.
@@ -52,9 +83,9 @@ requirements ask (exit criterion 4).
        for each mode at each corner.
 
 The kit has one set of extraction rules. Both SPEF files therefore hold the
-same parasitics, and sign-off reads 103.7 pF of wire capacitance at the slow
-corner and at the fast one (run 033). The two corners differ only in their
-cells (1.97 times slower at SS), so any figure that depends on wires is an
+same parasitics, and sign-off reads 87.5 pF of wire capacitance at the slow
+corner and at the fast one (run 036). The two corners differ only in their
+cells (1.98 times slower at SS), so any figure that depends on wires is an
 estimate at either corner.
 
 Each Liberty model is written in a session of its own with only its corner
@@ -74,7 +105,7 @@ late, ``-cell_delay``) and put no ``-cell_check`` derate on it. Synthesis
 keeps the kit's full adder out of the netlist. Its sum has a timing arc from
 its own carry output, which the model writer drops from setup arcs, and with
 it the models were up to 5.5 ps optimistic at the ingress handshake inputs
-(run 032).
+(release 1.0, run 032).
 
 The block SDCs read no other file. Each exception keeps the reason that the
 project's constraints give for it, as a comment above it. The port delays
@@ -98,11 +129,11 @@ Outline and pins
 ----------------
 
 ====================  ==================================================
-Die                   213.408 x 144.720 um (30,884 um2, goal at most 30,900)
-Core                  209.088 x 140.400 um from (2.16, 2.16), aspect 1.489
-Bands                 south 6.50 um, macros 71.52 um, north 62.38 um
-Macros                20, in five quads at a pitch of 41.818 um
-Starting utilization  54.01% of the core (cells and macros)
+Die                   203.040 x 136.080 um (27,630 um2, goal at most 30,900)
+Core                  198.720 x 131.760 um from (2.16, 2.16), aspect 1.508
+Bands                 south 6.50 um, macros 71.52 um, north 53.74 um
+Macros                20, in five quads at a pitch of 39.744 um
+Starting utilization  54.00% of the core (cells and macros)
 ====================  ==================================================
 
 The floorplan stage keeps the outline frozen at these figures, so a later
@@ -116,17 +147,17 @@ Interface                        Pins     Edge   Layers  Place
 ``in0_`` to ``in3_``             4 x 365  north  M5, M7  port p over slice p
 ``pc0_`` to ``pc3_``             4 x 324  south  M5, M7  channel p under
                                                          slice p
-registers, core and reg clocks   102      west   M4, M6  y = 80.5 to 141.3
+registers, core and reg clocks   102      west   M4, M6  y = 80.5 to 132.7
 test and scan                    19       west   M4, M6  y = 10.5 to 78.3
 ``chan_clk``, ``chan_rst_n``     2        west   M4, M6  y = 4.5 and 7.3
 ===============================  =======  =====  ======  ==================
 
-Slice p spans a quarter of the core (52.272 um), and its pins leave 1 um
-free at each end, so ``in0_`` runs from x = 3.228 to 53.340 um. Consecutive
+Slice p spans a quarter of the core (49.680 um), and its pins leave about 1
+um free at each end, so ``in0_`` runs from x = 3.228 to 50.796 um. Consecutive
 pins alternate between the two layers of their edge and sit on that layer's
-tracks. Ingress pins stand 0.138 um apart on average (0.275 um on one layer)
-and egress pins 0.155 um (0.310 um). On the west edge the register group has
-a mean pitch of 0.602 um and the test group 3.77 um. Pin shapes lie on the
+tracks. Ingress pins stand 0.131 um apart on average (0.261 um on one layer)
+and egress pins 0.147 um (0.294 um). On the west edge the register group has
+a mean pitch of 0.517 um and the test group 3.77 um. Pin shapes lie on the
 die edge and measure 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7,
 0.084 x 0.024 um on M4 and 0.070 x 0.032 um on M6.
 
@@ -144,7 +175,7 @@ edge, with bit 0 first in every bus:
 * West, south band: ``chan_rst_n`` above ``chan_clk``.
 
 Signals are routed on M2 to M7, and the sign-off routing check found no net
-above M7 (run 033). M8 and M9 carry only the supply mesh. No layer stays free
+above M7 (run 036). M8 and M9 carry only the supply mesh. No layer stays free
 over the block, because the abstract obstructs M1 to M9 over the whole
 outline, and top-level signals route around it. All halos lie inside the
 core (1.08 um around each macro, the blocked strips between the quads and M5
@@ -172,16 +203,16 @@ M9      vertical    1.6           21.6         mesh and supply pins
 Pitches are per net, and over each macro M6 and M7 are denser (5.4 and 4.18
 um). Each net has ten M9 pin straps from y = 2.151 to 142.569 um. ``VSS`` straps
 start at x = 3.36 um and ``VDD`` straps at x = 14.16 um, each 21.6 um from
-the next. The top-level M9 grid must land on all twenty, because the drop
+the next. The top-level M9 grid must land on all nineteen (ten VSS, nine VDD), because the drop
 below was measured with ideal supplies on exactly those shapes. Top-level M8
 cannot enter the outline, since the abstract obstructs it.
 
 =============================  ==========================  ==========================
-Static drop (run 033)          ``VDD``                     ``VSS``
+Static drop (run 036)          ``VDD``                     ``VSS``
 =============================  ==========================  ==========================
-Block, measured                1.56%, 10.9 mV              1.76%, 12.3 mV
-Worst point (um)               (203.067, 2.43)             (29.241, 41.58)
-Left for the top level         10.1 mV                     8.7 mV
+Block, measured                2.33%, 16.3 mV              1.75%, 12.3 mV
+Worst point (um)               (107.838, 50.49)            (107.541, 63.18)
+Left for the top level         4.7 mV                      8.7 mV
 =============================  ==========================  ==========================
 
 The requirements hold the static drop to 3% per rail (21 mV at 0.7 V) and
@@ -189,8 +220,9 @@ share that limit out between the levels, because their drops add
 (requirements, Targets and Deliverable). The drop was analysed with
 3 mW per macro, the figure that the requirements take and that the limits
 hold as ``power.macro_mw``. Sign-off's power check gives 189.0 mW for the
-block on the workload at TT, and 159.7 mW of that for the macros from their
-typical view (run 033). That is about 8 mW a macro, so the macro current is
+block on the workload at TT (run 036). In release 1.0 the macros took 159.7
+mW of 189.0 mW from their typical view (run 033), and the release 1.1 split
+was not read. That is about 8 mW a macro, so the macro current is
 the least certain input to the drop.
 
 Clocks
@@ -208,29 +240,30 @@ Clock         Period   Source                        Setup        Hold
 
 Each clock passes its domain's clock controller before it fans out. The
 table gives the delay from each pin to the registers, as sign-off's mean
-arrival (run 033) and as the project's clock check at SS, which includes the
+arrival at the port registers (run 036) and as the project's clock check at
+SS (run 036), which includes the
 macro clock pins (clocked early on purpose).
 
 =============  =====  =====  =====  ============  ==============  ============
 Clock          Mean   Mean   Mean   Latest        Earliest        Skew
                SS     TT     FF     SS            SS              SS
 =============  =====  =====  =====  ============  ==============  ============
-``core_clk``   245.4  188.6  158.7  279.7         205.2           70.0
-``chan_clk``   269.6  205.0  171.0  304.1         242.4           54.4
-``reg_clk``    256.9  196.6  163.7  277.0         237.9           21.0
-``scan_clk``   233.9  179.9  151.3
+``core_clk``   229.8  176.6  148.5  261.0         196.2           53.6
+``chan_clk``   246.2  186.1  154.4  273.8         217.5           48.2
+``reg_clk``    224.2  171.2  142.7  243.8         207.2           19.7
+``scan_clk``   215.3  165.6  139.1
 =============  =====  =====  =====  ============  ==============  ============
 
 Times are in ps, and ``scan_clk`` is measured in shift. The limits are 350
 ps of insertion and 80 ps of skew per domain (requirements, Targets). The
-registers at the ports sit close to the mean, within 6.8 ps for
-``core_clk``, 5.0 ps for ``chan_clk`` and 1.1 ps for ``reg_clk`` at SS
-(sign-off's clock check, run 023; not read again for run 033).
+registers at the ports sit close to the mean, within 12.9 ps for
+``core_clk``, 5.6 ps for ``chan_clk`` and 1.1 ps for ``reg_clk`` at SS
+(sign-off's clock check, run 036).
 
 The top level balances its own registers at each interface against the
 block's mean. For example, a NoC register on ``core_clk`` should see its edge
-when the block's port registers do, about 245 ps after the edge at the
-block's ``core_clk`` pin at SS and 159 ps at FF.
+when the block's port registers do, about 230 ps after the edge at the
+block's ``core_clk`` pin at SS and 149 ps at FF.
 
 ``reg_clk`` runs at half the rate of ``core_clk`` from the same generator,
 with its rising edges on rising edges of ``core_clk``. The block defines it
@@ -273,19 +306,18 @@ block's pin to its capturing register, setup included (500 ps from
 
 The block was closed with a minimum output delay of 0, so the hold of each
 capturing register outside must be met by the top level's own path. The
-worst port paths at sign-off are these (run 023 for the output and shift
-rows, run 033 for the first two):
+worst port paths at sign-off are these (run 036):
 
 =======================  ==========  ===============================================
 Check                    Slack (ps)  Path
 =======================  ==========  ===============================================
-Setup, func, SS          +42.6       ``in0_bready`` to
-                                     ``u_ingress0.awready``
-Hold, func, FF           +2.1        ``in3_wdata[170]`` to
-                                     ``u_ingress3.entry_data[2][0][170]``
-Output setup, func, SS   +161.6      ``u_ingress3.wready`` to ``in3_wready``
-Output hold, func, FF    +56.2       ``u_egress0.pc_mask[4]`` to ``pc0_mask[4]``
-Hold, shift, FF          +6.7        ``scan_in[0]`` to ``u_egress0.pc_data[9]/SI``
+Setup, func, SS          +65.6       ``in2_awvalid`` to
+                                     ``u_ingress2.bq_count[5]``
+Hold, func, FF           +5.9        ``pc0_credit`` to
+                                     ``u_egress0.credit_seen``
+Output setup, func, SS   +189.4      ``u_ingress1.bvalid`` to ``in1_bvalid``
+Output hold, func, FF    +54.5       ``u_egress0.pc_data[19]`` to ``pc0_data[19]``
+Hold, shift, SS          +29.0       ``scan_in[0]`` to ``u_egress0.pc_data[12]/SI``
 =======================  ==========  ===============================================
 
 Resets
@@ -369,19 +401,19 @@ in.
 =====  ============  =========  ============  ======================
 Chain  Ports         Domain     Scan flops    ``scan_out`` inverted
 =====  ============  =========  ============  ======================
-0      ``[0]``       chan       3,416         no
-1      ``[1]``       core       2,179         yes
-2      ``[2]``       core       2,178         no
-3      ``[3]``       core       2,179         yes
-4      ``[4]``       core       2,178         no
-5      ``[5]``       core       2,179         yes
-6      ``[6]``       core       2,178         no
+0      ``[0]``       chan       1,708         no
+1      ``[1]``       chan       1,708         no
+2      ``[2]``       core       2,041         yes
+3      ``[3]``       core       2,040         no
+4      ``[4]``       core       2,041         yes
+5      ``[5]``       core       2,040         no
+6      ``[6]``       core       2,041         yes
 7      ``[7]``       reg        340           no
 =====  ============  =========  ============  ======================
 
 The project's shift simulation passed through all eight chains on the
-routed netlist (run 033). At 10 ns per cycle the longest chain loads in
-34.2 us. The reset synchronizers stay out of the chains, and so do the clock
+routed netlist (run 036). At 10 ns per cycle the longest chain loads in
+20.4 us. The reset synchronizers stay out of the chains, and so do the clock
 controllers' own flops, which run on the functional clocks in shift.
 
 What the timing models do not carry
@@ -466,21 +498,23 @@ Macro model                Typical view only, derated by 10%. Paths through
 Extraction                 One set of rules for both corners. The SPEF files
                            are identical, and the wire part of every figure
                            is an estimate.
-Hold at the ingress        +2.1 ps at FF at ``in3_wdata[170]`` (run 033),
-                           +4.6 ps by the flow's own extraction. Any
-                           lateness of the block's ``core_clk`` against the
+Hold at the inputs         +5.9 ps at FF at ``pc0_credit`` (run 036). Any
+                           lateness of the block's clock against the
                            launching registers outside comes off it.
-Isolation, nearly empty    Bench figure ``isolation_empty`` 950 against 1000
-                           with full buffers (run 033, limit 900). In the
-                           throughput model, ports that keep sending lines
-                           for the stalled channel hold the other channels
-                           to 13 to 17% of their rate.
+Isolation, nearly empty    Bench figure ``isolation_empty`` 1000 (run 036,
+                           limit 900), 830 with W beat 0 one cycle behind
+                           its AW and 650 at two cycles (``make directed``).
+W behind its AW            Ingress 800 and drain 920 with W beat 0 two
+                           cycles late. A master should offer beat 0 with
+                           its AW.
 Starved controller         A channel without credit keeps its beats. Once
                            every window holds only its lines, no port
                            accepts anything, and ``STALL_COUNTn`` shows the
                            channel.
-Random traffic             Reported, not limited: ingress 700, drain 902,
-                           isolation 880 (sign-off record).
+Random traffic             Reported, not limited: ingress 690, drain 847,
+                           isolation 640 (run 036), against 700, 902 and
+                           880 in release 1.0. A listed weakness of the
+                           two-entry window.
 Capture at the top level   Simulated on the routed netlist without delays,
                            one domain at a time (``make checks``). It shows
                            two pulses at every flop and macro of a domain,
