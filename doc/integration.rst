@@ -201,7 +201,7 @@ M9      vertical    1.6           21.6         mesh and supply pins
 ======  ==========  ============  ===========  ===============================
 
 Pitches are per net, and over each macro M6 and M7 are denser (5.4 and 4.18
-um). Each net has ten M9 pin straps from y = 2.151 to 142.569 um. ``VSS`` straps
+um). ``VSS`` has ten M9 pin straps and ``VDD`` nine, from y = 2.151 to 133.929 um. ``VSS`` straps
 start at x = 3.36 um and ``VDD`` straps at x = 14.16 um, each 21.6 um from
 the next. The top-level M9 grid must land on all nineteen (ten VSS, nine VDD), because the drop
 below was measured with ideal supplies on exactly those shapes. Top-level M8
@@ -219,11 +219,12 @@ The requirements hold the static drop to 3% per rail (21 mV at 0.7 V) and
 share that limit out between the levels, because their drops add
 (requirements, Targets and Deliverable). The drop was analysed with
 3 mW per macro, the figure that the requirements take and that the limits
-hold as ``power.macro_mw``. Sign-off's power check gives 189.0 mW for the
-block on the workload at TT (run 036). In release 1.0 the macros took 159.7
-mW of 189.0 mW from their typical view (run 033), and the release 1.1 split
-was not read. That is about 8 mW a macro, so the macro current is
-the least certain input to the drop.
+hold as ``power.macro_mw``. Sign-off's power check gives 188.7 mW for the
+block on the workload at TT, and 159.7 mW of that for the macros from their
+typical view (run 036). That is about 8 mW a macro, so the macro current is
+the least certain input to the drop. ``VDD`` now leaves the top level 4.7
+mV against 10.1 mV in release 1.0, because the smaller outline carries one
+``VDD`` strap fewer for the same macros.
 
 Clocks
 ------
@@ -319,6 +320,11 @@ Output setup, func, SS   +189.4      ``u_ingress1.bvalid`` to ``in1_bvalid``
 Output hold, func, FF    +54.5       ``u_egress0.pc_data[19]`` to ``pc0_data[19]``
 Hold, shift, SS          +29.0       ``scan_in[0]`` to ``u_egress0.pc_data[12]/SI``
 =======================  ==========  ===============================================
+
+The worst hold in shift at FF, +10.8 ps, lies inside a chain
+(``u_ingress3.bq_count[5]`` to ``u_ingress2.entry_strb[1][0][31]/SI``), so
+it does not concern the top level. Sign-off lists the ``scan_in`` port
+path at FF only below that worst path, and it was not read separately.
 
 Resets
 ------
@@ -449,7 +455,7 @@ that the model does not relate, and have no place in it.
      - The tester holds these inputs still and does not read these outputs
        in that mode.
 
-The crossings lie wholly inside the block and were closed there (run 033),
+The crossings lie wholly inside the block and were closed there (run 036),
 so timing with the models neither sees them nor needs them. The other bounds
 run from a top-level source through the block's pin to registers inside, and
 the model cannot split them. The top level must either apply the block SDC's
@@ -467,7 +473,7 @@ and its parasitics. ``make check-sdc`` holds the block SDC of each mode
 against the timing that the project's constraints give, and
 ``make check-model`` holds each Liberty model against flat timing of the
 block at the same mode and corner. Each check writes a report with the
-tolerances it applies. Both passed in the release build (run 033).
+tolerances it applies. Both passed on the release 1.1 layout (run 036).
 
 * ``make check-sdc`` read each handed SDC and the project's mode file into
   fresh timing sessions of the handed netlist and SPEF, one corner a
@@ -498,7 +504,9 @@ Macro model                Typical view only, derated by 10%. Paths through
 Extraction                 One set of rules for both corners. The SPEF files
                            are identical, and the wire part of every figure
                            is an estimate.
-Hold at the inputs         +5.9 ps at FF at ``pc0_credit`` (run 036). Any
+Hold at the inputs         +5.9 ps at FF at ``pc0_credit`` (run 036),
+                           +6.6 ps over every endpoint by the flow's own
+                           extraction. Any
                            lateness of the block's clock against the
                            launching registers outside comes off it.
 Isolation, nearly empty    Bench figure ``isolation_empty`` 1000 (run 036,
