@@ -12,9 +12,9 @@ These notes describe release 1.1, whose two-entry lookaside window made
 the block smaller than release 1.0. Unless another run is named, the figures
 below come from the routed layout of the release 1.1 candidate (run 036),
 whose whole sign-off run ended in ``SIGNOFF PASS`` in the func, shift and
-capture modes at SS, TT and FF. A figure marked "release 1.0, run 033" was
-not measured again on release 1.1. The ports and registers themselves are
-specified in the interface specification.
+capture modes at SS, TT and FF. The release build reproduces that layout.
+The ports and registers themselves are specified in the interface
+specification.
 
 Changes for the top level since release 1.0
 -------------------------------------------
@@ -270,7 +270,7 @@ block's ``core_clk`` pin at SS and 149 ps at FF.
 with its rising edges on rising edges of ``core_clk``. The block defines it
 as a clock of its own on its own pin with the same zero phase, so paths
 between the two domains are timed both ways, and the trees were built to the
-same insertion (mean 245.4 and 256.9 ps at SS). The top level must bring both
+same insertion (mean 229.8 and 224.2 ps at SS). The top level must bring both
 edges to the two pins aligned. Any offset between the pins comes straight off
 the margins of the paths between the two domains.
 
@@ -483,15 +483,15 @@ tolerances it applies. Both passed on the release 1.1 layout (run 036).
 * ``make check-model`` compared each model with flat timing at the ports,
   at zero input slew and 10 fF plus the pin's own capacitance. A judged arc
   may differ by 0.5 ps plus its table-interpolation bound, and by 1 ps more
-  where the model is pessimistic. The worst differences were 0.27 ps on
-  setup and hold, 0.76 ps on clock to output (pessimistic, ``pc3_data``),
-  and 0.01 ps on insertion. The most optimistic arc was 0.50 ps
-  (``in2_bid[3]`` at SS, within its bound of 2.1 ps).
+  where the model is pessimistic. The worst differences were 0.01 ps on
+  setup and hold, 0.68 ps on clock to output (pessimistic,
+  ``pc2_data[116]`` at SS), and 0.01 ps on insertion. The most optimistic
+  arc was 0.13 ps (``in1_bid[4]`` at SS, within its bound of 0.72 ps).
 * Ports whose only bound is a max delay that ignores clock latency get a
   clocked arc in the model, which cannot carry such a bound. Those arcs are
-  reported and not judged. They differ by up to 12 ps, pessimistic in every
-  case, and the top level applies the block SDC's bound to them as
-  described above.
+  reported and not judged. They differ by up to 10.1 ps, and none is
+  optimistic beyond the report's 0.1 ps rounding. The top level applies
+  the block SDC's bound to them as described above.
 
 Estimates and weak points
 -------------------------
@@ -506,15 +506,19 @@ Extraction                 One set of rules for both corners. The SPEF files
                            is an estimate.
 Hold at the inputs         +5.9 ps at FF at ``pc0_credit`` (run 036),
                            +6.6 ps over every endpoint by the flow's own
-                           extraction. Any
-                           lateness of the block's clock against the
-                           launching registers outside comes off it.
+                           extraction. Any lateness of the block's clock
+                           against the launching registers outside comes
+                           off it.
 Isolation, nearly empty    Bench figure ``isolation_empty`` 1000 (run 036,
                            limit 900), 830 with W beat 0 one cycle behind
-                           its AW and 650 at two cycles (``make directed``).
-W behind its AW            Ingress 800 and drain 920 with W beat 0 two
-                           cycles late. A master should offer beat 0 with
-                           its AW.
+                           its AW and 650 at two cycles (directed lag
+                           runs, design review, row A4).
+W behind its AW            With W beat 0 two cycles late, ingress falls to
+                           800, drain to 920 and isolation with full
+                           buffers to 890 (directed lag runs, design
+                           review, row A4). One cycle late loses only the
+                           near-empty case. A master should offer beat 0
+                           with its AW.
 Starved controller         A channel without credit keeps its beats. Once
                            every window holds only its lines, no port
                            accepts anything, and ``STALL_COUNTn`` shows the

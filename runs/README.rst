@@ -122,6 +122,14 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 9,435
+   * - 037 release build of release 1.1, clean clone of fb6de23
+     - whole sign-off with the release bars, project checks, hand-off set
+     - +65.6
+     - 0
+     - +5.9
+     - -
+     - 0 (router and deck)
+     - 9,435
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and

@@ -16,12 +16,34 @@ controller for scan shift and at-speed capture. The block is one flat level,
 
 ![Routed layout, run 036](doc/images/wdd_layout.png)
 
-**Release 1.0 is commit a326368, and it is the signed-off design.** Its
-release build (run 033, `runs/033-release-build.rst`) ran `make release` on
-a clean clone of that commit and ended in `SIGNOFF PASS wdd: 29 passed` in
-all three modes at SS, TT and FF, with the project's checks, the hand-off
-set, the SDC check and the model check beside it. Release 1.0 stays
-buildable from its commit:
+**Release 1.1 is commit fb6de23, and it is signed off.** Its release build
+(run 037, `runs/037-release-build.rst`) ran `make release` on a clean clone
+of that commit with an empty `build/` link and an empty `HOME`, and ended in
+`SIGNOFF PASS` in all three modes at SS, TT and FF, with the project's
+checks, the hand-off set, the SDC check and the model check beside it, all
+passing. Release 1.1 recovers area with a two-entry lookaside window
+(`LOOKASIDE_DEPTH` 2): the hash fold and line check sit on the AW inputs,
+and a channel keeps its turn at a port from a line's beat 0 to its beat 1,
+so a window entry turns over in three core cycles (`doc/performance.rst`,
+design review rows A1 to A5). The record in `runs/signoff.csv` is that of
+run 035 on the same layout (`runs/035-record-run.rst`).
+
+| Figure | Release 1.0 (run 033) | Release 1.1 (run 037) |
+|---|---|---|
+| Synthesized cells | 61,772 | 51,807 |
+| Placed standard cells | 73,692 | 63,554 |
+| Standard-cell area | 11,254 um2 | 9,435.5 um2 |
+| Die | 30,884 um2 | 27,630 um2 |
+| Wire | 654,685 um | 552,426 um |
+| Worst setup (SS) and hold (FF) | +42.6 ps, +2.1 ps | +65.6 ps, +5.9 ps |
+| Power on the workload, TT | 189.0 mW | 188.7 mW |
+| Random drain and isolation | 902, 880 | 847, 640 |
+
+The whole before-and-after table, per mode and corner, is in
+`runs/037-release-build.rst`.
+
+Release 1.0 is commit a326368 (run 033) and stays buildable from its
+commit:
 
     git worktree add ../wdd-1.0 a326368
     cd ../wdd-1.0 && ln -s /var/cache/wdd-1.0 build   # any empty folder
@@ -30,17 +52,7 @@ buildable from its commit:
 Synthesis and layout of that worktree ran again on 2026-12-22 and gave
 61,792 synthesized cells and 17,102 registers, as in runs 033 and 034.
 
-**The head holds the release 1.1 candidate**, which recovers area with a
-two-entry lookaside window (`LOOKASIDE_DEPTH` 2). The hash fold and line
-check moved onto the AW inputs, and a channel keeps its turn at a port from
-a line's beat 0 to its beat 1, so a window entry turns over in three core
-cycles (`doc/performance.rst`, design review rows A1 to A5). Its whole
-sign-off run with `--record` (run 035, repeated as run 036 on a replacement
-machine with an identical record) ended in `SIGNOFF PASS wdd: 28 passed`
-(`runs/035-record-run.rst`). Release 1.1 is declared here once its release
-build from a clean clone has passed.
-
-Open in the candidate, each with its reason:
+Open in release 1.1, each with its reason:
 
 - Random-address drain and isolation are 847 and 640 against release 1.0's
   902 and 880, a listed weakness. The cycle model's sure-free variant
@@ -73,8 +85,8 @@ sign-off timing of the block is already flat.
 
 ## Targets and results
 
-Figures come from the release 1.1 candidate's sign-off run 036 (commit
-8feb46a, layout equal to the head's) at SS (0.63 V, 100 C) with 5% OCV
+Figures come from release 1.1's sign-off run 036 (commit 8feb46a, whose
+layout the release build reproduced) at SS (0.63 V, 100 C) with 5% OCV
 unless stated. Figures that rest on the macro's typical-only model carry its
 10% derate and are estimates. Release 1.0's figures are in
 `runs/033-release-build.rst`.
