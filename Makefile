@@ -10,6 +10,7 @@ THREADS ?= 8
 -include tests/extra/function.mk
 -include tests/extra/control.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 -include flow/handoff.mk

@@ -223,6 +223,7 @@ module wdd
   logic                                       hash_req;
   logic                                       hash_ack;
   logic                                       hash_busy;
+  logic                                       hash_clear_due;
   logic [NUM_CHANNELS-1:0][7:0]               limit_value;
   logic [NUM_CHANNELS-1:0]                    limit_req;
   logic [NUM_CHANNELS-1:0]                    limit_ack;
@@ -590,6 +591,7 @@ module wdd
     .hash_req       (hash_req),
     .hash_ack       (hash_ack),
     .hash_busy      (hash_busy),
+    .hash_clear_due (hash_clear_due),
     .window_empty   (window_empty),
     .buffer_empty   (buffer_empty),
     .buffer_running (buffer_running),
@@ -629,6 +631,7 @@ module wdd
     .hash_req         (hash_req),
     .hash_ack         (hash_ack),
     .hash_busy        (hash_busy),
+    .hash_clear_due   (hash_clear_due),
     .limit_value      (limit_value),
     .limit_req        (limit_req),
     .limit_ack        (limit_ack),

@@ -9,7 +9,8 @@
 // a hash-select write and falls when hash_ack is seen. The core raises
 // hash_ack once the change is complete, lowers it after hash_req falls, and
 // must start a change or a reload even if hash_req has already fallen, which
-// reg_rst_n can cause.
+// reg_rst_n can cause. hash_clear_due is high from reg_rst_n until the
+// selects have been cleared, and the selects are then not to be loaded.
 //
 // Channel interface (chan_clk, asynchronous): limit_req and error_clear_req
 // are four-phase requests answered on limit_ack and error_clear_ack.
@@ -49,6 +50,7 @@ module wdd_csr
   output logic                                 hash_req,
   input  logic                                 hash_ack,
   input  logic                                 hash_busy,
+  output logic                                 hash_clear_due,
 
   output logic [NUM_CHANNELS-1:0][7:0]         limit_value,
   output logic [NUM_CHANNELS-1:0]              limit_req,
@@ -222,8 +224,8 @@ module wdd_csr
 
   // Hash selects. A reset that arrives while a change is pending clears the
   // selects only once it has finished, because the core may still be loading
-  // them. Reads show 0 in the meantime.
-  logic        hash_clear_due;
+  // them. Reads show 0 in the meantime, and the core, seeing hash_clear_due,
+  // keeps the masks in use instead of loading the selects.
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] hash_merged0;
   logic [31:0] hash_merged1;

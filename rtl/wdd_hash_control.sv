@@ -2,7 +2,10 @@
 // and load the egress copies, each by a four-phase request and acknowledge.
 // A select write or a core reset stops AW, waits for an empty datapath, loads
 // every egress and then the core copy. A channel reset holds AW and grants
-// and reloads every egress from the masks in use.
+// and reloads every egress from the masks in use. While the register side
+// has a reset to finish (hash_clear_due), the sequence loads the masks in
+// use again instead of the selects: after a register reset alone they stay
+// as they were, and at power-up the core reset has cleared them to 0.
 module wdd_hash_control
   import wdd_pkg::*;
 (
@@ -15,6 +18,7 @@ module wdd_hash_control
   input  logic                    hash_req,
   output logic                    hash_ack,
   output logic                    hash_busy,
+  input  logic                    hash_clear_due,
 
   input  logic [NUM_PORTS-1:0]    window_empty,
   input  logic [NUM_CHANNELS-1:0] buffer_empty,
@@ -180,8 +184,8 @@ module wdd_hash_control
       load_select0 <= select0;
       load_select1 <= select1;
     end else if (state == SEQ_DRAIN && state_next == SEQ_LOAD) begin
-      load_select0 <= hash_select0;
-      load_select1 <= hash_select1;
+      load_select0 <= hash_clear_due ? select0 : hash_select0;
+      load_select1 <= hash_clear_due ? select1 : hash_select1;
     end
   end
 
