@@ -137,5 +137,150 @@ class CaseFileTest(unittest.TestCase):
         self.assertTrue(any(beat.mask == 0 for beat in egress))
 
 
+class HashMasksTest(unittest.TestCase):
+    old = (0x2C6A9D13, 0x51B43E8D)
+    new0 = 0x1F00AA55
+
+    def written(self, keep=True):
+        masks = ref.HashMasks(keep)
+        masks.write_select(0, self.old[0])
+        masks.settle()
+        masks.write_select(1, self.old[1])
+        masks.settle()
+        return masks
+
+    def test_power_up(self):
+        masks = ref.HashMasks()
+        self.assertEqual(masks.in_use(), (0, 0))
+        self.assertEqual(masks.reads(), (0, 0))
+        self.assertEqual(masks.registers, (0, 0))
+        self.assertFalse(masks.pending)
+
+    def test_power_up_release_1_1(self):
+        # review row V1: the first load takes the registers' power-up contents
+        masks = ref.HashMasks(keep_on_register_reset=False)
+        self.assertEqual(masks.in_use(), ref.POWER_UP)
+        self.assertEqual(masks.reads(), (0, 0))
+
+    def test_select_writes(self):
+        masks = ref.HashMasks()
+        masks.write_select(0, self.old[0])
+        self.assertTrue(masks.pending)
+        self.assertEqual(masks.in_use(), (0, 0))
+        self.assertEqual(masks.settle(), (self.old[0], 0))
+        masks.write_select(1, self.old[1] | (1 << 31))
+        self.assertEqual(masks.settle(), self.old)
+        self.assertEqual(masks.reads(), self.old)
+
+    def test_held_write(self):
+        masks = ref.HashMasks()
+        masks.write_select(0, 1)
+        with self.assertRaises(ref.HeldWrite):
+            masks.write_select(1, 2)
+
+    def test_channel_reset_alone(self):
+        masks = self.written()
+        masks.channel_reset()
+        self.assertEqual(masks.in_use(), self.old)
+        self.assertFalse(masks.pending)
+        self.assertEqual(masks.reads(), self.old)
+
+    def test_core_reset_alone(self):
+        masks = self.written()
+        masks.core_reset()
+        self.assertEqual(masks.core, (0, 0))
+        self.assertEqual(masks.egress, self.old)
+        self.assertTrue(masks.pending)
+        self.assertEqual(masks.settle(), self.old)
+
+    def test_core_reset_after_register_reset(self):
+        # the reload takes the selects, which the register reset cleared
+        masks = self.written()
+        masks.register_reset()
+        masks.core_reset()
+        self.assertEqual(masks.settle(), (0, 0))
+
+    def test_register_reset_alone(self):
+        masks = self.written()
+        masks.register_reset()
+        self.assertEqual(masks.in_use(), self.old)
+        self.assertEqual(masks.reads(), (0, 0))
+        self.assertEqual(masks.registers, (0, 0))
+        self.assertFalse(masks.pending)
+        masks.write_select(0, self.new0)
+        self.assertEqual(masks.settle(), (self.new0, 0))
+
+    def test_register_reset_in_drain(self):
+        masks = self.written()
+        masks.write_select(0, self.new0)
+        masks.register_reset()
+        self.assertEqual(masks.reads(), (0, 0))
+        self.assertTrue(masks.pending)
+        self.assertEqual(masks.settle(), self.old)
+        self.assertEqual(masks.registers, (0, 0))
+        self.assertFalse(masks.pending)
+
+    def test_register_reset_in_drain_release_1_1(self):
+        masks = self.written(keep=False)
+        masks.write_select(0, self.new0)
+        masks.register_reset()
+        self.assertEqual(masks.settle(), (self.new0, self.old[1]))
+
+    def test_register_reset_in_load(self):
+        masks = self.written()
+        masks.write_select(0, self.new0)
+        masks.drained()
+        masks.register_reset()
+        self.assertEqual(masks.settle(), (self.new0, self.old[1]))
+
+    def test_channel_reset_in_load(self):
+        # the load starts again and picks its masks again
+        masks = self.written()
+        masks.write_select(1, 0x0BADF00D)
+        masks.drained()
+        masks.register_reset()
+        masks.channel_reset()
+        self.assertEqual(masks.egress, self.old)
+        self.assertEqual(masks.settle(), self.old)
+
+    def test_outcomes(self):
+        registers = (0, 0)
+        asked = (self.new0, 0)
+        for stage, want in (("cut", self.old), ("drain", self.old), ("load", asked), ("done", asked)):
+            self.assertEqual(ref.register_reset_outcome(self.old, registers, 0, self.new0, stage),
+                             (want, asked), stage)
+
+    def test_never_mixed(self):
+        # masks move only at loaded(), to the old set or the set the change loads
+        rng = ref.SplitMix64(11)
+        events = ("write0", "write1", "drained", "loaded", "core", "channel", "register")
+        masks = self.written()
+        for _ in range(3000):
+            event = events[rng.below(len(events))]
+            before = (masks.core, masks.egress, masks.target)
+            if event.startswith("write"):
+                if masks.pending:
+                    continue
+                masks.write_select(int(event[-1]), rng.bits(31))
+            elif event == "drained":
+                masks.drained()
+            elif event == "loaded":
+                masks.loaded()
+                if before[2] is not None:
+                    self.assertEqual(masks.in_use(), before[2])
+            elif event == "core":
+                masks.core_reset()
+            elif event == "channel":
+                masks.channel_reset()
+            else:
+                masks.register_reset()
+            if event not in ("loaded", "core", "channel"):
+                self.assertEqual((masks.core, masks.egress), before[:2], event)
+            if not masks.pending:
+                masks.in_use()
+                if not masks.clear_due:
+                    self.assertEqual(masks.reads(), masks.registers)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -118,6 +118,146 @@ def run(config, writes):
     return egress, responses
 
 
+# masks in use
+
+POWER_UP = "power-up contents"
+ZERO_MASKS = (0, 0)
+
+
+class HeldWrite(Exception):
+    """A select write while a change is pending, which the register block holds."""
+
+
+class HashMasks:
+    """The hash masks of release 1.2 through select writes and resets.
+
+    A change goes through three steps: write_select() starts it, drained()
+    picks the masks that it will load (the register values, or the masks in
+    use while a register reset waits to clear the registers), and loaded()
+    puts them into every egress copy and the core copy at once. settle() runs
+    whatever change is pending to its end. With keep_on_register_reset False
+    the model follows release 1.1, which loads the registers in every case.
+    """
+
+    def __init__(self, keep_on_register_reset=True):
+        self.keep_on_register_reset = keep_on_register_reset
+        self.power_up()
+
+    # state seen from outside
+
+    @property
+    def pending(self):
+        """HASH_STATUS[0]."""
+        return self.phase != "idle"
+
+    def reads(self):
+        """What reads of HASH_SELECT0 and HASH_SELECT1 return."""
+        return ZERO_MASKS if self.clear_due else self.registers
+
+    def in_use(self):
+        """The masks in use, which every copy holds outside a change."""
+        if self.core != self.egress:
+            raise AssertionError("core copy %r and egress copies %r differ" % (self.core, self.egress))
+        return self.core
+
+    # the change sequence
+
+    def write_select(self, index, value):
+        if self.pending:
+            raise HeldWrite("HASH_SELECT%d write while a change is pending" % index)
+        registers = list(self.registers)
+        registers[index] = value & SELECT_MASK
+        self.registers = tuple(registers)
+        self.phase = "drain"
+
+    def drained(self):
+        if self.phase != "drain":
+            return
+        if self.clear_due and self.keep_on_register_reset:
+            self.target = self.core
+        else:
+            self.target = self.registers
+        self.phase = "load"
+
+    def loaded(self):
+        if self.phase != "load":
+            return
+        self.egress = self.target
+        self.core = self.target
+        self.target = None
+        self.phase = "idle"
+        if self.clear_due:
+            self.registers = ZERO_MASKS
+            self.clear_due = False
+
+    def settle(self):
+        self.drained()
+        self.loaded()
+        return self.in_use()
+
+    # resets, each released before the next event
+
+    def core_reset(self):
+        """Clears the core copy and leaves a reload pending, which keeps any target already chosen."""
+        self.core = ZERO_MASKS
+        if self.phase == "idle":
+            self.phase = "drain"
+        elif self.phase == "load":
+            self.phase = "drain"
+            self.target = None
+
+    def channel_reset(self):
+        """Reloads every egress copy from the core copy; a change that was loading drains again."""
+        self.egress = self.core
+        if self.phase == "load":
+            self.phase = "drain"
+            self.target = None
+
+    def register_reset(self):
+        """Reads show 0 at once; the registers are cleared once no change is pending."""
+        self.clear_due = True
+        if not self.pending:
+            self.registers = ZERO_MASKS
+            self.clear_due = False
+
+    def power_up(self):
+        """All three resets together and released in any order, before any select write."""
+        self.registers = POWER_UP
+        self.core = ZERO_MASKS
+        self.egress = ZERO_MASKS
+        self.clear_due = True
+        self.target = None
+        self.phase = "drain"
+        self.settle()
+
+
+def register_reset_outcome(old, registers, index, value, stage):
+    """Masks in use after a register reset that follows a write of HASH_SELECTindex.
+
+    old: the masks in use before the write; registers: the select registers
+    before it; stage: where the reset finds the change, "cut" (at the edge
+    that takes the write, so the core never sees it), "drain", "load" or
+    "done". Returns (masks in use, the masks the write asked for).
+    """
+    masks = HashMasks()
+    masks.core = masks.egress = tuple(old)
+    masks.registers = tuple(registers)
+    masks.clear_due = False
+    masks.phase = "idle"
+    asked = list(registers)
+    asked[index] = value & SELECT_MASK
+    if stage == "cut":
+        masks.register_reset()
+        return masks.settle(), tuple(asked)
+    masks.write_select(index, value)
+    if stage in ("load", "done"):
+        masks.drained()
+    if stage == "done":
+        masks.loaded()
+    masks.register_reset()
+    return masks.settle(), tuple(asked)
+
+
 # deterministic case
 
 class SplitMix64:
