@@ -21,7 +21,8 @@ start:
 	$(MAKE) -C $(START_SRC) --no-print-directory synth
 	$(MAKE) -C $(START_SRC) --no-print-directory -j 3 place cts route eco
 
-# The patch
+# The patch. The scan chains are those of the start, since the patch takes
+# no register in or out (patch.tcl stops otherwise).
 ECO_DIR := build/eco
 ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
@@ -84,5 +85,52 @@ $(ECO_DIR)/final.def: $(ECO_STAMPS)/finish.sum
 	$(PNR) flow/eco/finish.tcl < /dev/null > $(ECO_DIR)/3_finish.log 2>&1 \
 	  && test -s $@ || (tail -30 $(ECO_DIR)/3_finish.log; exit 1)
 	cat $(ECO_DIR)/reports/eco_timing.rpt | head -12
+	cp $(START_PNR)/reports/scan_chains.rpt $(ECO_DIR)/reports/scan_chains.rpt
+	python3 flow/eco/frozen_table.py --start $(START_PNR)/final.def --swept $(ECO_DIR)/swept_cells.txt \
+	  --sinks $(ECO_DIR)/moved_sinks.txt --out $(ECO_DIR)/wdd_eco.toml
+	diff $(ECO_DIR)/wdd_eco.toml signoff/wdd_eco.toml \
+	  || { rm -f $@; echo "signoff/wdd_eco.toml differs from the ECO's records"; exit 1; }
 
 eco-patch: $(ECO_DIR)/final.def
+
+# GDS, picture and hand-off views of the patched block, by the main flow's
+# scripts on the ECO's folder
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEW_MODELS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(ECO_VIEWS)/wdd_$(mode)_$(corner).lib))
+ECO_LOGS := $(ECO_DIR)/logs
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.def ;
+
+$(ECO_STAMPS)/gds.sum: flow/gds.py $(ECO_DIR)/final.def
+$(ECO_STAMPS)/image.sum: flow/image.tcl $(SETUP) $(ECO_DIR)/final.def
+$(ECO_STAMPS)/views.sum: flow/views.tcl $(SETUP) $(wildcard constraints/*.sdc) $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.gds: $(ECO_STAMPS)/gds.sum
+	@mkdir -p $(ECO_LOGS)
+	rm -f $@
+	GDS_DEF=$(ECO_DIR)/final.def GDS_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(KLAYOUT) -zz -r flow/gds.py < /dev/null > $(ECO_LOGS)/gds.log 2>&1 \
+	  && test -s $@ || (tail -30 $(ECO_LOGS)/gds.log; exit 1)
+
+$(ECO_DIR)/final.png: $(ECO_STAMPS)/image.sum
+	@mkdir -p $(ECO_LOGS)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(ECO_DIR) IMAGE_STAGE=final IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	  $(or $(OPENROAD),openroad -exit) flow/image.tcl < /dev/null > $(ECO_LOGS)/image.log 2>&1 \
+	  && test -s $@ || (tail -30 $(ECO_LOGS)/image.log; exit 1)
+
+$(ECO_VIEWS)/wdd.lef: $(ECO_STAMPS)/views.sum
+	@mkdir -p $(ECO_LOGS)
+	rm -f $@
+	PNR_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS) VIEW=abstract $(PNR) flow/views.tcl < /dev/null \
+	  > $(ECO_LOGS)/views_abstract.log 2>&1 && test -s $@ || (tail -30 $(ECO_LOGS)/views_abstract.log; exit 1)
+
+$(ECO_VIEWS)/wdd_%.lib: $(ECO_STAMPS)/views.sum
+	@mkdir -p $(ECO_LOGS)
+	rm -f $@
+	PNR_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS) VIEW=model VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	  VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) flow/views.tcl < /dev/null > $(ECO_LOGS)/views_$*.log 2>&1 \
+	  && test -s $@ || (tail -30 $(ECO_LOGS)/views_$*.log; exit 1)
+
+.PHONY: eco
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)

@@ -1,5 +1,9 @@
 # Hand-off set of the routed block, and the check of its block SDC
 
+# The layout and views that are handed off: the main flow's by default, or
+# those of another folder such as the ECO's (LAYOUT_DIR, LAYOUT_VIEWS)
+LAYOUT_DIR ?= $(PNR_DIR)
+LAYOUT_VIEWS ?= $(VIEWS_DIR)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 RUN ?= unnamed
@@ -17,20 +21,20 @@ HANDOFF_FILES := $(HANDOFF_DIR)/wdd.gds $(HANDOFF_DIR)/wdd.lef $(HANDOFF_DIR)/wd
 .PHONY: handoff check-sdc check-sdc-negative
 
 # Copies of the layout and its views
-$(HANDOFF_DIR)/wdd.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/wdd.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/wdd.lef: $(VIEWS_DIR)/wdd.lef
+$(HANDOFF_DIR)/wdd.lef: $(LAYOUT_VIEWS)/wdd.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The abstract's session writes the netlist and both SPEF files beside the LEF
-$(HANDOFF_DIR)/wdd.v $(HANDOFF_SPEF): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/wdd.lef
+$(HANDOFF_DIR)/wdd.v $(HANDOFF_SPEF): $(HANDOFF_DIR)/%: $(LAYOUT_VIEWS)/wdd.lef
 	@mkdir -p $(@D)
-	cp $(VIEWS_DIR)/$* $@
+	cp $(LAYOUT_VIEWS)/$* $@
 
-$(HANDOFF_MODELS): $(HANDOFF_DIR)/%.lib: $(VIEWS_DIR)/%.lib
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/%.lib: $(LAYOUT_VIEWS)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -41,7 +45,7 @@ $(HANDOFF_MODELS): $(HANDOFF_DIR)/%.lib: $(VIEWS_DIR)/%.lib
 BLOCK_SDC_DIR := $(HANDOFF_WORK)/sdc
 BLOCK_SDC := $(patsubst $(HANDOFF_DIR)/%,$(BLOCK_SDC_DIR)/%,$(HANDOFF_SDC))
 BLOCK_SDC_PINS := $(BLOCK_SDC:.sdc=.pins)
-block_sdc_case = SDC_MODE=$(word 1,$(subst _, ,$(1))) SDC_CORNER=$(word 2,$(subst _, ,$(1))) \
+block_sdc_case = PNR_DIR=$(LAYOUT_DIR) SDC_MODE=$(word 1,$(subst _, ,$(1))) SDC_CORNER=$(word 2,$(subst _, ,$(1))) \
   SDC_SPEF_DIR=$(HANDOFF_DIR) SDC_PINS=$(BLOCK_SDC_DIR)/wdd_$(1).pins
 
 $(BLOCK_SDC_PINS): $(BLOCK_SDC_DIR)/wdd_%.pins: flow/block_sdc.tcl $(SETUP) $(wildcard constraints/*.sdc) \
@@ -54,7 +58,7 @@ $(BLOCK_SDC_PINS): $(BLOCK_SDC_DIR)/wdd_%.pins: flow/block_sdc.tcl $(SETUP) $(wi
 	  && test -s $@ || (rm -f $@; tail -30 $(@D)/pins_$*.log; exit 1)
 
 $(BLOCK_SDC): $(BLOCK_SDC_DIR)/wdd_%.sdc: $(BLOCK_SDC_DIR)/wdd_%.pins flow/block_sdc.tcl $(SETUP) \
-    $(wildcard constraints/*.sdc) $(SIGNOFF_HELPER) $(PNR_DIR)/final.odb $(HANDOFF_SPEF)
+    $(wildcard constraints/*.sdc) $(SIGNOFF_HELPER) $(LAYOUT_DIR)/final.odb $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
 	$(if $(PNR),,$(error PNR is not set: include the tools make file))
 	rm -f $@
@@ -104,7 +108,7 @@ handoff: $(HANDOFF_FILES)
 	  echo "Hand-off set of wdd"; \
 	  echo "commit  $$commit"; \
 	  echo "run     $(RUN)"; \
-	  echo "layout  $(PNR_DIR)/final.odb"; \
+	  echo "layout  $(LAYOUT_DIR)/final.odb"; \
 	  echo; \
 	  printf '%-24s %12s  %-32s  %s\n' file bytes md5 contents; \
 	  entry wdd.gds "layout (GDS)"; \

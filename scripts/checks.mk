@@ -2,7 +2,7 @@
 
 CHECK_DIR := build/checks
 CHECK_RUN_DIR ?= $(CHECK_DIR)
-CHECK_PNR_DIR := $(or $(PNR_DIR),build/pnr)
+CHECK_PNR_DIR := $(or $(LAYOUT_DIR),$(PNR_DIR),build/pnr)
 CHECK_THREADS ?= 4
 CHECK_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECK_TIMEOUT ?= 900
@@ -11,7 +11,7 @@ CHECK_TIMEOUT ?= 900
 # extracted parasitics of the hand-off views serve while they are newer than
 # the layout, and placement estimates stand in for them otherwise.
 CHECK_DEF ?= $(firstword $(wildcard $(CHECK_PNR_DIR)/final.def) $(CHECK_PNR_DIR)/2_place.def)
-CHECK_VIEW_SPEF := $(or $(VIEWS_DIR),build/views)/wdd_slow.spef
+CHECK_VIEW_SPEF := $(or $(LAYOUT_VIEWS),$(VIEWS_DIR),build/views)/wdd_slow.spef
 CHECK_SPEF ?= $(shell test $(CHECK_VIEW_SPEF) -nt $(CHECK_DEF) 2>/dev/null && echo $(CHECK_VIEW_SPEF))
 CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_PNR_DIR)/final.v) $(CHECK_DIR)/netlist/wdd.v)
 CHECK_CHAINS ?= $(CHECK_PNR_DIR)/reports/scan_chains.rpt

@@ -1,11 +1,14 @@
-include = "signoff/wdd.limits.toml"
+# The ECO's [frozen] table is generated from its records (flow/eco/frozen_table.py)
+include = ["signoff/wdd.limits.toml", "signoff/wdd_eco.toml"]
 design = "design.json"
 patience = 3
 # core_clk and reg_clk come from one generator, 1:2 with rising edges aligned
 related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
-layout = "build/pnr"
+# Release 1.2 is release 1.1's routed layout with the functional ECO of the
+# hash-select reset; the main flow's own layout of the new RTL is in build/pnr
+layout = "build/eco"
 stage = "final"
 
 [files]
