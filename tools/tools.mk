@@ -9,6 +9,10 @@ SIM ?= poppy
 VERILATOR ?= $(SIM) verilate
 # Compile and run in one step, in four states; the next word is the top module
 SIM_RUN ?= $(SIM) sim --timescale 1ns/1ps --top
+# Options after the top module: threads of one run ($(1) the count), and a
+# start of every flop under module $(2) from random two-state values ($(1) the seed)
+SIM_THREADS = --threads $(1)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 EQUIV ?= eqcheck
 
 THREADS ?= 8
