@@ -132,5 +132,12 @@ $(ECO_VIEWS)/wdd_%.lib: $(ECO_STAMPS)/views.sum
 	  VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) flow/views.tcl < /dev/null > $(ECO_LOGS)/views_$*.log 2>&1 \
 	  && test -s $@ || (tail -30 $(ECO_LOGS)/views_$*.log; exit 1)
 
+# Wiring that moved against the start: only nets that the ECO routed, and
+# no clock net
+$(ECO_DIR)/reports/wire_diff.txt: flow/eco/wire_diff.py $(ECO_DIR)/final.def
+	python3 flow/eco/wire_diff.py --start $(START_PNR)/final.def --final $(ECO_DIR)/final.def \
+	  --changed $(ECO_DIR)/changed_nets.txt --released $(ECO_DIR)/released_nets.txt --out $@.new
+	mv $@.new $@
+
 .PHONY: eco
-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/reports/wire_diff.txt $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)

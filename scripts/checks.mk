@@ -23,7 +23,7 @@ CHECK_KIT_MODELS := $(CHECK_FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SDC := constraints/wdd_func.sdc
 CHECK_RESULTS := $(CHECK_RUN_DIR)/results
 CHECK_VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal --timescale 1ns/1ps
-CHECK_NAMES := clock vt power reset scan capture
+CHECK_NAMES := clock vt power reset scan capture powerup
 
 .PHONY: checks checks-negative check-clock check-vt check-power check-reset check-scan check-capture
 
