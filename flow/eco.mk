@@ -141,3 +141,13 @@ $(ECO_DIR)/reports/wire_diff.txt: flow/eco/wire_diff.py $(ECO_DIR)/final.def
 
 .PHONY: eco
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/reports/wire_diff.txt $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)
+
+# Clock trees before and after the patch: each domain's insertion delay and
+# skew, and the spread between the core and register trees, by the
+# project's clock check on each layout with its own extraction
+.PHONY: eco-clocks
+eco-clocks:
+	$(MAKE) --no-print-directory check-clock LAYOUT_DIR=$(START_PNR) CHECK_SPEF=$(START_PNR)/final.spef \
+	  CHECK_RUN_DIR=$(ECO_DIR)/clocks/before
+	$(MAKE) --no-print-directory check-clock LAYOUT_DIR=$(ECO_DIR) CHECK_SPEF=$(ECO_DIR)/final.spef \
+	  CHECK_RUN_DIR=$(ECO_DIR)/clocks/after

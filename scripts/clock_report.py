@@ -155,6 +155,20 @@ def main():
     for row in rows:
         print(f"{row[0]:<10} {row[1]:>6} {row[2]:>6} {row[3]:>8.1f} {row[4]:>8.1f} {row[5]:>7.1f} {row[6]:>10}  {row[7]}")
     print()
+    # core_clk and reg_clk are timed against each other (1:2, aligned edges),
+    # so the spread between their trees is reported as well; it has no limit
+    # of its own and is not judged here
+    core = [sink for sink in sinks.get("core_clk", []) if sink["kind"] == "flop"]
+    reg = [sink for sink in sinks.get("reg_clk", []) if sink["kind"] == "flop"]
+    if core and reg:
+        mean_core = sum((sink["late"] + sink["early"]) / 2 for sink in core) / len(core)
+        mean_reg = sum((sink["late"] + sink["early"]) / 2 for sink in reg) / len(reg)
+        core_late = max(sink["late"] for sink in core) - min(sink["early"] for sink in reg)
+        reg_late = max(sink["late"] for sink in reg) - min(sink["early"] for sink in core)
+        print(f"core_clk to reg_clk: mean arrival {mean_core:.1f} against {mean_reg:.1f} "
+              f"(difference {mean_core - mean_reg:+.1f}); latest core against earliest reg {core_late:.1f}, "
+              f"latest reg against earliest core {reg_late:.1f} (no shared-path credit)")
+        print()
     for row in rows:
         pair = f", skew between {row[9]} (late) and {row[10]} (early)" if row[9] else ""
         print(f"{row[0]}: latest at {row[8]}{pair}")
