@@ -33,8 +33,9 @@ stage now sizes it that way. The core grew from 207.4 x 138.5 um to
      - +500.0
      - +22.0
 
-Every clock's worst slack is positive, so within the 5% of its period that
-the milestone asks. The worst core path runs from a window entry's received
+Every clock's worst slack is positive at placement, with ideal clocks,
+which is the bar that the project set for a first placement (a miss of up
+to 5% of the period would still have passed it). The worst core path runs from a window entry's received
 flags through the request logic and the two allocator passes to a port's
 ``awready``, the one-cycle allocation loop.
 

@@ -8,7 +8,8 @@ out the block to GDS and views, and ran the whole sign-off run with the
 release bars (``--release -j 6``). Beside it, one after another, ran the
 project's checks, the hand-off set, the SDC check and the model check.
 
-This build is also the clean build that the closure milestone asks for.
+This build is also the release's clean build: every result made again from
+the committed files alone, in an empty build folder.
 Sign-off refuses ``--record`` in a release run::
 
   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
