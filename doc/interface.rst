@@ -4,8 +4,8 @@ Longyan-WDD interface
 Longyan-WDD (top module ``wdd``) takes 64-byte line writes on four AXI4 write
 ports and sends each 32-byte beat to one of four HBM3 pseudo-channels over a
 credit link. This page gives what is seen at the pins and in the registers, to
-the level that a testbench can check. The plan (``doc/plan.rst``) explains how
-the block is built.
+the level that a testbench can check. The plan explains how the block is
+built.
 
 Clocks and resets
 -----------------
@@ -326,7 +326,9 @@ transfer in flight.
      - RO
      - 0
      - [0] change pending: 1 from a hash-select write until the new masks
-       are in use everywhere.
+       are in use everywhere, while the mask reload after a core or channel
+       reset runs, and after a register reset until a change that it cut
+       into has ended.
    * - 0x10, 0x14, 0x18, 0x1C
      - ``CREDIT_LIMIT0`` .. ``CREDIT_LIMIT3``
      - RW
@@ -345,7 +347,9 @@ transfer in flight.
      - [3:0] a credit pulse arrived on channel 0 to 3 with nothing outstanding.
 
 Unused bits read 0. ``STALL_COUNTn`` and ``ERROR`` are copied from the
-channel domain and may lag it by a few cycles.
+channel domain and may lag it by a few cycles. ``HASH_SELECT0`` and
+``HASH_SELECT1`` read 0 from a register reset on, but the masks in use follow
+their own rules (section Resets, Hash masks after a reset).
 
 Credit limits
 ~~~~~~~~~~~~~
@@ -359,12 +363,6 @@ reset does not change it.
 
 Hash change
 ~~~~~~~~~~~
-
-After power-up, software must write ``HASH_SELECT0`` and ``HASH_SELECT1``
-before it sends traffic, even to keep the reset value 0. The registers have
-no reset of their own, and the core's first mask load after reset can take
-their power-up contents while reads already return 0 (design review, row
-V1). This is open in release 1.1.
 
 A write to ``HASH_SELECT0`` or ``HASH_SELECT1`` sets ``HASH_STATUS[0]`` and
 starts this sequence:
@@ -381,6 +379,19 @@ A hash-select write while a change is pending is held, and its write
 response waits, until the earlier change ends. A channel that has no credit
 holds the sequence at step 2 until it gets credit.
 
+A reset that cuts into a change ends it with the old masks or with the new
+ones, never with a mix of the two, and software may rely on no more than
+that. A core or channel reset alone lets the change go on from step 2, and
+it ends with the written masks. In release 1.2 a register reset that comes
+after the edge that takes a select write, while the change is still at step
+1 or 2, ends it with the old masks in use. ``HASH_STATUS[0]`` stays 1 until
+that change has ended, both selects read 0, and a new select write is held
+until then. A register reset that finds the change at step 3 or 4 lets it
+end with the new masks, and one at the very edge that takes the write cuts
+the write off before the core sees it, so the old masks stay and no change
+is pending. Release 1.1 ended a change cut at step 1 or 2 with the new
+masks.
+
 Resets
 ------
 
@@ -390,13 +401,13 @@ Resets
    * - Reset alone
      - What it does
    * - ``core_rst_n``
-     - Clears windows, B queues, allocator, crossbar, the core's copy of the
-       masks and the write side of every buffer. Lines that were in the
-       windows are lost without a B response. During reset ``awready``,
-       ``wready`` and ``bvalid`` are 0. Egress stops reading the buffers,
-       sends the beats it had already read, and clears the read side. After
-       release the core takes the masks from ``HASH_SELECTn``, loads them into
-       every egress as in a hash change, and then accepts AW.
+     - Clears windows, B queues, allocator, crossbar and the write side of
+       every buffer. Lines that were in the windows are lost without a B
+       response. During reset ``awready``, ``wready`` and ``bvalid`` are 0.
+       Egress stops reading the buffers, sends the beats it had already read,
+       and clears the read side. After release the core reloads its own copy
+       of the masks and every egress copy from ``HASH_SELECTn`` as in a hash
+       change, and then accepts AW.
    * - ``chan_rst_n``
      - Clears egress pipelines, outstanding counts, limits in use (to 0),
        stall counters, ``ERROR`` and the egress copies of the masks. The
@@ -414,10 +425,63 @@ Resets
      - Clears the register file and the AXI4-Lite slave. ``csr_awready``,
        ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid``
        are 0. Masks and limits in use are not changed, and traffic goes on.
+       ``HASH_SELECT0`` and ``HASH_SELECT1`` read 0 afterwards, so software
+       writes both again.
 
 Beats that were in flight when a datapath reset struck are undefined in
 memory: they may or may not have been sent. Every beat that is sent carries
 its own address and mask, so it is a complete 32-byte write.
+
+Functional reset
+~~~~~~~~~~~~~~~~
+
+At power-up, and after every scan test, the block gets a functional reset.
+With ``test_mode`` at 0 and the three functional clocks running,
+``core_rst_n``, ``chan_rst_n`` and ``reg_rst_n`` are asserted together for
+at least the minimum pulse. They may then be released in any order. Before
+any select write, the masks in use (the core copy and every egress copy) are
+0 and both selects read 0, so lines are hashed with masks of 0 and software
+needs no select write to keep them. ``awready`` stays low until the core
+reset's mask reload has ended.
+
+Hash masks after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives release 1.2. "Selects" are the ``HASH_SELECTn`` registers
+that a change loads from, and "reads" is what software sees in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Selects
+     - Reads
+     - Masks in use
+   * - Functional reset (all three)
+     - 0
+     - 0
+     - 0 in the core and in every egress
+   * - ``core_rst_n`` alone
+     - kept
+     - kept
+     - both copies reloaded from the selects
+   * - ``chan_rst_n`` alone
+     - kept
+     - kept
+     - every egress copy reloaded from the core copy, which is kept
+   * - ``reg_rst_n`` alone
+     - cleared to 0 once no change is pending
+     - 0
+     - kept (a change that it cuts into ends as in Hash change above)
+   * - ``core_rst_n`` and ``reg_rst_n`` overlapping, ``chan_rst_n`` not
+     - 0
+     - 0
+     - 0, as reads show
+
+Releases 1.0 and 1.1 differ in the first row. There the masks in use took the
+power-up contents of the selects, which have no reset, while reads showed 0,
+so software had to write both selects after power-up before it sent traffic
+(design review, row V1). That rule applied to releases 1.0 and 1.1 only.
 
 Test mode
 ---------
@@ -429,3 +493,9 @@ none after until ``scan_en`` has risen and fallen again. The tester must keep
 ``scan_clk`` low while ``scan_en`` changes and must leave at least 20 ns
 between the fall of ``scan_en`` and the next ``scan_clk`` edge. With
 ``test_mode = 1`` the resets come straight from the reset ports.
+
+Nothing holds the hash masks while ``test_mode`` is 1. Shift leaves scan
+data in every mask flop, and capture gives each domain two pulses, far too
+few for a mask reload. A functional reset of all three domains with
+``test_mode`` at 0 must therefore follow every scan test before any traffic
+(design review, row E5).

@@ -300,8 +300,9 @@ asynchronous edge must not reach its logic.
      - Ports during reset
      - Ports just after release
    * - ``core_rst_n``
-     - windows, B queues, allocator, crossbar, core copy of the masks, and
-       by handshake both sides of each buffer
+     - windows, B queues, allocator, crossbar, and by handshake both sides
+       of each buffer. The core copy of the masks is reloaded from the
+       selects after release.
      - ``awready``, ``wready``, ``bvalid`` low. Egress sends the beats it
        had already read, then ``pcN_valid`` stays low.
      - ``awready`` stays low while the core reloads the masks from the
@@ -321,8 +322,8 @@ asynchronous edge must not reach its logic.
    * - ``reg_rst_n``
      - register file and AXI4-Lite slave
      - ``csr_`` ready and valid outputs low. Traffic goes on.
-     - Registers read their reset values. Masks and limits in use are
-       unchanged.
+     - Registers read their reset values, the selects 0. Masks and limits
+       in use are unchanged, so software writes both selects again.
 
 A register reset can strike while a credit-limit write is on its way to the
 channel domain, and it must not leave that channel with a limit of 0. The
@@ -339,6 +340,20 @@ it. The same reset left the limit in use at 0 in the message model before
 this was built (counterexample 1 of the protocol model check). Loads from
 the register file into the core need no such care, because ``reg_clk`` and
 ``core_clk`` are timed against each other.
+
+At power-up the three resets are asserted together with ``test_mode`` at 0
+and released in any order, and the masks in use and what reads show must
+then be 0 before any select write. The select registers have no reset (see
+Hash and mask changes below), and in releases 1.0 and 1.1 the core reset's
+reload took their power-up contents while reads showed 0 (design review, row
+V1). From release 1.2 the register block raises ``hash_clear_due`` from
+``reg_rst_n`` until it has cleared the selects, which waits until no change
+is pending. While it is high, hash control loads its own copy of the masks
+again instead of the selects. The core reset has cleared that copy, so the
+load gives 0 in every copy, whatever the order of the releases. Shift and
+capture leave scan data in the mask flops and no reload fits in two capture
+pulses, so a functional reset must follow every scan test before traffic
+(design review, row E5).
 
 After a channel reset the limits in use are 0 and a pending hash change
 waits at its drain step, which needs credit. Software must therefore write
@@ -425,16 +440,27 @@ and one in each egress, and a select write changes them in sequence:
    clears the pending bit and lets AW through again.
 
 Hash control latches the masks once, at the end of the drain, and loads both
-copies from that latch. The register block keeps the selects steady from the
-write until the change has ended, also through a register reset (they then
-read 0 and are cleared once the change is over), and it holds a further
-select write, with no response, until then. Both copies therefore always get
-the written masks. The same load serves after resets. A core reset leaves a
-change pending, so hash control takes the masks from the register file and
-runs steps 2 to 4. After ``chan_rst_n`` it drops any egress load in flight
-and reloads each egress from the masks it has in use, not from the register
-file, because the lines still waiting in the windows were hashed with those.
-A change that was pending then goes on from its drain step.
+copies from that latch. The latch takes the selects, or the masks in use
+again while ``hash_clear_due`` is high. The register block keeps the selects
+steady from the write until the change has ended, also through a register
+reset (they then read 0 and are cleared once the change is over), and it
+holds a further select write, with no response, until then. Both copies
+therefore always get the same masks, and the masks never move while a load
+request to an egress is up. A register reset during the drain makes the
+change end with the old masks, because the latch then keeps the masks in use
+(release 1.1 loaded the written ones). A register reset after the latch lets
+the load finish with the new masks, so a cut change ends with one set or the
+other and never a mix.
+
+The same load serves after resets. A core reset clears the core copy and
+leaves a change pending, so hash control runs steps 2 to 4 and loads both
+copies from the register file. If a register reset overlaps the core reset,
+``hash_clear_due`` is high at the latch and both copies get the cleared core
+copy, 0, which is also what reads show. After ``chan_rst_n`` hash control
+drops any egress load in flight and reloads each egress from the masks it has
+in use, not from the register file, because the lines still waiting in the
+windows were hashed with those. A change that was pending then goes on from
+its drain step.
 
 Credits
 -------

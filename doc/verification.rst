@@ -604,3 +604,248 @@ Control-logic bench
 Both runs pass in the two-state build and in the four-state simulator, and each takes under 0.1 s.
 
 The ``u_egress2`` mutant, which reloads the limit while the request is held, survives. It shows only if a register reset cuts a handshake short and the next limit write fires before the channel has seen the request fall. That cannot happen within the specified clocks and 16-cycle resets.
+
+Hash masks and resets
+---------------------
+
+Release 1.2 fixes design review row V1, and three pieces of verification
+hold it to the interface specification (sections Hash change and Resets).
+The power-up check covers review rows E3 and E5, the directed reset runs rows
+E1 and E2, and the reference model gives the masks in use that both expect.
+The locked bench writes both selects in every run, so it cannot see V1.
+
+Power-up check
+~~~~~~~~~~~~~~
+
+The check runs the block in the four-state simulator with no hash-select
+write (``scripts/powerup_tb.sv``, judged by ``scripts/powerup_check.py``).
+Each design gets 14 runs. Seven start from X, with the three resets asserted
+together and released in each of the six orders 150 ns apart, and once all
+at the same time. The other seven take the same orders from a loaded state.
+On the layout netlist random data is first shifted into all eight chains
+(2,105 ``scan_clk`` cycles with the functional clocks quiet). The RTL and a
+netlist without chains instead start with a random two-state value in every
+flop, set by the simulator. Every loaded run has a seed of its own.
+
+After the resets each port sends 32 lines, 256 beats in all. Every beat must
+leave on channel ``L[1:0]``, which masks of 0 give, with address
+``{L, beat}`` and its own data and mask, in order. B responses must come in
+AW order and OKAY, no handshake or beat output may be X, and
+``HASH_SELECT0`` and ``HASH_SELECT1`` must read 0 before and after the
+traffic.
+
+``make check-powerup`` runs the RTL and a netlist (rules in
+``scripts/powerup.mk``). It is one of the project's checks that run beside
+sign-off in the release build. ``make check-powerup-negative`` runs the same
+check on release 1.1's RTL and routed netlist, rebuilt by ``make start``, and
+passes only if no run passes and every loaded run fails with beats on the
+wrong channel or at the wrong address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Start
+     - Runs
+     - Result
+   * - Head, RTL
+     - X
+     - 7
+     - pass
+   * - Head, RTL
+     - random flops
+     - 7
+     - pass
+   * - Head, synthesized netlist
+     - X
+     - 7
+     - pass
+   * - Head, synthesized netlist
+     - random flops
+     - 7
+     - pass
+   * - Release 1.1, RTL
+     - X
+     - 7
+     - fail, no beat leaves (lines wait behind unknown masks)
+   * - Release 1.1, RTL
+     - random flops
+     - 7
+     - fail, wrong channel on 172 to 206 of 256 beats
+   * - Release 1.1, routed netlist
+     - X
+     - 7
+     - fail, no beat leaves, and ``awready``, ``wready``, ``bvalid`` and
+       ``pcN_valid`` are X from about 409 ns
+   * - Release 1.1, routed netlist
+     - scan chains loaded
+     - 7
+     - fail, wrong channel on 178 to 198 of 256 beats
+
+The head's 28 runs checked 7,168 beats and found none wrong. On release 1.1
+no address was ever wrong, only channels. The core copy and the egress copies
+took the same power-up values, so egress rebuilt ``L[1:0]`` with the masks
+that had hashed the line. A check of addresses alone would pass release 1.1,
+and this one therefore judges the channel too.
+
+A loaded start can miss the fault by chance. When the random
+``hash_clear_due`` starts at 1 with no change pending, the first ``reg_clk``
+edge under reset clears the selects before the core loads them. That
+happened with one seed of seven on release 1.1's synthesized netlist, and a
+wrong fix that cleared only select 1 escaped with one seed and was caught by
+the others. For this reason the check makes seven loaded runs, each with a
+different seed. The random starts are two-state, so X is judged only in the
+runs from X.
+
+The head's netlist above is the synthesis output, which has no chains. The
+figures for the patched layout netlist, loaded through its chains, are in the
+run records of the release 1.2 build.
+
+Directed reset runs
+~~~~~~~~~~~~~~~~~~~
+
+``tests/directed/wdd_reset_tb.sv`` resets one domain at a time under full
+traffic on every port, with non-zero masks written (review rows E1 and E2).
+Every beat that leaves is traced to its line by its data. Its channel must be
+the hash with the masks in use when its AW was accepted, its address
+``{L, beat}``, and its data, mask and order per port and channel those of the
+line. The bench takes AWs up to the third core edge after the edge that takes
+a select write as hashed with the old masks, and moving that boundary by one
+cycle makes the bench fail. Beats that were taken before a datapath reset and
+not yet sent when it was asserted may be lost, but they are checked if they
+leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Resets
+     - Result
+   * - chan_reset
+     - Two channel resets of 20 and 120 ``chan_clk`` cycles, the second
+       with the buffers full. The limits are written again at once.
+     - 4,330 lines and 4,330 B responses, 8,041 beats checked, 36 beats in
+       flight sent and 619 lost as allowed
+   * - core_reset
+     - Two core resets of 20 and 200 ``core_clk`` cycles
+     - 4,153 lines and 4,125 B responses (28 lines lost without a B, as the
+       interface specification says), 7,729 beats checked, 56 beats in
+       flight sent and 573 lost
+   * - reg_reset
+     - Nine cases, a register reset 0 to 8 ``reg_clk`` edges after the edge
+       that takes a select write, with full buffers draining
+     - 16,730 lines, 33,460 beats checked, the old set in use in all nine
+       cases
+
+In reg_reset each case starts with a register reset alone, after which the
+selects must read 0 while the masks in use stay. One select is then written
+and the second reset cuts into its change. ``HASH_STATUS`` must read 1 while
+the cut change drains (0 when the reset comes at the edge of the write),
+then fall, and both selects must read 0. Both selects are written again, the
+second write must be held until the first change has drained, and the lines
+after it are checked against the new masks. The old and new sets differ in
+both selects, and in each case 772 to 924 beats told them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_clk`` edges from the write to the reset
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Set in use
+     - old
+     - old
+     - old
+     - old
+     - old
+     - old
+     - old
+     - old
+     - old
+   * - Beats that told the sets apart
+     - 924
+     - 784
+     - 808
+     - 812
+     - 788
+     - 772
+     - 798
+     - 868
+     - 794
+
+``make directed-reset`` builds the bench in the two-state simulator (rules in
+``tests/directed/reset.mk``) and runs all three, and each passes. Outside the
+target, all three also pass at five ``chan_clk`` phases (``+chan_phase_ps``)
+and with ``+period_ns`` of 1.1 and 1.6. The runs were not made in the
+four-state simulator or on a netlist.
+
+``make directed-reset-negative`` plants one fault at a time by a ``sed`` edit
+on a copy of the RTL, and passes only if the named run ends in ``BENCH FAIL``
+with the error that the fault provokes. An edit that no longer applies, a
+failed build, a crash, a time-out or a pass fails the target. Each fault
+fails for its own reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 44
+
+   * - Planted fault
+     - Run
+     - Fails with
+   * - The reload after a channel reset takes 0
+     - chan_reset
+     - wrong address
+   * - A core reset reloads its cleared copy instead of the selects
+     - core_reset
+     - wrong channel
+   * - The selects are loaded while ``hash_clear_due`` is high (release
+       1.1)
+     - reg_reset
+     - the new set in use, in 8 of 9 cases (at k = 0 the core never sees
+       the write)
+   * - Only select 0 keeps the masks in use
+     - reg_reset
+     - beats that match neither set, in 8 of 9 cases
+   * - A select write is taken while a change is pending
+     - reg_reset
+     - the second select write answered while the first change drains
+   * - ``HASH_STATUS`` reads 0
+     - reg_reset
+     - ``HASH_STATUS`` 0 while the change drains
+   * - The pending bit never falls after a register reset
+     - reg_reset
+     - ``HASH_STATUS`` still 1
+
+A core reset that clears the egress copy was not planted. Egress has no core
+reset, so that fault would need a port change.
+
+One point is open. The bench requires the old set whenever the reset finds
+the change still draining. That is what release 1.2 does, and it is stricter
+than the interface specification, which allows the old or the new set.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model now holds the masks in use of release 1.2
+(``HashMasks``, with ``register_reset_outcome`` for a register reset at each
+stage of a change). Fourteen new unit tests cover power-up, each reset alone,
+a register reset during the drain and the load, and a random sequence of
+writes and resets in which the masks are never mixed. With them there are 30
+tests in all (``python3 -m unittest model.model_test``), and all pass. Three
+broken copies of the model each failed 3 or 4 of the new tests.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The protocol model now starts with the selects free, as the flops are at
+power-up, and has a power-up scenario. Its release 1.1 variant (``make
+model-v1``) must find V1, and the model must pass on release 1.2. The runs
+and their results are recorded in the Models README.
