@@ -2,8 +2,11 @@
 
 const
   -- 1 hash change, 2 credit-limit change, 3 core reset, 4 channel reset,
-  -- 5 register reset, 6 channel reset during a hash change
+  -- 5 register reset, 6 channel reset during a hash change, 7 power-up
   SCENARIO: 1;
+  -- false gives release 1.1, whose core loads the selects even while the
+  -- register side still has a reset to finish
+  FIX: true;
 
   PORTS: 2;
   CHANNELS: 2;
@@ -13,9 +16,9 @@ const
   BQUEUE: 2;
   DEPTH: 1;
   CTRL_QUEUE: 2;
-  RESET_KIND: (SCENARIO <= 2 ? 0 : (SCENARIO = 6 ? 2 : SCENARIO - 2));
-  MAX_RESETS: (SCENARIO <= 2 ? 0 : 1);
-  HASH_WRITES: (SCENARIO = 2 | SCENARIO = 4 ? 0 : 1);
+  RESET_KIND: (SCENARIO = 3 ? 1 : (SCENARIO = 4 | SCENARIO = 6 ? 2 : (SCENARIO = 5 ? 3 : 0)));
+  MAX_RESETS: (RESET_KIND = 0 ? 0 : 1);
+  HASH_WRITES: (SCENARIO = 2 | SCENARIO = 4 | SCENARIO = 7 ? 0 : 1);
   LOWER_LIMIT: (SCENARIO = 2 | SCENARIO = 5);
   SPURIOUS_CREDITS: (SCENARIO = 2 ? 1 : 0);
   LIMIT_CHANNEL: 0;
@@ -38,7 +41,7 @@ type
   limit_t: 0..CTRL_QUEUE;
   side_t: enum { STOP, CLEARED, HANDSHAKE, RUN };
   sequence_t: enum { IDLE, DRAIN, RELOAD, LOAD };
-  reset_t: enum { NO_RESET, CORE_RESET, CHAN_RESET, REG_RESET };
+  reset_t: enum { NO_RESET, CORE_RESET, CHAN_RESET, REG_RESET, POWER_UP };
 
   -- The buffer keeps L[1] only and egress rebuilds L[0] from the channel and
   -- its own masks. Both line addresses have L[1] = 1, so the rebuilt address
@@ -82,6 +85,7 @@ var
   -- register file
   reg_rst: boolean;
   hash_select: bit_t;
+  hash_clear_due: boolean;
   credit_limit: array[chan_t] of limit_t;
   limit_hold: array[chan_t] of limit_t;
   limit_req: array[chan_t] of boolean;
@@ -140,6 +144,9 @@ var
   reset_kind: reset_t;
   spurious_left: 0..SPURIOUS_CREDITS;
   hash_writes_left: 0..HASH_WRITES;
+  old_mask: bit_t;
+  new_mask: bit_t;
+  reset_in_change: boolean;
   limit_writes_left: array[chan_t] of 0..1;
 
 -- hash and rebuild
@@ -176,6 +183,18 @@ end;
 function all_running(): boolean;
 begin
   return forall c: chan_t do w_state[c] = RUN end;
+end;
+
+-- register view
+
+function select_read(): bit_t;
+begin
+  return (hash_clear_due ? 0 : hash_select);
+end;
+
+function hash_pending(): boolean;
+begin
+  return core_rst | change_pending | sequence != IDLE;
 end;
 
 -- bookkeeping
@@ -291,101 +310,145 @@ begin
   end;
 end;
 
--- A limit transfer under way finishes first, because the channel may already
--- see the request and would then load the cleared hold register.
+-- The selects and the limit hold have no reset. Reads of them show 0, and
+-- the selects are cleared later, once no change is pending.
 procedure clear_reg();
 begin
-  hash_select := 0;
+  hash_clear_due := true;
   for c: chan_t do
     credit_limit[c] := 0;
-    if !limit_req[c] & !reg_sees_limit_ack[c] then
-      limit_hold[c] := 0;
-    end;
   end;
 end;
 
-startstate
-begin
-  reg_rst := false;
-  core_rst := false;
-  chan_rst := false;
-  undefine history;
-  lines_left := TOTAL_LINES;
-  for p: port_t do
-    issued[p] := 0;
-    wcount[p] := 0;
-    bcount[p] := 0;
-  end;
-  for c: chan_t do
-    xbar[c].valid := false;
-    pipe[c].valid := false;
-    limit_req[c] := false;
-    reg_sees_limit_ack[c] := false;
-    chan_sees_limit_req[c] := false;
-    chan_sees_mask_req[c] := false;
-    core_sees_mask_ack[c] := false;
-    core_sees_r_running[c] := true;
-    core_sees_r_cleared[c] := false;
-    chan_sees_w_running[c] := true;
-    chan_sees_w_cleared[c] := false;
-  end;
-  core_sees_chan_rst := false;
-  chan_sees_core_rst := false;
-  clear_reg();
-  clear_core();
-  clear_chan();
-
-  for c: chan_t do
-    undefine buffer[c];
-    for e: entry_t do
-      buffer[c][e].valid := false;
+-- Registers without reset start with any value. Scenarios 1 to 6 start
+-- from a running block whose last select write took effect, and scenario 7
+-- from all three resets asserted together.
+ruleset select: bit_t; hold: limit_t do
+  startstate "selects and limit holds as found"
+  begin
+    undefine history;
+    lines_left := TOTAL_LINES;
+    for p: port_t do
+      issued[p] := 0;
+      wcount[p] := 0;
+      bcount[p] := 0;
     end;
-    wptr[c] := 0;
-    rptr[c] := 0;
-    w_state[c] := RUN;
-    r_state[c] := RUN;
-    credit_limit[c] := CTRL_QUEUE;
-    limit_hold[c] := CTRL_QUEUE;
-    limit[c] := CTRL_QUEUE;
-    written_limit[c] := CTRL_QUEUE;
-  end;
-  resets_left := MAX_RESETS;
-  reset_kind := NO_RESET;
-  spurious_left := (RESET_KIND = 0 ? SPURIOUS_CREDITS : 0);
-  hash_writes_left := HASH_WRITES;
-  for c: chan_t do
-    limit_writes_left[c] := (LOWER_LIMIT & c = LIMIT_CHANNEL ? 1 : 0);
+    for c: chan_t do
+      xbar[c].valid := false;
+      pipe[c].valid := false;
+      limit_req[c] := false;
+      reg_sees_limit_ack[c] := false;
+      chan_sees_limit_req[c] := false;
+      chan_sees_mask_req[c] := false;
+      core_sees_mask_ack[c] := false;
+    end;
+    clear_reg();
+    clear_core();
+    clear_chan();
+
+    for c: chan_t do
+      undefine buffer[c];
+      for e: entry_t do
+        buffer[c][e].valid := false;
+      end;
+      wptr[c] := 0;
+      rptr[c] := 0;
+    end;
+    hash_select := select;
+    old_mask := 0;
+    new_mask := 0;
+    reset_in_change := false;
+    resets_left := MAX_RESETS;
+    spurious_left := (RESET_KIND = 0 ? SPURIOUS_CREDITS : 0);
+    hash_writes_left := HASH_WRITES;
+
+    if SCENARIO = 7 then
+      -- power-up, every synchronizer settled
+      reg_rst := true;
+      core_rst := true;
+      chan_rst := true;
+      core_sees_chan_rst := true;
+      chan_sees_core_rst := true;
+      for c: chan_t do
+        core_sees_r_running[c] := false;
+        core_sees_r_cleared[c] := false;
+        chan_sees_w_running[c] := false;
+        chan_sees_w_cleared[c] := false;
+        limit_hold[c] := hold;
+        written_limit[c] := 0;
+        limit_writes_left[c] := 1;
+      end;
+      reset_kind := POWER_UP;
+    else
+      -- running block
+      reg_rst := false;
+      core_rst := false;
+      chan_rst := false;
+      core_sees_chan_rst := false;
+      chan_sees_core_rst := false;
+      hash_clear_due := false;
+      core_mask := select;
+      target_mask := select;
+      hold_mask := select;
+      for c: chan_t do
+        w_state[c] := RUN;
+        r_state[c] := RUN;
+        core_sees_r_running[c] := true;
+        core_sees_r_cleared[c] := false;
+        chan_sees_w_running[c] := true;
+        chan_sees_w_cleared[c] := false;
+        egress_mask[c] := select;
+        credit_limit[c] := CTRL_QUEUE;
+        limit_hold[c] := CTRL_QUEUE;
+        limit[c] := CTRL_QUEUE;
+        written_limit[c] := CTRL_QUEUE;
+        limit_writes_left[c] := (LOWER_LIMIT & c = LIMIT_CHANNEL ? 1 : 0);
+      end;
+      reset_kind := NO_RESET;
+    end;
   end;
 end;
 
 -- software on the register port
 
--- Software flips the hash select once, lowers one channel's limit once, and
--- writes every limit again once the block runs after a channel reset.
-rule "write HASH_SELECT"
-  !reg_rst & !change_pending & hash_writes_left > 0
+-- Software writes the hash select once, lowers one channel's limit once,
+-- and writes every limit again once the block runs after a channel reset or
+-- power-up. A select write waits while a change, a reload or a core reset is
+-- pending. The write flips the select, except in scenario 5, where writing
+-- the value already in use shows whether a register reset moves the masks.
+ruleset v: bit_t do
+  rule "write HASH_SELECT"
+    !reg_rst & !hash_pending() & hash_writes_left > 0 & (SCENARIO = 5 | v != hash_select)
+  ==>
+  begin
+    hash_writes_left := hash_writes_left - 1;
+    old_mask := core_mask;
+    new_mask := v;
+    hash_select := v;
+    hash_clear_due := false;
+    change_pending := true;
+    sequence := DRAIN;
+  end;
+end;
+
+-- deferred select clear, flag held while reg_rst is asserted
+rule "hash selects cleared"
+  hash_clear_due & !hash_pending() & (!reg_rst | hash_select != 0)
 ==>
 begin
-  hash_writes_left := hash_writes_left - 1;
-  hash_select := 1 - hash_select;
-  if !core_rst then
-    target_mask := hash_select;
-    change_pending := true;
-    if sequence = IDLE then
-      sequence := DRAIN;
-    end;
-  end;
+  hash_select := 0;
+  hash_clear_due := reg_rst;
 end;
 
 ruleset c: chan_t do
   rule "write CREDIT_LIMIT"
     !reg_rst & !limit_req[c] & !reg_sees_limit_ack[c] & limit_writes_left[c] > 0
-    & (reset_kind = CHAN_RESET -> (!chan_rst & all_running()))
+    & ((reset_kind = CHAN_RESET | reset_kind = POWER_UP) -> (!chan_rst & all_running()))
   ==>
   var v: limit_t;
   begin
     limit_writes_left[c] := 0;
-    v := (c = LIMIT_CHANNEL & reset_kind != CHAN_RESET ? NEW_LIMIT : CTRL_QUEUE);
+    v := (LOWER_LIMIT & c = LIMIT_CHANNEL & reset_kind != CHAN_RESET ? NEW_LIMIT : CTRL_QUEUE);
     credit_limit[c] := v;
     limit_hold[c] := v;
     written_limit[c] := v;
@@ -659,6 +722,11 @@ rule "buffers drained for a mask change"
 ==>
 begin
   sequence := LOAD;
+  if FIX & hash_clear_due then
+    target_mask := core_mask;
+  else
+    target_mask := hash_select;
+  end;
   for c: chan_t do
     mask_done[c] := false;
   end;
@@ -822,14 +890,14 @@ begin
   clear_core();
 end;
 
+-- A channel reset still seen holds the sequence in its reload.
 rule "core reset released"
   core_rst & settled()
 ==>
 begin
   core_rst := false;
-  target_mask := hash_select;
   change_pending := true;
-  sequence := DRAIN;
+  sequence := (core_sees_chan_rst ? RELOAD : DRAIN);
 end;
 
 rule "channel reset asserted"
@@ -858,6 +926,7 @@ rule "register reset asserted"
 begin
   resets_left := resets_left - 1;
   reset_kind := REG_RESET;
+  reset_in_change := change_pending;
   reg_rst := true;
   clear_reg();
 end;
@@ -891,8 +960,19 @@ invariant "egress masks match the core when no load is pending"
   -> forall c: chan_t do egress_mask[c] = core_mask end;
 
 invariant "a hash-select write takes effect"
-  (reset_kind != REG_RESET & sequence = IDLE & !change_pending & !core_rst)
+  (reset_kind != REG_RESET & reset_kind != POWER_UP & sequence = IDLE
+   & !change_pending & !core_rst)
   -> core_mask = hash_select;
+
+-- With a single mask bit a mix shows as an egress copy that differs from
+-- the core copy, which the egress check above covers.
+invariant "a change ends with the old or the new masks"
+  (hash_writes_left < HASH_WRITES & sequence = IDLE & !change_pending & !core_rst)
+  -> (core_mask = old_mask | core_mask = new_mask);
+
+invariant "after power-up traffic is taken with masks and reads of 0"
+  (reset_kind = POWER_UP & lines_left < TOTAL_LINES & hash_writes_left = HASH_WRITES)
+  -> (core_mask = 0 & select_read() = 0 & forall c: chan_t do egress_mask[c] = 0 end);
 
 invariant "a credit-limit write takes effect"
   forall c: chan_t do
@@ -924,3 +1004,25 @@ rule "quiet block"
 ==>
 begin
 end;
+
+-- coverage of the power-up orders and of an interrupted change
+
+cover "power-up releases the register reset first"
+  SCENARIO != 7 | (!reg_rst & core_rst & chan_rst);
+cover "power-up releases the core reset first"
+  SCENARIO != 7 | (reg_rst & !core_rst & chan_rst);
+cover "power-up releases the channel reset first"
+  SCENARIO != 7 | (reg_rst & core_rst & !chan_rst);
+cover "power-up releases the register reset last"
+  SCENARIO != 7 | (reg_rst & !core_rst & !chan_rst);
+cover "power-up releases the core reset last"
+  SCENARIO != 7 | (!reg_rst & core_rst & !chan_rst);
+cover "power-up releases the channel reset last"
+  SCENARIO != 7 | (!reg_rst & !core_rst & chan_rst);
+cover "traffic taken while a select still holds its power-up 1"
+  SCENARIO != 7 | (lines_left < TOTAL_LINES & hash_select = 1);
+
+cover "a register reset during a change leaves the old masks in use"
+  SCENARIO != 5 | !FIX | (quiet() & reset_in_change & old_mask != new_mask & core_mask = old_mask);
+cover "a register reset during a change leaves the new masks in use"
+  SCENARIO != 5 | (quiet() & reset_in_change & old_mask != new_mask & core_mask = new_mask);
