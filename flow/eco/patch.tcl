@@ -109,6 +109,40 @@ foreach item $patch_cells {
   lappend new_insts $inst
 }
 
+# Drive strength. Synthesis sized the new cones without wires; a new cell
+# that drives many pins across the unit takes its family's strongest drive
+# up to x8 in its own threshold voltage, as repair would have given it.
+set fanout_limit 16
+set sized {}
+foreach inst $new_insts {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  set name [[$inst getMaster] getName]
+  if {$loads <= $fanout_limit || ![regexp {^([A-Z0-9]+)x(\d+)_ASAP7_75t_(R|L|SL)$} $name -> family drive vt]} {
+    continue
+  }
+  set best $drive
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${family}x(\\d+)_ASAP7_75t_${vt}\$" [$master getName] -> size] && $size > $best && $size <= 8} {
+        set best $size
+      }
+    }
+  }
+  foreach lib [$db getLibs] {
+    set master [$lib findMaster ${family}x${best}_ASAP7_75t_$vt]
+    if {$master ne "NULL" && $best != $drive} {
+      $inst swapMaster $master
+      lappend sized "[$inst getName] $name -> [$master getName] ($loads loads)"
+      break
+    }
+  }
+}
+
 # Changed sinks onto their new cones
 set moved {}
 set sweep_nets {}
@@ -391,6 +425,10 @@ puts $out "start database: $start_db"
 puts $out "sinks moved to a new cone: [llength $moved]"
 puts $out "cells added: [llength $new_insts]"
 puts $out "cells swept: [llength $swept]"
+puts $out "new cells sized up for their fanout: [llength $sized]"
+foreach line $sized {
+  puts $out "  $line"
+}
 puts $out "nets added: [llength $new_nets]"
 puts $out "nets removed: [llength $removed_nets]"
 puts $out "nets with changed pins (to route): [llength $changed_nets]"
