@@ -151,3 +151,23 @@ eco-clocks:
 	  CHECK_RUN_DIR=$(ECO_DIR)/clocks/before
 	$(MAKE) --no-print-directory check-clock LAYOUT_DIR=$(ECO_DIR) CHECK_SPEF=$(ECO_DIR)/final.spef \
 	  CHECK_RUN_DIR=$(ECO_DIR)/clocks/after
+
+# The rebuilt start against release 1.1's recorded figures, by sign-off's own
+# placement, routing and slack checks on the start's layout
+START_SIGNOFF := build/signoff/start
+START_CHECK_JOBS ?= 4
+.PHONY: start-check start-check-negative
+start-check:
+	$(SIGNOFF) run $(CONFIG) -D layout=$(START_PNR) --only placement,routing,power,ir,slack,clocks \
+	  -j $(START_CHECK_JOBS) --out $(START_SIGNOFF) > build/start-signoff.log 2>&1; tail -n 3 build/start-signoff.log
+	python3 flow/eco/start_check.py compare --report $(START_SIGNOFF)/report.json \
+	  --expected flow/eco/release-1.1.csv --out $(START_DIR)/equal.txt
+
+# The comparison must fail on a start whose figures are not release 1.1's
+start-check-negative:
+	mkdir -p $(START_DIR)/negative
+	sed 's/^wire_length_um,.*/wire_length_um,552000/' flow/eco/release-1.1.csv > $(START_DIR)/negative/expected.csv
+	! python3 flow/eco/start_check.py compare --report $(START_SIGNOFF)/report.json \
+	  --expected $(START_DIR)/negative/expected.csv --out $(START_DIR)/negative/equal.txt
+	grep -q "^wire_length_um .*FAIL" $(START_DIR)/negative/equal.txt
+	@echo "the start comparison failed on figures that are not release 1.1's"

@@ -37,6 +37,11 @@ files = ["tests/extra/wdd_function_tb.sv"]
 plusargs = ["+test=early", "+test=order", "+test=scan"]
 
 [[extra_bench]]
+top = "wdd_reset_tb"
+files = ["tests/directed/wdd_reset_tb.sv"]
+plusargs = ["+test=chan_reset", "+test=core_reset", "+test=reg_reset"]
+
+[[extra_bench]]
 top = "wdd_control_tb"
 files = ["tests/extra/wdd_control_tb.sv"]
 plusargs = ["+test=limit", "+test=chan_reset"]
