@@ -19,7 +19,7 @@ start:
 	rsync -a --checksum --delete --exclude=/build --exclude=/.git ./ $(START_SRC)/
 	patch -R -p1 -s -d $(START_SRC) < $(ECO_RTL_PATCH)
 	$(MAKE) -C $(START_SRC) --no-print-directory synth
-	$(MAKE) -C $(START_SRC) --no-print-directory -j 3 place cts route eco
+	$(MAKE) -C $(START_SRC) --no-print-directory -j 3 place cts route eco views
 
 # The patch. The scan chains are those of the start, since the patch takes
 # no register in or out (patch.tcl stops otherwise).
@@ -139,8 +139,15 @@ $(ECO_DIR)/reports/wire_diff.txt: flow/eco/wire_diff.py $(ECO_DIR)/final.def
 	  --changed $(ECO_DIR)/changed_nets.txt --released $(ECO_DIR)/released_nets.txt --out $@.new
 	mv $@.new $@
 
+# The abstract that the top level reads stays release 1.1's
+$(ECO_DIR)/reports/lef_compare.txt: flow/eco/lef_compare.py $(ECO_VIEWS)/wdd.lef
+	python3 flow/eco/lef_compare.py $(START_SRC)/build/views/wdd.lef $(ECO_VIEWS)/wdd.lef > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
 .PHONY: eco
-eco: $(ECO_DIR)/final.def $(ECO_DIR)/reports/wire_diff.txt $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/reports/wire_diff.txt $(ECO_DIR)/reports/lef_compare.txt $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)
 
 # Clock trees before and after the patch: each domain's insertion delay and
 # skew, and the spread between the core and register trees, by the
