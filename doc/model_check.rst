@@ -16,9 +16,12 @@ models in ``model/murphi``, both run with Rumur:
   macro write and the free-entry count.
 
 ``make model`` builds and runs both (the fragment is
-``model/murphi/model.mk``). It is not part of CI. Each run is generated with
-``rumur --threads 4``, compiled with ``cc -O2 -mcx16`` and stopped after five
-minutes, and the target fails on any error or on a run that does not finish.
+``model/murphi/model.mk``). The runs need Debian's ``rumur`` package and are
+not part of CI. Each run is generated with ``rumur --threads 4``, compiled
+with ``cc -O2 -mcx16`` and stopped after five minutes, and the target fails
+on any error or on a run that does not finish. ``make model-v1`` runs
+release 1.1's hash control on the power-up scenario and must find the fault
+of design review row V1 (section Release 1.2).
 
 Message model
 -------------
@@ -37,11 +40,13 @@ side has the states stop, cleared, handshake and run. Either datapath reset
 stops both sides, a side clears its own pointer once it sees the other side
 not running, the core side raises its cleared flag, the channel side answers
 with its own, and the two resume in turn as the flags fall. The mask loads
-follow the hash control: a change stops AW, drains, loads every egress by
-request and acknowledge, then loads the core copy. After a core reset the
-same sequence runs with the register values. After a channel reset every
-egress is first reloaded with the masks in use, and a change that was
-pending then carries on.
+follow the hash control. A change stops AW and drains, and when the drain
+ends the core latches the value to load. It then loads every egress from
+that latch by request and acknowledge, and its own copy last. The release of
+a core reset starts the same sequence, and if the channel reset is still
+seen at that point, the sequence first goes through a reload. After a
+channel reset every egress is first reloaded with the masks in use, and a
+change that was pending then carries on.
 
 Each run has a budget of lines and software writes, so every run ends.
 Deadlock detection runs in its stuck mode, and a run that ends anywhere but
@@ -55,38 +60,58 @@ reported as a deadlock. The runs are:
      - Lines
      - Events
      - States
+     - Rules fired
      - Time
    * - 1 hash change
      - 2 per port
      - one write of the hash select at any point
-     - 4,005,459
-     - 57 s
+     - 8,010,918
+     - 45,121,928
+     - 78 s
    * - 2 credit-limit change
      - 2 per port
      - channel 0 lowered from 2 to 1, one credit with nothing outstanding
-     - 5,777,811
-     - 83 s
+     - 11,555,622
+     - 61,235,100
+     - 112 s
    * - 3 core reset
      - 1 per port
      - one ``core_rst_n`` at any point, one hash-select write
-     - 2,631,413
-     - 34 s
+     - 4,695,930
+     - 22,952,630
+     - 38 s
    * - 4 channel reset
      - 1 in all
      - one ``chan_rst_n`` at any point, limits written again after it
-     - 1,123,600
-     - 11 s
+     - 2,247,200
+     - 11,324,540
+     - 15 s
    * - 5 register reset
      - 1 per port
-     - one ``reg_rst_n`` at any point, one hash-select write, channel 0
-       lowered
-     - 1,310,576
-     - 20 s
+     - one ``reg_rst_n`` at any point, one hash-select write of either
+       value, channel 0 lowered
+     - 10,409,966
+     - 57,787,798
+     - 93 s
    * - 6 channel reset during a hash change
      - 1 in all
      - ``chan_rst_n`` while the change is pending
-     - 3,305,012
-     - 40 s
+     - 7,512,994
+     - 40,045,190
+     - 55 s
+   * - 7 power-up
+     - 1 per port
+     - all three resets asserted at the start and released by separate
+       rules in every order, both limits written once the buffers run, no
+       hash-select write
+     - 10,247,972
+     - 76,563,906
+     - 111 s
+
+The figures are from ``make model`` for release 1.2, run with Rumur
+2025.02.02 on four threads on a shared machine with a load of about 6. Every
+run ended with "No error found", and the whole target took 11 min 16 s with
+the builds.
 
 The checks are:
 
@@ -112,9 +137,17 @@ The checks are:
        always equals the beats in the egress pipeline and the controller
        queue.
    * - Masks and limits
-     - With no load pending every egress holds the core masks. A hash-select
-       or credit-limit write takes effect, and a limit in use is never taken
-       from a cleared register.
+     - With no load pending every egress holds the core masks. With a
+       single mask bit, a change that mixed two sets of masks shows up here
+       as an egress copy that differs from the core copy. A hash-select
+       write takes effect in runs without a register reset or power-up. In
+       every run with a select write, "a change ends with the old or the
+       new masks". A credit-limit write takes effect, and egress loads a
+       limit only with the value written last.
+   * - Power-up
+     - "After power-up traffic is taken with masks and reads of 0" requires
+       that once a line has been accepted in scenario 7, the core copy, both
+       egress copies and the select as software reads it are 0.
    * - Resets
      - A pointer never jumps while the other side is running. Lines are lost
        only to a datapath reset, and B responses only to a core reset.
@@ -122,6 +155,67 @@ The checks are:
      - Every run ends in a quiet block in which each line has its B
        response (unless a core reset dropped it) and both beats have left
        or been lost.
+
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hash selects and the credit-limit hold registers have no reset in the
+RTL, so the model starts them with any value. Scenarios 1 to 6 start from a
+running block whose last select write took effect, so the select, the core
+copy and both egress copies hold the same value, 0 or 1, and both limits are
+written. Scenario 7 starts at power-up, with all three resets asserted and
+their synchronizers settled, the datapath and egress cleared, and the select
+and both limit holds at whatever they came up with.
+
+Up to release 1.1 the model started with the select at 0 and cleared it at
+once on a register reset, as if the flop had a reset. The core's first load
+after power-up therefore always took 0, which is why the model missed V1.
+The extra benches found it instead (design review, row V1).
+
+The register side now follows the register block. A register reset makes
+reads of the select show 0 and sets ``hash_clear_due``. The select flop is
+cleared only once no change, reload or core reset is pending, and a select
+write is held for the same condition, so it waits out a core reset and a
+reload as well. ``hash_clear_due`` falls with the clear unless the register
+reset is still asserted. The limit hold is not cleared by a register reset.
+``CREDIT_LIMITn`` reads 0 until it is written again, and a channel that is
+still loading the hold takes the value written last.
+
+The constant ``FIX`` picks what the core latches at the end of the drain.
+With ``FIX`` true, release 1.2's behaviour and the default, the core latches
+the masks in use instead of the select while ``hash_clear_due`` is set.
+After a register reset alone these are the old masks, and at power-up they
+are 0, because the core reset has cleared them. With ``FIX`` false, release
+1.1's behaviour, the core always latches the select.
+
+Power-up and register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In scenario 7 the three resets are released by separate rules, each once
+its synchronizers have settled, so the checker tries every order and every
+interleaving with the buffer handshakes and the mask loads. Each port then
+sends one line, software writes both credit limits once the buffers run, and
+there is no select write. Cover statements show that each reset is released
+first in some runs and last in others, and that lines are taken while the
+select flop still holds a power-up 1. The clear comes after the core's load
+has ended, and a line can be accepted before it.
+
+In scenario 5 the select write may also write the value already in use.
+With a one-bit mask this is what makes "a change ends with the old or the
+new masks" a real check, because the masks must then keep that value. A
+register reset that comes after the write but before the drain ends now
+leaves the old masks in use, and one that comes later lets the change end
+with the new ones, as the
+interface specification allows (section Hash change). Release 1.1 always
+ended with the new masks. Two covers show that release 1.2 reaches both
+outcomes.
+
+Rumur counts a cover that is never hit as an error, so ``make model`` fails
+on a missed cover too. The old-mask cover carries a ``FIX`` term for this
+reason, since with ``FIX`` false that outcome is never reached. A run of
+scenario 5 with ``FIX`` false and the term taken out explored 8,472,616
+states (47,006,158 rules fired, 81 s) and ended with that cover reported as
+not hit, its only error.
 
 Pipeline model
 --------------
@@ -152,11 +246,8 @@ buffer entry is overwritten or read twice, that beat 0 is written before
 beat 1 and lines of one port reach a channel in AW order, that B responses
 come in AW order, and that the free count always matches the buffer.
 
-The run has 5,762,705 states and takes 176 s.
-
-The times are for four threads on a shared machine with a load of about 12.
-The six message runs take 245 s together, and ``make model`` took 9 min 40 s
-with the builds.
+In the same ``make model`` run for release 1.2 the pipeline model had
+5,687,713 states and fired 16,334,615 rules in 115 s.
 
 Release 1.1
 -----------
@@ -259,6 +350,40 @@ depends on it, since both pointer rules are legal choices of the message
 model's allocator, and a fault in it could only show up as a drain that
 takes longer than 40 cycles.
 
+Release 1.2
+-----------
+
+Release 1.2 fixes design review row V1. The hash-select flops have no
+reset, and at power-up release 1.1's core loaded their power-up values into
+its own copy and every egress copy while reads already showed 0. Release
+1.2's core latches the masks in use instead of the selects while
+``hash_clear_due`` is set, so power-up gives masks of 0 (interface
+specification, section Functional reset). The model gained the registers
+without reset, the register side as built, ``FIX`` and scenario 7, all
+described under Message model above.
+
+``make model-v1`` generates scenario 7 with ``FIX`` false and must stop on
+"after power-up traffic is taken with masks and reads of 0". The target
+fails if Rumur ends clean, hits the time limit, crashes or stops on any
+other property. It stopped after 190,849 states and 757,085 rules fired, in
+2 s. The search stops at the first error, and the threads race to it, so the
+count changes from run to run (187,524 in another). The target was also seen
+to fail when given release 1.2's behaviour, which runs clean.
+
+The trace shows V1 as the extra benches saw it. The select came up as 1, and
+the channel reset and then the core reset were released while the register
+reset was still asserted. The select clear waited for the core's sequence,
+and the core latched the 1 at the end of its drain and loaded it into both
+egress copies and its own copy. The first line accepted then broke the
+invariant.
+
+Against the runs of release 1.1 the free select doubles scenarios 1, 2 and 4
+exactly, because the runs from a select of 1 mirror those from 0. Scenario 3
+grew by less than that and scenario 6 by more, because the select write and
+the core's load changed as well. Scenario 5 grew almost eightfold, because
+its write may also keep the value and the select clear is now a step of its
+own.
+
 What the models leave out
 -------------------------
 
@@ -276,9 +401,18 @@ What the models leave out
   covers this with a wide margin.
 * The controller retires a beat and returns its credit in one step, and is
   reset with ``chan_rst_n`` as the specification requires.
-* Each run has one reset of one kind. Scenario 1 and 2 have no reset, and
-  the reset scenarios carry one or two lines. Scenario 4 and 6 have a single
-  line, because a second line took the runs far past five minutes.
+* Scenarios 1 and 2 have no reset, scenarios 3 to 6 have one reset of one
+  kind, and scenario 7 has the three resets of power-up, each released
+  once. The reset scenarios carry one or two lines. Scenario 4 and 6 have a
+  single line, because a second line took the runs far past five minutes.
+* A core reset and a register reset that overlap on a running block, with
+  no channel reset, are not modelled. Scenario 7 comes closest when it
+  releases the channel reset first.
+* The model lets a credit-limit request that is under way finish through a
+  register reset, but the RTL drops ``limit_req`` on ``reg_rst_n``. A write
+  that the reset cuts off before the channel has seen its request is
+  therefore never explored. Following the RTL here would mean reworking the
+  credit-limit checks, so the model keeps the request.
 * Unsupported burst shapes (SLVERR) and W beats that come before their AW
   are not modelled. In the message model a line's AW and both W beats
   arrive together.
@@ -288,14 +422,15 @@ What the models leave out
 Decisions
 ---------
 
-* A register reset leaves a credit-limit transfer alone until its
-  handshake has ended. The request and the value it carries stay as they
-  are, and only then are they cleared. ``CREDIT_LIMITn`` itself reads 0 at
-  once (counterexample 1).
-* The masks of a change are latched once, when the write arrives, and the
-  egress copies and the core copy are loaded from that latch. A register
-  reset during a change then cannot split the copies. The register block
-  gets the same result by keeping the selects until the change has ended.
+* The credit-limit value has no reset, so a channel that has seen a
+  request loads the value written and never a cleared one. A register
+  reset drops only the request, and ``CREDIT_LIMITn`` reads 0 until it is
+  written again (counterexample 1).
+* The masks of a change are latched once, at the end of the drain, and the
+  egress copies and the core copy are loaded from that latch. The register
+  block keeps the selects until no change is pending, so a register reset
+  during a change cannot split the copies. While a register reset is still
+  to finish, the latch takes the masks in use instead of the selects.
 * After a channel reset software must write the credit limits as soon as
   the reset has ended, without waiting for ``HASH_STATUS`` to clear. A
   change that is pending holds at its drain step until the channel has
@@ -314,8 +449,10 @@ Counterexamples
    request, and ``reg_rst_n`` then clears the register and drops the
    request. The channel still sees the old request and loads the cleared
    register, so the limit in use becomes 0, which breaks the rule that a
-   register reset leaves the limits in use alone. Fix: the request and the
-   value it carries survive a register reset until the handshake is done.
+   register reset leaves the limits in use alone. Fix: the value register
+   has no reset, so the channel loads the written value, and the reset
+   drops only the request. The model still keeps the request (section What
+   the models leave out).
 
 2. Buffer clear waits for a reset that has already gone (message model,
    core reset, first form of the handshake). The side that did not get the
@@ -345,7 +482,8 @@ Checks seen to fail
 -------------------
 
 Each check was seen to fail on a copy of a model with one fault put in by
-hand:
+hand. The last three rows were run on the model of release 1.2, and the
+others on the model as it stood when each check was written.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +525,15 @@ hand:
    * - drain limit of 6 cycles
      - pipeline
      - accepted lines still in flight after the channels drained
+   * - register reset clears the limit hold
+     - messages, 5
+     - credit limit in use taken from a reset register (77 states)
+   * - the core latches what reads show (0) while a select clear is due
+     - messages, 5
+     - a change ends with the old or the new masks (79,569 states)
+   * - release 1.1's hash control (``FIX`` false, ``make model-v1``)
+     - messages, 7
+     - after power-up traffic is taken with masks and reads of 0
 
 The check that the crossbar register reads a window beat before it is
 overwritten was not seen to fail. An entry cannot take a new beat until two
