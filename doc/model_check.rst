@@ -205,10 +205,9 @@ With a one-bit mask this is what makes "a change ends with the old or the
 new masks" a real check, because the masks must then keep that value. A
 register reset that comes after the write but before the drain ends now
 leaves the old masks in use, and one that comes later lets the change end
-with the new ones, as the
-interface specification allows (section Hash change). Release 1.1 always
-ended with the new masks. Two covers show that release 1.2 reaches both
-outcomes.
+with the new ones, as the interface specification allows (section Hash
+change). Release 1.1 always ended with the new masks. Two covers show that
+release 1.2 reaches both outcomes.
 
 Rumur counts a cover that is never hit as an error, so ``make model`` fails
 on a missed cover too. The old-mask cover carries a ``FIX`` term for this
