@@ -84,7 +84,7 @@ signoff:
 	rm -f $(STEPS)
 	$(step) synthesis $(MAKE) --no-print-directory synth
 	$(step) start $(MAKE) --no-print-directory start
-	$(step) eco $(MAKE) --no-print-directory -j 3 eco
+	$(step) eco $(MAKE) --no-print-directory -j 3 functional-eco
 	status=0; \
 	( for target in $(BESIDE); do \
 	    $(step) $$target $(MAKE) --no-print-directory $$target $(RELEASE_LAYOUT) > build/$$target.log 2>&1 || failed=1; \

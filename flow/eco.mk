@@ -146,8 +146,8 @@ $(ECO_DIR)/reports/lef_compare.txt: flow/eco/lef_compare.py $(ECO_VIEWS)/wdd.lef
 	mv $@.new $@
 	cat $@
 
-.PHONY: eco
-eco: $(ECO_DIR)/final.def $(ECO_DIR)/reports/wire_diff.txt $(ECO_DIR)/reports/lef_compare.txt $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)
+.PHONY: functional-eco
+functional-eco: $(ECO_DIR)/final.def $(ECO_DIR)/reports/wire_diff.txt $(ECO_DIR)/reports/lef_compare.txt $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_VIEWS)/wdd.lef $(ECO_VIEW_MODELS)
 
 # Clock trees before and after the patch: each domain's insertion delay and
 # skew, and the spread between the core and register trees, by the
