@@ -436,15 +436,19 @@ survivors found in the register block.
        first mask load after reset copies their power-up values while reads
        already show 0, so lines are hashed with unknown masks until software
        writes both selects.
-     - major, open
-     - None in this release, which changes nothing else in the function.
-       Software must write ``HASH_SELECT0`` and ``HASH_SELECT1`` after
-       power-up before it sends traffic, as the locked bench does.
-     - extra benches (function and control), four-state simulator
-     - Open. Both extra benches saw unknown masks in the four-state
-       simulator until they wrote the selects. The locked bench and the
-       reset check do not show it, because the bench writes the selects in
-       every run and the reset check judges outputs after reset only.
+     - major, closed in release 1.2
+     - Release 1.1 had none, since it changed nothing else in the function.
+       Release 1.2 fixes it in the RTL (commit dee85a8): while the register
+       side has a reset to finish, the core's load sequence loads the masks
+       in use again instead of the selects, so a functional reset of all
+       three domains leaves them at 0 (rows E1 to E5). The fix is taken into
+       release 1.1's routed layout by a functional ECO.
+     - power-up check (``make check-powerup``, among the project's checks of
+       the release build), protocol model scenario 7 and ``make model-v1``
+     - Closed. The power-up check passes on the head's RTL and on the
+       patched layout's netlist (28 runs, 7,168 beats, none bad; run 038)
+       and fails on every one of release 1.1's 28 runs. The protocol model
+       finds V1 on release 1.1's behaviour and passes on the fix.
 
 Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules
 and 17 of the 20 drawn in control logic, against bars of 26 and 14. The five
@@ -460,3 +464,114 @@ build (runs/033). A capture simulation of that routed netlist, with the
 controllers' pulses through the stitched chains, is one of the project's
 checks (runs/030). It has no delays, so it shows the pulses and not their
 timing.
+
+
+Release 1.2
+-----------
+
+A fourth review read the plan for release 1.2, which fixes V1 by a
+functional ECO on release 1.1's routed layout (Longyan-WDD architecture,
+section Release 1.2). Rows E1 to E5 are its faults. The figures come from
+the patched layout's record run 038 and the directed runs, unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 15 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - With written selects and traffic running, a channel reset alone that
+       cleared the egress copies would rebuild ``L[1:0]`` wrongly for lines
+       still in the windows, and lines hashed with 0 could overtake older
+       ones to the same address. A core reset alone that cleared an egress
+       copy would give a wrong address to a beat already read.
+     - critical
+     - Masks go to 0 only at power-up, with all three resets together. A
+       channel reset alone reloads every egress from the core copy, and a
+       core reset alone reloads both copies from the selects, as in release
+       1.1.
+     - directed runs ``chan_reset`` and ``core_reset`` (``make
+       directed-reset``), each with planted faults
+       (``directed-reset-negative``)
+     - Pass. Two channel resets under traffic: 8,041 beats checked, none
+       wrong. Two core resets: 7,729 beats checked, none wrong. A reload
+       after a channel reset that takes 0 fails on a wrong address, and a
+       core reset that reloads its cleared copy fails on a wrong channel.
+   * - E2
+     - A register reset that struck while a change waited to load could only
+       reach 0 by moving the masks under a raised request, or by a second
+       drain that stops AW, and its result would depend on when it struck.
+     - major
+     - A register reset alone clears what reads show and leaves the masks in
+       use. A change that it interrupts ends with the old masks (release
+       1.1: the new ones), never a mix, and software writes both selects
+       again after it (interface specification, section Resets).
+     - directed run ``reg_reset``, nine cases 0 to 8 ``reg_clk`` cycles
+       after a select write; protocol model scenario 5
+     - Pass. 33,460 beats checked in the nine cases, the old set in use in
+       each, the pending bit up while the interrupted change drains and down
+       after it. Planted faults (release 1.1's load of the selects, a mix of
+       old and new, the pending bit held or never raised) each fail. The
+       model reaches both outcomes of scenario 5 and no mix.
+   * - E3
+     - The locked bench writes both selects in every run, the reset check
+       judges outputs just after reset, and the extra benches that found V1
+       do not count at a release, so a wrong fix passed every planned check.
+     - major
+     - A power-up check with no select write, in the four-state simulator on
+       the RTL and on the layout's netlist, runs among the project's checks
+       beside sign-off. The protocol model starts with the selects free.
+     - ``make check-powerup`` (release build), ``check-powerup-negative``,
+       ``make model``, ``make model-v1``
+     - Pass. On the head's RTL and on the patched netlist all 28 runs pass
+       (7,168 beats, none bad). On release 1.1's RTL and routed netlist all
+       28 fail: from unknown state no beat leaves, and from a loaded state
+       172 to 206 of 256 beats leave on the wrong channel. The model finds
+       V1 on release 1.1's behaviour after 190,849 states and passes all
+       seven scenarios on the fix.
+   * - E4
+     - The router also moves neighbouring nets and clock trunks, and
+       sign-off's frozen clock-tree item compares cells, places and sinks
+       only, so a moved trunk would shift the core-to-register skew and the
+       handed latencies unseen.
+     - major
+     - Only nets whose pins changed are routed, with every other wire held
+       as a fixed shape. A held signal net next to a violation that the
+       router cannot clear is released and listed; clock nets are never
+       released. Each domain's insertion delay and skew and the spread
+       between the core and register trees are measured before and after.
+     - the ECO's wiring comparison (``build/eco/reports/wire_diff.txt``),
+       ``make eco-clocks``, run record 038
+     - Pass. 321 nets with changed pins were routed; 76 held signal nets
+       were released beside 10 end-of-line violations at new cells' pins,
+       and 9 of them came out with changed wiring. No clock net moved.
+       Insertion 261.0 to 260.9 ps (core), 273.8 (channel, equal), 243.8 to
+       243.7 (register); skew 53.6, 48.2 and 19.7 to 19.6 ps; the mean
+       core-to-register difference went from +4.0 to +4.7 ps, by the
+       coupling of new wires beside unchanged clock wires.
+   * - E5
+     - In shift every mask flop takes scan data and a reset pin does nothing;
+       in capture each domain has two pulses and no reload can run. Holding
+       the claim there would need non-scan asynchronous-reset flops, which
+       the frozen chains and tree cannot take.
+     - major
+     - The claim is for a functional reset with ``test_mode`` at 0, which
+       follows every scan test before traffic; the integration notes say so.
+     - power-up check from a loaded state (random data shifted into all
+       eight chains of the layout's netlist)
+     - Pass. All seven loaded runs pass on the patched netlist and all seven
+       fail on release 1.1's routed netlist.
+
+The review's less serious points are each handled in the release 1.2 work:
+the integration notes ask the top level to merge the new GDS and run its LVS
+and flat timing again; the ECO takes clock-gate enables as well as register
+inputs into its comparison (none changed); the ECO stops if the patch adds
+or removes a register, since it carries no chain or tree edit (none did);
+the protocol model's start state holds free selects; and the start database
+is rebuilt from the checkout by reversing the committed RTL change
+(``make start``).

@@ -8,16 +8,48 @@ writes from the NoC on four AXI4 write ports along its north edge and sends
 edge. Registers, clocks and test sit on the west edge. The block is one flat
 hard macro in the ASAP7 kit with signals up to M7 and its supply pins on M9.
 
-These notes describe release 1.1, whose two-entry lookaside window made
-the block smaller than release 1.0. Unless another run is named, the figures
-below come from the routed layout of the release 1.1 candidate (run 036),
-whose whole sign-off run ended in ``SIGNOFF PASS`` in the func, shift and
-capture modes at SS, TT and FF. The release build reproduces that layout.
-The ports and registers themselves are specified in the interface
-specification.
+These notes describe release 1.2. It is release 1.1's signed-off layout with
+one functional ECO, which fixes the hash-select reset (design review, row
+V1): 126 cells added and 127 removed in the hash-mask control, and 204 nets
+routed anew, every other cell and wire as in release 1.1. Unless another run
+is named, the figures below come from the routed layout of release 1.1 (run
+036), which the ECO holds, or from the patched layout's record run 038, whose
+whole sign-off run ended in ``SIGNOFF PASS`` in the func, shift and capture
+modes at SS, TT and FF. The release build reproduces that layout. The ports
+and registers themselves are specified in the interface specification.
 
-Changes for the top level since release 1.0
--------------------------------------------
+Changes for the top level in release 1.2
+----------------------------------------
+
+- New GDS, netlist, SPEF, six Liberty models and six block SDCs. Replace
+  them together, merge the new GDS, and run the top level's LVS and flat
+  timing again: the patched cells and wires lie inside the block, in the
+  hash-mask control north of the centre, and change no pin.
+- Pins, pin order, LEF abstract, outline, supply straps, scan chains and
+  port budgets are those of release 1.1. The abstract of the patched block
+  equals release 1.1's pin by pin (2,881 pins), sign-off's frozen check
+  holds ports, pins, pin order, outline, placement and clock tree against
+  release 1.1's layout, and no clock net was rerouted.
+- Clock insertion at SS moves by 0.1 ps at most (core 260.9, channel
+  273.8, register 243.7 ps), and the mean arrival of the core tree by
+  +0.6 ps, from the coupling of new wires beside unchanged clock wires.
+  Worst slacks: setup +65.6 ps (SS), hold +5.9 ps (FF), as in release 1.1.
+- No software rule after power-up any more: with ``test_mode`` at 0, the
+  clocks running and all three resets asserted together, then released in
+  any order, the masks in use and what ``HASH_SELECT0`` and
+  ``HASH_SELECT1`` read are 0 before any select write. Releases 1.0 and 1.1
+  needed both selects written after power-up.
+- A functional reset of all three domains with ``test_mode`` at 0 must follow
+  every scan test before traffic. Shift leaves scan data in every mask flop
+  and capture gives each domain only two pulses, so nothing holds the masks
+  with ``test_mode`` high (design review, row E5).
+- After a register reset alone, software writes both selects again: the
+  selects read 0 while the masks in use stay as they were. A register reset
+  that interrupts a select change now ends with the old masks (release 1.1:
+  the new ones), and ``HASH_STATUS`` stays up until that change has ended.
+
+Changes for the top level in release 1.1, against release 1.0
+--------------------------------------------------------------
 
 - The die is 203.040 x 136.080 um (27,630 um2) instead of 213.408 x 144.720
   um. Use the new abstract and place the block again. ``VDD`` now has nine
@@ -39,9 +71,10 @@ Changes for the top level since release 1.0
   with its AW. With beat 0 one or two cycles late the port stays correct but
   loses rate (interface specification, section Ingress ports). Estimates
   and weak points below gives the figures.
-- Software must write ``HASH_SELECT0`` and ``HASH_SELECT1`` after power-up
-  before traffic, because the core's first mask load can take the registers'
-  power-up contents (design review, row V1).
+- Release 1.1 only: software had to write ``HASH_SELECT0`` and
+  ``HASH_SELECT1`` after power-up before traffic, because the core's first
+  mask load could take the registers' power-up contents (design review, row
+  V1). Release 1.2 removes that rule.
 
 Hand-off views
 --------------
@@ -356,8 +389,14 @@ resets). Each reset pin is bounded to one period of its domain (1,000,
        until the core has reloaded every egress.
    * - ``reg_rst_n``
      - The ``csr_`` ready and valid outputs are low and the registers return
-       to their reset values. Masks and limits in use do not change, and
-       traffic goes on.
+       to their reset values; the hash selects read 0. Masks and limits in
+       use do not change, and traffic goes on. Software writes both selects
+       and the credit limits again afterwards.
+   * - all three together
+     - A functional reset, with ``test_mode`` at 0 and the clocks running:
+       after release in any order the masks in use are 0 and the selects
+       read 0, and traffic may start without a select write (release 1.2;
+       releases 1.0 and 1.1 needed both selects written first).
 
 The block forgets the beats it has sent when ``chan_rst_n`` is asserted, so
 the memory controller's write queue and its credit return must be reset with
@@ -388,6 +427,12 @@ period (1,000 ps, and 5,000 ps to ``scan_out``, which passes an AND with
 ``test_mode``), and it has no hold check. With ``test_mode`` high each reset
 pin drives its domain's synchronous resets directly, and the tester moves a
 reset only with the clocks stopped.
+
+After every scan test, and before any traffic, the tester or the chip
+applies a functional reset: ``test_mode`` at 0, the three functional clocks
+running, all three resets asserted together for the minimum pulse and then
+released. Only that reset brings the hash masks to 0, since shift and
+capture leave scan data in the mask flops.
 
 In shift, ``scan_en`` and ``test_mode`` are high, and every clock mux passes
 ``scan_clk`` at 100 MHz. The tester keeps ``scan_clk`` low while ``scan_en``
