@@ -130,11 +130,21 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 9,435
+   * - 038 functional ECO of release 1.2 on release 1.1's layout, and its
+       record run
+     - whole sign-off with --record, project checks
+     - +65.6
+     - 0
+     - +5.9
+     - -
+     - 0 (router and deck)
+     - 9,436
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
-holds the figures of the last recorded whole run (035, repeated as 036 with
-the same file), against which later runs are compared. A release run compares with it and may not write it.
+holds the figures of the last recorded whole run (038, on release 1.2's
+patched layout; before it 035, repeated as 036 with the same file), against
+which later runs are compared. A release run compares with it and may not write it.
 
 RTL freeze
 ----------
