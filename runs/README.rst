@@ -139,6 +139,14 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 9,436
+   * - 039 release build of release 1.2, clean clone of 808cae4
+     - whole sign-off with the release bars, project checks, hand-off set
+     - +65.6
+     - 0
+     - +5.9
+     - -
+     - 0 (router and deck)
+     - 9,436
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
