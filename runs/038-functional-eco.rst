@@ -118,6 +118,10 @@ Nets routed by the ECO whose wiring came out the same     67
 Nets added, removed                                       126, 127
 ========================================================  =====
 
+The nine held nets that the router moved are ``_003301_``, ``_003314_``, ``_023850_``, ``_024479_``, ``_024776_``, ``net4915``, ``net4916``, ``net6246``, ``net6606``. The full lists (nets with
+changed pins, nets released, nets removed) are in ``build/eco`` after
+``make functional-eco``.
+
 Sign-off's frozen check counts 126 cells added, 127 removed (the swept
 cones, excepted by name in ``signoff/wdd_eco.toml``), none resized or moved,
 and 457 nets rerouted (the 204 above with the added and removed nets). The
@@ -179,6 +183,16 @@ gives the figures of release 1.1 unchanged. Mutants with the extra benches
 locked bench alone 26 of 30 and 17 of 20, with the same survivors as
 release 1.1 (1, 21, 90 and 104). Coverage 98.8% of lines and 98.0% of
 branches with the extra benches.
+
+Benches on the new RTL
+----------------------
+
+The locked bench passes all twelve runs in both simulators (``make bench``
+and ``make bench-sim``, lock intact), as do the directed runs with W behind
+its AW and the latency runs (``make directed``, figures as in release 1.1),
+the extra benches (``make extra-function``, ``make extra-control``) and the
+directed reset runs with their seven planted faults (``make directed-reset``,
+``directed-reset-negative``).
 
 Project checks on the patched layout
 ------------------------------------
