@@ -122,8 +122,10 @@ Open in release 1.2, each with its reason:
   30 mutants over all modules and 17 of 20 in control logic (release 1.0: 28
   and 17). With the extra benches (`tests/extra/` and the directed reset
   runs) sign-off's check catches 28 and 18.
-- CI takes about 38 minutes against an aim of 20 (`runs/031-ci-time.rst`,
-  release 1.0). Hold at FF is +5.9 ps on the credit input.
+- Hold at FF is +5.9 ps on the credit input. CI (`bash .ci/run` on a clean
+  clone with an empty `HOME`) took 703 s, 6 of 6 steps, on this machine at
+  commit 173cd07, against an aim of 20 minutes; release 1.0 took 37.7
+  minutes on the machine of `runs/031-ci-time.rst`.
 
 The RTL was frozen at commit f42331d for release 1.0. Release 1.1 changes
 it at commit 222cab5 for the area recovery, and nothing else in the function.
@@ -168,7 +170,7 @@ unless stated. Rows marked run 036 are release 1.1's and hold for release
 | Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | pass | `make check-model`, run 039 |
 | W beat 0 behind its AW | reported | lag 1: near-empty isolation 830; lag 2: ingress 800, drain 920 | `make directed` |
 | Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
-| CI time on a clean clone | about 20 minutes | 37.7 minutes (6 of 6 steps, release 1.0) | `runs/031-ci-time.rst` |
+| CI time on a clean clone | about 20 minutes | 11.7 minutes (703 s, 6 of 6 steps, commit 173cd07; release 1.0: 37.7 minutes on another machine) | `bash .ci/run`; `runs/031-ci-time.rst` |
 
 ## Building
 
