@@ -48,7 +48,7 @@ $(STAMPS)/floorplan.sum: flow/floorplan.tcl $(SETUP) $(NETLIST) $(SDC_FILES)
 $(STAMPS)/pdn.sum: flow/pdn.tcl $(SETUP) $(PNR_DIR)/1_1_floorplan.odb
 $(STAMPS)/scan.sum: flow/scan_replace.tcl $(SETUP) $(PNR_DIR)/1_2_pdn.odb
 $(STAMPS)/gplace.sum: flow/place.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/1_3_scan.odb
-$(STAMPS)/stitch.sum: flow/scan_stitch.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/2_1_gplace.odb
+$(STAMPS)/stitch.sum: flow/scan_stitch.tcl flow/spares.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/2_1_gplace.odb
 $(STAMPS)/place_report.sum: flow/place_report.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/2_place.odb
 $(STAMPS)/cts.sum: flow/cts.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(PNR_DIR)/2_place.odb
 $(STAMPS)/route.sum: flow/route.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(PNR_DIR)/3_cts.odb

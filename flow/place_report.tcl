@@ -152,22 +152,38 @@ close $boundary_file
 set gaps_file $report_dir/constraint_gaps.rpt
 check_setup -verbose -no_clock -generated_clocks -loops > $gaps_file
 check_setup -verbose -unconstrained_endpoints >> $gaps_file
+# Spare cells have every input tied, so their flops are unclocked and
+# their inputs unconstrained by design, and their pins are left out.
 set gaps [open $gaps_file]
 set open_ends {}
 set other_gaps {}
+set unclocked {}
+set heading ""
 foreach line [split [read $gaps] \n] {
   if {[string match "  *" $line]} {
     set name [string trim $line]
-    if {[string match "*/SE" $name]} {
+    if {[string match "spare_*" $name] || [string match "*/SE" $name]} {
+      continue
+    }
+    if {[string match "*unclocked*" $heading]} {
+      lappend unclocked $name
       continue
     }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || [llength [find_timing_paths -to $pin -path_delay max]] == 0} {
       lappend open_ends $name
     }
+  } elseif {[string match "*unclocked register/latch pins*" $line]} {
+    set heading $line
   } elseif {$line ne "" && ![string match "*unconstrained endpoints*" $line]} {
+    set heading $line
     lappend other_gaps $line
+  } else {
+    set heading $line
   }
+}
+if {[llength $unclocked] > 0} {
+  lappend other_gaps "[llength $unclocked] unclocked register pins outside the spare cells: [lrange $unclocked 0 9]"
 }
 close $gaps
 if {[llength $open_ends] > 0 || [llength $other_gaps] > 0} {

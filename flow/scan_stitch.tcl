@@ -249,6 +249,9 @@ if {[llength $missing] > 0} {
 }
 hold_port_nets {core_clk chan_clk reg_clk scan_clk}
 
+# Spare cells, once the chains are stitched and before legalization
+source [file join [file dirname [info script]] spares.tcl]
+
 # Slew, load and fanout repair on the stitched netlist, then legal places
 estimate_parasitics -placement
 repair_design
