@@ -136,6 +136,68 @@ def open_gates(args):
     return 0 if count else 1
 
 
+def clock_spare(args):
+    """Move one spare scan flop's clock from its tie net onto a clock leaf net of the design."""
+    with open(args.layout) as stream:
+        lines = stream.readlines()
+    starts = {line.split()[0]: number for number, line in enumerate(lines)
+              if line.split()[:1] in (["COMPONENTS"], ["NETS"])}
+    if len(starts) != 2:
+        print(f"{args.layout}: no COMPONENTS or NETS section")
+        return 1
+
+    masters = {}
+    for line in lines[starts["COMPONENTS"] + 1:]:
+        words = line.split()
+        if words[:2] == ["END", "COMPONENTS"]:
+            break
+        if len(words) > 2 and words[0] == "-":
+            masters[words[1]] = words[2]
+    spares = sorted(name for name in masters if re.match(r"^spare_c\d{3}_SDFF_\d+$", name))
+    if not spares:
+        print(f"{args.layout}: no spare scan flop")
+        return 1
+    flop = spares[0]
+    tie_net = re.match(r"^(spare_c\d{3})_", flop).group(1) + "_tielo"
+
+    # Net statements as runs of lines, each ending at its semicolon
+    statements = []
+    number = starts["NETS"] + 1
+    while not lines[number].startswith("END NETS"):
+        first = number
+        while not lines[number].rstrip().endswith(";"):
+            number += 1
+        number += 1
+        statements.append((first, number))
+    clock_pin = re.compile(r"\(\s*(\S+)\s+CLK\s*\)")
+    own_pin = re.compile(rf"\(\s*{re.escape(flop)}\s+CLK\s*\)\s*")
+    tie = leaf = None
+    for first, last in statements:
+        text = "".join(lines[first:last])
+        name = text.split()[1]
+        if name == tie_net:
+            tie = (first, last, text)
+        elif leaf is None:
+            sinks = [cell for cell in clock_pin.findall(text)
+                     if masters.get(cell, "").startswith(("SDFH", "DFF")) and not cell.startswith("spare_")]
+            if len(sinks) >= 2:
+                leaf = (first, last, text, name, len(sinks))
+    if tie is None or len(own_pin.findall(tie[2])) != 1 or leaf is None:
+        print(f"{args.layout}: no tie net {tie_net} holding {flop}/CLK, or no clock leaf net")
+        return 1
+
+    # The later statement is replaced first, so that the earlier one's lines stay put
+    first, last, text, name, count = leaf
+    changes = [(tie[0], tie[1], own_pin.sub("", tie[2], count=1)),
+               (first, last, re.sub(rf"^(\s*-\s+{re.escape(name)})(\s)", rf"\1 ( {flop} CLK )\2", text, count=1))]
+    for first, last, text in sorted(changes, reverse=True):
+        lines[first:last] = [text]
+    with open(args.out, "w") as stream:
+        stream.writelines(lines)
+    print(f"{args.out}: CLK of {flop} moved from {tie_net} to {name}, which clocks {count} flops")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -164,6 +226,10 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=open_gates)
+    command = commands.add_parser("clock-spare")
+    command.add_argument("--def", dest="layout", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=clock_spare)
     args = parser.parse_args()
     return args.run(args)
 

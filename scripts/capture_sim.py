@@ -18,6 +18,7 @@ MACRO = "fakeregfile_128x64"
 MACRO_CLOCKS = ("wclk", "rclk")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_INVERTER = re.compile(r"^CKINV\w*_ASAP7_75t_(R|L|SL)$")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x1_ASAP7_75t_(R|L|SL)$")
 OUTPUTS = ("Y", "GCLK", "QN", "Q")
 CAPTURE_PULSES = 2
 TOLERANCE_NS = 0.001
@@ -84,16 +85,22 @@ def prepare(args):
     chain_domains = read_chain_domains(args.report)
 
     drivers = {}
+    tied = set()
     for name, (master, pins) in cells.items():
         for pin in OUTPUTS:
             if pin in pins:
                 drivers[pins[pin]] = (name, master, pins)
+        if TIE_CELL.match(master):
+            tied.update(pins[pin] for pin in ("L", "H") if pin in pins)
     assigns = {target: source for target, source in assign_list}
     roots = controller_outputs(cells)
 
     # Clock pins of scan flops and macros, with the domain of each
     sinks = []
     for name, (master, pins) in cells.items():
+        # An unused spare flop has its clock on a tie cell and is no sink
+        if name.startswith("spare_") and pins.get("CLK") in tied:
+            continue
         if scan_shift.SCAN_FLOP.match(master):
             sink_pins = ("CLK",)
         elif master == MACRO:
@@ -131,7 +138,7 @@ def prepare(args):
             problems.append(f"chain {index} ({chain_domains.get(index)}): {len(strays)} flops clocked "
                             f"from another domain, first {strays[0]} ({flop_domain.get(strays[0])})")
     chained = {flop for chain in chains for flop in chain["flops"]}
-    unchained = [name for name in flop_domain if name not in chained]
+    unchained = [name for name in flop_domain if name not in chained and not name.startswith("spare_")]
     if unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
 

@@ -424,7 +424,8 @@ def check_chains(checker, design, masters):
         if plain:
             faults.append(f"chain {index} holds a plain flop {plain[0]}")
         summary.append(f"{index}:{domains.pop() if len(domains) == 1 else '?'}/{len(members)}")
-    left_out = scan_flops - seen
+    # Spare flops sit on no chain until an ECO stitches one in
+    left_out = {flop for flop in scan_flops - seen if not flop.startswith("spare_")}
     if left_out:
         faults.append(f"{len(left_out)} scan flops in no chain")
     checker.item(f"{CHAIN_COUNT} scan chains, one domain each", not faults,

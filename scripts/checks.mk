@@ -1,4 +1,4 @@
-# Project checks beyond sign-off: clock tree, Vt share, idle power, reset X, scan shift and capture
+# Project checks beyond sign-off: clock tree, Vt share, idle power, reset X, scan shift, capture and spare cells
 
 CHECK_DIR := build/checks
 CHECK_RUN_DIR ?= $(CHECK_DIR)
@@ -23,9 +23,10 @@ CHECK_KIT_MODELS := $(CHECK_FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SDC := constraints/wdd_func.sdc
 CHECK_RESULTS := $(CHECK_RUN_DIR)/results
 CHECK_VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal --timescale 1ns/1ps
-CHECK_NAMES := clock vt power reset scan capture powerup
+CHECK_NAMES := clock vt power reset scan capture powerup spares
 
-.PHONY: checks checks-negative check-clock check-vt check-power check-reset check-scan check-capture
+.PHONY: checks checks-negative check-clock check-vt check-power check-reset check-scan check-capture \
+  check-spares check-spares-negative
 
 # The layout for OpenROAD's own commands
 CHECK_LAYOUT = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC=$(CHECK_SDC)
@@ -155,6 +156,16 @@ check-capture:
 	$(call check_report,python3 scripts/capture_sim.py judge --out-dir $(CHECK_CAPTURE_DIR) \
 	  --summary $(CHECK_RESULTS)/capture.txt,$(CHECK_CAPTURE_DIR)/report.txt)
 
+# Spare cells: each unused one tied to its own cluster's tie cells with its
+# outputs open. After a metal-only ECO, CHECK_SPARES_USED names the spares
+# that the patch connected.
+CHECK_SPARES_USED ?=
+check-spares:
+	@mkdir -p $(CHECK_RESULTS) $(CHECK_RUN_DIR)/spares
+	@rm -f $(CHECK_RESULTS)/spares.txt
+	$(call check_report,python3 scripts/spare_check.py $(CHECK_DEF) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) \
+	  --lef-dir $(CHECK_FLOW_HOME)/platforms/asap7/lef --summary $(CHECK_RESULTS)/spares.txt,$(CHECK_RUN_DIR)/spares/report.txt)
+
 # All checks on the current layout. A check that stops before its verdict
 # leaves no result, and its line reads "not measured".
 checks:
@@ -196,3 +207,16 @@ checks-negative:
 	  CHECK_DEF=$(CHECK_PNR_DIR)/2_place.def CHECK_SPEF=
 	grep -q "^core_clk .*FAIL" $(CHECK_BAD_DIR)/clock/clock/report.txt
 	@echo "every check failed on its faulty input"
+
+# The spare check on a copy of the layout with one spare flop clocked from a
+# leaf net of the tree
+CHECK_SPARES_BAD_DIR := $(CHECK_BAD_DIR)/spares
+check-spares-negative:
+	@test -s $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing"; exit 1; }
+	rm -rf $(CHECK_SPARES_BAD_DIR)
+	mkdir -p $(CHECK_SPARES_BAD_DIR)
+	python3 scripts/bad_inputs.py clock-spare --def $(CHECK_DEF) --out $(CHECK_SPARES_BAD_DIR)/clocked.def
+	! $(MAKE) --no-print-directory check-spares CHECK_RUN_DIR=$(CHECK_SPARES_BAD_DIR) \
+	  CHECK_DEF=$(CHECK_SPARES_BAD_DIR)/clocked.def CHECK_SPARES_USED=
+	grep -Eq "^  spare_c[0-9]+_SDFF_[0-9]+/CLK is on .+, not spare_c[0-9]+_tielo$$" $(CHECK_SPARES_BAD_DIR)/spares/report.txt
+	@echo "the spare check failed on a spare flop clocked from a leaf net"
