@@ -12,8 +12,11 @@ THREADS ?= 8
 -include tests/extra/control.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/meco.mk
+-include flow/record.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
+-include scripts/hold_cells.mk
 -include scripts/powerup.mk
 -include flow/handoff.mk
 -include scripts/model_check.mk
@@ -65,17 +68,14 @@ equiv-place: build/pnr/2_place.v
 # cores shared out among them.
 ci: model-test signoff-function place equiv-place early check-floorplan
 
-# From a clean checkout: synthesis of the head's RTL, release 1.1's layout
-# rebuilt as the ECO's start, the ECO with its GDS and views, then the whole
-# sign-off run of the patched block with the project's own checks beside it.
-# The main flow's own layout of the head's RTL runs first among the steps
-# beside sign-off; it is reported and not signed off. The steps in BESIDE
-# run one after another while sign-off runs, and every step's time goes to
+# From a clean checkout: synthesis of the head's RTL and the main flow's
+# layout with its spare cells, to GDS and views, then the whole sign-off run
+# with the project's own checks beside it. The steps in BESIDE run one after
+# another while sign-off runs, and every step's time goes to
 # build/steps.tsv. Both verdicts are shown before make stops.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
-BESIDE ?= layout checks
-RELEASE_LAYOUT := LAYOUT_DIR=$(ECO_DIR) LAYOUT_VIEWS=$(ECO_VIEWS)
+BESIDE ?= checks
 STEPS := build/steps.tsv
 step = scripts/step.sh $(STEPS)
 
@@ -83,11 +83,10 @@ signoff:
 	@mkdir -p build
 	rm -f $(STEPS)
 	$(step) synthesis $(MAKE) --no-print-directory synth
-	$(step) start $(MAKE) --no-print-directory start
-	$(step) eco $(MAKE) --no-print-directory -j 3 functional-eco
+	$(step) layout $(MAKE) --no-print-directory -j 3 layout
 	status=0; \
 	( for target in $(BESIDE); do \
-	    $(step) $$target $(MAKE) --no-print-directory $$target $(RELEASE_LAYOUT) > build/$$target.log 2>&1 || failed=1; \
+	    $(step) $$target $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1 || failed=1; \
 	  done; exit $${failed:-0} ) & beside=$$!; \
 	$(step) signoff $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/wdd || status=1; \
 	wait $$beside || status=1; \
@@ -101,4 +100,4 @@ signoff:
 RUN ?= unnamed
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release" \
-	  BESIDE="layout checks handoff check-sdc check-model" RUN="$(RUN)"
+	  BESIDE="tapeout-check checks handoff check-sdc check-model" RUN="$(RUN)"

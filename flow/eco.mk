@@ -88,8 +88,8 @@ $(ECO_DIR)/final.def: $(ECO_STAMPS)/finish.sum
 	cp $(START_PNR)/reports/scan_chains.rpt $(ECO_DIR)/reports/scan_chains.rpt
 	python3 flow/eco/frozen_table.py --start $(START_PNR)/final.def --swept $(ECO_DIR)/swept_cells.txt \
 	  --sinks $(ECO_DIR)/moved_sinks.txt --out $(ECO_DIR)/wdd_eco.toml
-	diff $(ECO_DIR)/wdd_eco.toml signoff/wdd_eco.toml \
-	  || { rm -f $@; echo "signoff/wdd_eco.toml differs from the ECO's records"; exit 1; }
+	diff $(ECO_DIR)/wdd_eco.toml flow/eco/frozen-1.2.toml \
+	  || { rm -f $@; echo "flow/eco/frozen-1.2.toml differs from the ECO's records"; exit 1; }
 
 eco-patch: $(ECO_DIR)/final.def
 

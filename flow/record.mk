@@ -59,3 +59,19 @@ record-layer-negative: record
 	[ $$status -eq 1 ] || { echo "the layer compare exited $$status on an added M8 shape, not 1"; exit 1; }; \
 	grep -Eq "^80/0 .* changed  \(kept layer\)$$" $(RECORD_NEGATIVE)/added_m8_layers.txt || { echo "the layer compare did not name 80/0"; exit 1; }; \
 	echo "the layer compare failed on a shape added on M8, as it must"
+
+# What release 1.3 tapes out: the main flow's final layout and GDS. The
+# record in tapeout/ is committed; the release build compares its own
+# rebuild with it and fails on any difference.
+TAPEOUT_RECORD ?= tapeout
+TAPEOUT_LAYOUT ?= $(PNR_DIR)
+
+.PHONY: tapeout-record tapeout-check
+
+tapeout-record:
+	$(RECORD_PYTHON) flow/tapeout_record.py write --def $(TAPEOUT_LAYOUT)/final.def \
+	  --gds $(TAPEOUT_LAYOUT)/final.gds --out $(TAPEOUT_RECORD)
+
+tapeout-check:
+	$(RECORD_PYTHON) flow/tapeout_record.py compare --record $(TAPEOUT_RECORD) \
+	  --def $(TAPEOUT_LAYOUT)/final.def --gds $(TAPEOUT_LAYOUT)/final.gds

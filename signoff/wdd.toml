@@ -1,14 +1,12 @@
-# The ECO's [frozen] table is generated from its records (flow/eco/frozen_table.py)
-include = ["signoff/wdd.limits.toml", "signoff/wdd_eco.toml"]
+include = "signoff/wdd.limits.toml"
 design = "design.json"
 patience = 3
 # core_clk and reg_clk come from one generator, 1:2 with rising edges aligned
 related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
-# Release 1.2 is release 1.1's routed layout with the functional ECO of the
-# hash-select reset; the main flow's own layout of the new RTL is in build/pnr
-layout = "build/eco"
+# Release 1.3 is the main flow's layout of the head's RTL, with spare cells
+layout = "build/pnr"
 stage = "final"
 
 [files]
