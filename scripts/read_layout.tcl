@@ -40,7 +40,11 @@ if {$check_corner eq ""} {
 set lib_dir $platform_dir/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${check_corner}_nldm_*.lib*]
+    # The kit has two releases of the FF SIMPLE library; the flow reads the first
+    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${check_corner}_nldm_*.lib*]]
+    if {[llength $found] == 2 && [string match *_211120.lib* [lindex $found 0]]} {
+      set found [lrange $found 0 0]
+    }
     if {[llength $found] != 1} {
       error "expected one $group $vt $check_corner library, found [llength $found]"
     }

@@ -8,9 +8,12 @@ related_clocks = [["core_clk", "reg_clk"]]
 # Release 1.3 is the main flow's layout of the head's RTL, with spare cells
 layout = "build/pnr"
 stage = "final"
+# The synthesized netlist that the layout must equal (a metal-only ECO's
+# rehearsal sets its own)
+netlist = "build/synth/wdd.v"
 
 [files]
-synth = "build/synth/wdd.v"
+synth = "$netlist"
 def = "$layout/$stage.def"
 gds = "$layout/final.gds"
 
