@@ -12,8 +12,8 @@ set_dont_use $dont_use_cells
 # Clock wires
 #
 # The platform estimates clock wires at 51 ohm/um, which is about what M1
-# gives. The trees are routed on M4 to M7, so we price them as M5
-# (19 ohm/um), as the router will mostly lay them.
+# gives. The trees are routed on M5 to M7, so we price them as M5
+# (19 ohm/um).
 set_wire_rc -clock -layer M5
 
 set clock_buffers {

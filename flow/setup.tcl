@@ -60,7 +60,10 @@ foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Clock nets stay on M5 to M7, where the tree stage prices their wires.
+# Let down to M4, one gated trunk of 142 um detoured there and came out 15 ps
+# slower than estimated, and hold repair padded 1,500 port paths for it.
+set clock_layers M5-M7
 
 # With corners named, each gets its own Liberty set, else SS alone is read
 proc read_liberty_files {{corners {}}} {

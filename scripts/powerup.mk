@@ -44,11 +44,12 @@ check-powerup:
 # run may pass. Each start has one run more than there are orders, with the
 # releases together.
 POWERUP_LOADED_RUNS = $(words $(POWERUP_ORDERS) together)
-POWERUP_START_SRC := build/start/src
+# Release 1.1 as the metal-only ECO's base lays it out, with spare cells
+POWERUP_START_SRC ?= build/meco/base/src
 POWERUP_BAD_DIR = $(CHECK_DIR)/negative/powerup
 POWERUP_BAD_REPORT = $(POWERUP_BAD_DIR)/powerup/report.txt
 check-powerup-negative:
-	@test -s $(POWERUP_START_SRC)/build/pnr/final.v || { echo "release 1.1's layout is missing: make start"; exit 1; }
+	@test -s $(POWERUP_START_SRC)/build/pnr/final.v || { echo "release 1.1's layout is missing: make meco-base"; exit 1; }
 	rm -rf $(POWERUP_BAD_DIR)
 	! $(MAKE) --no-print-directory check-powerup CHECK_RUN_DIR=$(POWERUP_BAD_DIR) \
 	  CHECK_RTL="$(addprefix $(POWERUP_START_SRC)/,$(CHECK_RTL))" \
