@@ -29,7 +29,7 @@ place_image: $(PNR_DIR)/place.png $(PNR_DIR)/place_units.png
 cts: $(PNR_DIR)/3_cts.def
 route: $(PNR_DIR)/4_route.def
 eco: $(PNR_DIR)/5_eco.def
-gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png $(PNR_DIR)/spares.png
 views: $(VIEWS_DIR)/wdd.lef $(VIEW_MODELS)
 layout: place cts route eco gds views
 
@@ -55,6 +55,7 @@ $(STAMPS)/route.sum: flow/route.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(PNR_DIR)/3
 $(STAMPS)/eco.sum: flow/eco.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(PNR_DIR)/4_route.odb
 $(STAMPS)/gds.sum: flow/gds.py $(PNR_DIR)/final.def
 $(STAMPS)/final_image.sum: flow/image.tcl $(SETUP) $(PNR_DIR)/final.def
+$(STAMPS)/spares_image.sum: flow/image_spares.tcl $(SETUP) $(PNR_DIR)/final.def
 $(STAMPS)/views.sum: flow/views.tcl $(SETUP) $(wildcard constraints/*.sdc) $(PNR_DIR)/final.odb
 $(STAMPS)/place_image.sum: flow/image.tcl $(SETUP) $(PNR_DIR)/2_place.def
 $(STAMPS)/place_units_image.sum: flow/image_units.tcl $(SETUP) $(PNR_DIR)/2_place.def
@@ -120,6 +121,15 @@ $(PNR_DIR)/final.png: $(STAMPS)/final_image.sum
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_FILE=$@ IMAGE_WIDTH=800 \
 	  $(or $(OPENROAD),openroad -exit) flow/image.tcl < /dev/null > $(LOGS)/6_image.log 2>&1 \
 	  && test -s $@ || (tail -30 $(LOGS)/6_image.log; exit 1)
+
+# The spare cells over the routed block, drawn in the GUI because
+# highlights exist only there
+$(PNR_DIR)/spares.png: $(STAMPS)/spares_image.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ \
+	  $(or $(OPENROAD),openroad -exit) -gui flow/image_spares.tcl < /dev/null > $(LOGS)/6_image_spares.log 2>&1 \
+	  && test -s $@ || (tail -30 $(LOGS)/6_image_spares.log; exit 1)
 
 # Views: the abstract with netlist, SDC and SPEF in one session, and each
 # timing model in a session of its own
