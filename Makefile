@@ -24,7 +24,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/wdd.toml
 
-.PHONY: help ci signoff release signoff-function early check-floorplan check-floorplan-negative model-test equiv-place
+.PHONY: help ci signoff release signoff-function early check-floorplan check-floorplan-negative model-test spare-test equiv-place
 
 help:
 	@echo "targets: bench synth equiv floorplan place ci signoff model model-test"
@@ -32,6 +32,10 @@ help:
 # reference model self-test
 model-test:
 	python3 -m unittest model.model_test
+
+# the spare check on small generated layouts, good and faulty
+spare-test:
+	python3 -m unittest discover -s tests/spares
 
 # Cores for the two partial sign-off runs, all of the machine's unless set
 PARTIAL_JOBS ?=
@@ -66,7 +70,7 @@ equiv-place: build/pnr/2_place.v
 
 # One step after another. .ci/run takes the same steps side by side, with the
 # cores shared out among them.
-ci: model-test signoff-function place equiv-place early check-floorplan
+ci: model-test spare-test signoff-function place equiv-place early check-floorplan
 
 # From a clean checkout: synthesis of the head's RTL and the main flow's
 # layout with its spare cells, to GDS and views, then the whole sign-off run
