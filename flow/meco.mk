@@ -65,9 +65,13 @@ MECO_PATCH ?= flow/meco/patches/v1_fix.json
 MECO_NAME := $(basename $(notdir $(MECO_PATCH)))
 MECO_DIR := build/meco/$(MECO_NAME)
 MECO_ROUNDS := 3
+# The masks that a metal-only patch never changes: every base layer (wells,
+# fins, gates, diffusion, implants, local interconnect, V0, thresholds and
+# cell outlines) and the top metals
+MECO_KEEP_LAYERS ?= well,fin,P_SUB,Gate,GCut,Active,Nselect,Pselect,LIG,LISD,V0,SDT,SLVT,LVT,BOUNDARY,V7,M8,V8,M9
 MECO_RTL = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("rtl") or "none")' $(MECO_PATCH))
 MECO_SYNTH = $(if $(filter head,$(MECO_RTL)),$(SYNTH_NETLIST),$(MECO_DIR)/src/build/synth/wdd.v)
-MECO_SIGNOFF_CHECKS ?= frozen,equiv,structure,placement,routing,antenna,parasitics,corners,slack,clocks,electrical,drc,lvs
+MECO_SIGNOFF_CHECKS ?= frozen,equiv,structure,crossings,placement,routing,antenna,parasitics,corners,slack,clocks,electrical,drc,lvs
 
 .PHONY: meco meco-map meco-route meco-synth meco-signoff meco-rehearsals
 
@@ -162,3 +166,45 @@ meco-leaves:
 	python3 flow/meco/leaf_compare.py --before $(MECO_DIR)/reports/leaves_base_SS.tsv $(MECO_DIR)/reports/leaves_base_FF.tsv \
 	  --after $(MECO_DIR)/reports/leaves_patched_SS.tsv $(MECO_DIR)/reports/leaves_patched_FF.tsv \
 	  --out $(MECO_DIR)/reports/leaves.txt
+
+# The project's own checks on the patched layout, each in the run's folder
+MECO_CHECKS ?=
+meco-checks:
+	failed=""; for check in $(MECO_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check LAYOUT_DIR=$(MECO_DIR) CHECK_RUN_DIR=$(MECO_DIR)/checks \
+	    CHECK_SPEF=$(MECO_DIR)/final.spef > $(MECO_DIR)/check_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 3 $(MECO_DIR)/check_$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The chain check of the floorplan check on the patched layout
+meco-chains:
+	python3 scripts/check_floorplan.py --start $(MECO_BASE_PNR)/1_3_scan.def $(MECO_DIR)/final.def \
+	  > $(MECO_DIR)/reports/floorplan_check.txt; status=$$?; cat $(MECO_DIR)/reports/floorplan_check.txt; exit $$status
+
+# A rehearsal: the patch, its netlist, sign-off and checks, then the picture
+meco-rehearsal:
+	$(MAKE) --no-print-directory meco MECO_PATCH=$(MECO_PATCH)
+	$(MAKE) --no-print-directory meco-synth meco-leaves MECO_PATCH=$(MECO_PATCH)
+	status=0; \
+	$(MAKE) --no-print-directory meco-signoff MECO_PATCH=$(MECO_PATCH) || status=1; \
+	$(MAKE) --no-print-directory meco-checks MECO_PATCH=$(MECO_PATCH) MECO_CHECKS="$(MECO_CHECKS)" || status=1; \
+	exit $$status
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(MECO_DIR)/final.def SPARES_USED=$(MECO_DIR)/used_spares.txt \
+	  IMAGE_FILE=$(MECO_DIR)/spares.png $(or $(OPENROAD),openroad -exit) -gui flow/image_spares.tcl < /dev/null \
+	  > $(MECO_DIR)/image.log 2>&1 || { tail -n 20 $(MECO_DIR)/image.log; exit 1; }
+
+# The four rehearsals on release 1.1's base, each in its own folder with
+# its own sign-off run. The last one must stop for want of AO22 spares.
+MECO_PATCHES := flow/meco/patches
+meco-rehearsals:
+	$(MAKE) --no-print-directory meco-rehearsal MECO_PATCH=$(MECO_PATCHES)/v1_fix.json MECO_CHECKS=powerup
+	$(MAKE) --no-print-directory meco-rehearsal MECO_PATCH=$(MECO_PATCHES)/planted_register.json MECO_CHECKS="scan capture"
+	$(MAKE) --no-print-directory meco-rehearsal MECO_PATCH=$(MECO_PATCHES)/planted_sync.json MECO_CHECKS="scan capture"
+	$(MAKE) --no-print-directory meco-chains MECO_PATCH=$(MECO_PATCHES)/planted_sync.json
+	$(MAKE) --no-print-directory meco-overask
+
+meco-overask:
+	mkdir -p build/meco
+	! $(MAKE) --no-print-directory meco-map MECO_PATCH=$(MECO_PATCHES)/ao22_overask.json > build/meco/ao22_overask.log 2>&1
+	grep "^metal-only ECO stopped: no free AO22 spare" build/meco/ao22_overask.log

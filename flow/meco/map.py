@@ -24,6 +24,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout import Layout  # noqa: E402
 
 SPARE = re.compile(r"^spare_(c\d+)_([A-Z0-9]+)_(\d+)$")
+FANOUT = 16
 OUTPUT = {"INV": "Y", "BUF": "Y", "NAND2": "Y", "NOR2": "Y", "AND2": "Y", "OR2": "Y",
           "AOI21": "Y", "OAI21": "Y", "AO22": "Y", "AOI22": "Y", "XOR2": "Y", "XNOR2": "Y",
           "SDFF": "QN", "ARFF": "QN"}
@@ -204,6 +205,8 @@ def run(args):
     def source_point(source):
         if source.startswith("pin:") or source.startswith("leaf-of:"):
             inst = source.split(":", 1)[1].rpartition("/")[0] or source.split(":", 1)[1]
+            if inst not in layout.cells:
+                raise Stop(f"{source}: no cell {inst} in the base")
             return layout.location(inst)
         if source.startswith("cell:") and source[5:] in placed_at:
             return placed_at[source[5:]]
@@ -221,9 +224,11 @@ def run(args):
 
     def anchor(cell):
         if cell.get("near"):
+            if cell["near"] not in layout.cells:
+                raise Stop(f"cell {cell['name']}: no cell {cell['near']} in the base to stand near")
             return layout.location(cell["near"])
         points = [p for p in (source_point(s) for s in cell["pins"].values()) if p]
-        points += [layout.location(inst) for inst in drives.get(cell["name"], []) if inst]
+        points += [layout.location(inst) for inst in drives.get(cell["name"], []) if inst in layout.cells]
         if not points:
             raise Stop(f"cell {cell['name']}: nothing in the base to place it by")
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -239,7 +244,11 @@ def run(args):
                 raise Stop(f"{source}: no such cell in the patch")
             return f"meco_{patch['name']}_{name}"
         if source in ("tie0", "tie1"):
-            return mapper.cluster_ties[cluster]["TIELO" if source == "tie0" else "TIEHI"]
+            if cluster is None:
+                raise Stop(f"a moved pin cannot take {source}: name the tie cell's pin instead")
+            net = mapper.cluster_ties[cluster]["TIELO" if source == "tie0" else "TIEHI"]
+            grown.add(net)
+            return net
         if source.startswith("leaf-of:"):
             inst = source[8:]
             net = layout.pin_net.get((inst, "CLK"))
@@ -363,11 +372,39 @@ def run(args):
                        f"{cell['name']} at ({point[0]:.1f}, {point[1]:.1f}); free there: "
                        + ", ".join(f"{k} {v}" for k, v in sorted(free_here.items()) if v))
 
+    # Sinks moved onto a new cell's output. A spare at a middle drive takes
+    # at most FANOUT of them; beyond that each group of sinks, cut by
+    # position, gets a spare buffer of its own beside it.
+    by_source = {}
     for item in patch.get("connect", []):
-        inst, pin, old = existing_pin(item["pin"])
-        net = net_of(item["to"], None, pin)
-        edits.append(("connect", inst, pin, net))
-        changed.add(old)
+        by_source.setdefault(item["to"], []).append(item)
+    for source, items in by_source.items():
+        groups = [items]
+        if source.startswith("cell:") and len(items) > FANOUT:
+            ordered = sorted(items, key=lambda i: tuple(reversed(layout.location(i["pin"].rpartition("/")[0]))))
+            count = -(-len(ordered) // FANOUT)
+            size = -(-len(ordered) // count)
+            groups = [ordered[k:k + size] for k in range(0, len(ordered), size)]
+        for number, group in enumerate(groups):
+            target = source
+            if len(groups) > 1:
+                points = [layout.location(i["pin"].rpartition("/")[0]) for i in group]
+                centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                found = mapper.take("BUF", centre) or mapper.take("BUFL", centre)
+                if found is None:
+                    raise Stop(f"no free BUF spare within {args.reach:g} um of the sinks of {source[5:]} "
+                               f"at ({centre[0]:.1f}, {centre[1]:.1f})")
+                d, spare = found
+                name = f"{source[5:]}_fanout{number}"
+                names.add(name)
+                wire(spare, "BUF", name, {"A": source}, f"meco_{patch['name']}_{name}")
+                report.append(f"{name:<14} BUF    {spare:<26} {d:6.1f} um  (fanout: {len(group)} sinks)")
+                target = f"cell:{name}"
+            for item in group:
+                inst, pin, old = existing_pin(item["pin"])
+                net = net_of(target, None, pin)
+                edits.append(("connect", inst, pin, net))
+                changed.add(old)
 
     # Nets that only gain pins keep their wiring and get a branch; nets that
     # lose a pin are routed again. Clock leaves only ever gain one.

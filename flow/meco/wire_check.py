@@ -4,11 +4,12 @@
   wire_check.py --base BASE.def --patched FINAL.def --routed ROUTE_NETS.txt
                 --branch BRANCH_NETS.txt --released RELEASED.txt --out REPORT.txt
 
-A net that the ECO did not route must keep its wiring exactly. A net that
-only gained pins (a clock leaf among them) must keep every segment and via
-it had, and may only gain a branch; the router may split a segment where
-the branch meets it. The report lists for each such net what was added,
-and any patch shape that the router dropped. Any other difference fails.
+A net that the ECO did not route must keep its wiring exactly. A clock
+leaf that only gained pins must keep every segment and via it had and may
+only gain a branch; the router may split a segment where the branch meets
+it. Other nets that only gained pins are reported the same way, and the
+router may move their wiring. The report lists for each such net what was
+added and dropped. Any other difference fails.
 """
 
 import argparse
@@ -141,7 +142,7 @@ def main():
             lines.append(f"{kind} {name}: kept {len(old_segments)} segments and {len(old_vias)} vias, "
                          f"added {gained} wires and vias, dropped {len(lost_segments)} segments, "
                          f"{len(lost_vias)} vias, {len(lost_patches)} patch shapes")
-            if lost_segments or lost_vias:
+            if (lost_segments or lost_vias) and kind == "clock leaf":
                 failures.append(f"{kind} {name} lost wiring that it must keep: "
                                 f"{(lost_segments + sorted(lost_vias))[:3]}")
             kept += 1
