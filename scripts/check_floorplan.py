@@ -108,8 +108,11 @@ def read_def(path):
                 pin["location"] = (float(words[index + 2]) * scale, float(words[index + 3]) * scale)
         design["pins"][words[1]] = pin
 
+    # A routed layout's wiring follows the connections after a "+"
     for words in statements(path, "NETS"):
         terminals = []
+        if "+" in words:
+            words = words[:words.index("+")]
         for index, word in enumerate(words):
             if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
                 terminals.append((words[index + 1], words[index + 2]))
