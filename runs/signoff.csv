@@ -12,16 +12,16 @@ wdd,bench_isolation_milli,1000
 wdd,bench_random_drain_milli,847
 wdd,bench_random_ingress_milli,690
 wdd,bench_random_isolation_milli,640
-wdd,cell_area_um2,9435.64
+wdd,cell_area_um2,9579.32
 wdd,core_area_um2,26183.3
 wdd,die_area_um2,27629.7
 wdd,excepted_endpoints,62050
 wdd,exceptions,26
-wdd,hold_slack_ns,0.005934
+wdd,hold_slack_ns,0.005572
 wdd,max_delays_ns,21.25
 wdd,period_ns,1
-wdd,power_mw,188.721
-wdd,setup_slack_ns,0.065572
+wdd,power_mw,188.697
+wdd,setup_slack_ns,0.046534
 wdd,synth_cells,51805
 wdd,timed_endpoints,107724
-wdd,wire_length_um,553872
+wdd,wire_length_um,555024
