@@ -95,8 +95,10 @@ check-power:
 	for window in full idle; do \
 	  bounds=$$(python3 scripts/idle_power.py window --log $(CHECK_POWER_DIR)/workload.log --name $$window) || exit 1; \
 	  set -- $$bounds; \
-	  timeout $(CHECK_TIMEOUT) $(CHECK_POWER_DIR)/obj/wdd_activity $(CHECK_WORKLOAD) +dump_file=$(CHECK_POWER_DIR)/$$window.vcd \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_POWER_DIR)/obj/wdd_activity $(CHECK_WORKLOAD) +dump_file=$(CHECK_POWER_DIR)/$${window}_raw.vcd \
 	    +dump_from_ns=$$1 +dump_to_ns=$$2 > $(CHECK_POWER_DIR)/$$window.log 2>&1; \
+	  python3 scripts/idle_power.py rebase --vcd $(CHECK_POWER_DIR)/$${window}_raw.vcd --out $(CHECK_POWER_DIR)/$$window.vcd || exit 1; \
+	  rm -f $(CHECK_POWER_DIR)/$${window}_raw.vcd; \
 	done
 	for window in full idle; do \
 	  $(CHECK_LAYOUT) CHECK_THREADS=$$(( ($(CHECK_THREADS) + 1) / 2 )) CHECK_CORNER=TT CHECK_SCOPE=wdd_activity/bench/dut \

@@ -113,12 +113,41 @@ def judge(args):
     return 0 if passed else 1
 
 
+def rebase(args):
+    """Shift a window's dump so that it starts at time 0.
+
+    The power analysis takes a net that never changes in the dump as holding
+    its first value from time 0, so in a dump that starts late such a net's
+    duty came out above 1 (20.7 in the idle window) and leakage went
+    negative. Starting the dump at 0 keeps every duty within the window.
+    """
+    start = None
+    shifted = 0
+    with open(args.vcd) as source, open(args.out, "w") as target:
+        for line in source:
+            if line.startswith("#"):
+                time = int(line[1:])
+                if start is None:
+                    start = time
+                line = f"#{time - start}\n"
+                shifted += 1
+            target.write(line)
+    if start is None:
+        print(f"idle power: {args.vcd} has no time step")
+        return 1
+    print(f"{args.out}: {shifted} time steps moved back by {start} units")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     first = commands.add_parser("window", help="print a window's bounds from the run's log")
     first.add_argument("--log", required=True)
     first.add_argument("--name", choices=sorted(WINDOWS), required=True)
+    shift = commands.add_parser("rebase", help="shift a dump to start at time 0")
+    shift.add_argument("--vcd", required=True)
+    shift.add_argument("--out", required=True)
     second = commands.add_parser("judge")
     second.add_argument("--log", required=True, help="log of the run without dumps")
     second.add_argument("--dir", required=True, help="folder of the dump runs and power reports")
@@ -126,6 +155,8 @@ def main():
     second.add_argument("--summary")
     args = parser.parse_args()
     try:
+        if args.command == "rebase":
+            return rebase(args)
         return window(args) if args.command == "window" else judge(args)
     except OSError as error:
         print(f"idle power: {error}")
