@@ -575,3 +575,110 @@ or removes a register, since it carries no chain or tree edit (none did);
 the protocol model's start state holds free selects; and the start database
 is rebuilt from the checkout by reversing the committed RTL change
 (``make start``).
+
+
+Release 1.3
+-----------
+
+A fifth review read the plan for release 1.3, a new layout of the head's
+RTL with spare cells and a metal-only ECO stage (Longyan-WDD architecture,
+section Release 1.3). Rows S1 to S5 are its faults. The figures come from
+the record run 040, the rehearsals 041 to 044 and the release build 045.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 15 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - A spare scan flop with every input tied is an unclocked register to
+       the placement report's gap check, a scan flop in no chain to the
+       chain and capture checks, and a flop with no clock controller to the
+       stitch step, so the first layout with spares fails CI.
+     - major
+     - Spares are made after stitching. The gap, chain and capture checks
+       leave ``spare_*`` out, and the spare check takes their place: every
+       unused spare has each input on its own cluster's tie cells and
+       nothing on its outputs.
+     - CI's placement and floorplan check, the capture check on the layout
+       with spares, ``make check-spares`` and its negative
+     - Pass. The floorplan check (chains 8 of 8, starting utilization
+       54.00%) and the capture check (3 of 3 domains) pass on the layout
+       with spares; the spare check passes (0 faults over 1,345 spares) and
+       fails on a copy with a spare flop's clock on a leaf net.
+   * - S2
+     - A register added to the hash-mask control would take the nearest
+       spare beside a port window and the nearest leaf, under that window's
+       clock gate or a macro clock; its chain hop between leaves would need
+       a hold cell that a metal-only change cannot add; and the joined
+       leaf's wiring would be routed again, moving every other sink.
+     - major
+     - The patch names the leaf that the resynthesized netlist gives the
+       register (same root gate, or ungated), and a macro clock is refused.
+       The flop joins its chain after a flop on the same leaf whose next
+       stage hangs on its output directly. The leaf keeps its wiring and
+       gains one branch; the stitch record is written again.
+     - run 042: equivalence, shift hold at FF, scan shift and capture, leaf
+       arrivals before and after
+     - Pass. The flop beside port 0's window took the hash-mask control's
+       ungated leaf and joined chain 4 after a flop on it (2,042 flops,
+       shifted). The leaf kept its 59 segments and 60 vias. Its 26 other
+       sinks moved by 3.8 ps at most at SS and 2.2 ps at FF; shift hold at
+       FF +9.6 ps; equivalence against the patched RTL passed.
+   * - S3
+     - A rehearsal on V1's fix alone never uses a spare flop, joins a leaf or
+       chain, lists a clock-tree exception, runs shift or capture with an
+       added flop, or reaches the stop for a missing spare.
+     - major
+     - Two more patches on the same base, a planted register with a
+       synchronous reset and an ``AO22`` over-ask; the spare share is
+       checked against V1's fix at its smallest cut and as the cone tool
+       gives it.
+     - runs 041 to 044
+     - Pass. V1's fix took 10 spares and 11 masks and passed sign-off and
+       the power-up check; the planted register passed as in S2 with its
+       clock-tree exception listed; the over-ask stopped with its message.
+       The cone tool's form of V1's fix (126 cells) would need 250 spares,
+       128 more than lie within reach, so fixes are cut by hand.
+   * - S4
+     - A metal-only fix on release 1.3 would start from a rebuild; a spare
+       legalized one site over or a changed tool moves none of the start
+       check's figures beyond its tolerance, so the patch is proved against
+       the wrong placement.
+     - major
+     - The release commits every instance with master, origin and
+       orientation and a digest of each GDS layer (``tapeout/``). The stage
+       compares its rebuilt base with the base's record exactly before
+       patching, and the patched GDS with the record on every layer.
+     - the release build 045 (``make tapeout-check``), ``make
+       meco-base-negative``, ``make record-negative``
+     - Pass. The clean-clone build equals the record (328,433 instances,
+       47 layers). The stage stopped on a base with a spare moved by one
+       site, and the record comparison failed naming that spare.
+   * - S5
+     - A fix that needs a synchronizer stage would take a spare flop on its
+       domain's chain, so its output also drives the next scan input and
+       the crossing check fails; the resettable spare cannot join a chain.
+     - major
+     - Ordinary registers join their chain; a synchronizer's first stage
+       and a reset synchronizer stage stay off every chain with scan enable
+       and scan input tied low; the asynchronous-reset spare serves reset
+       synchronizers only and synchronous resets are built from gates.
+     - run 043: sign-off's crossing check, the project's chain check
+     - Pass. The first stage stayed off the chains with its scan pins on
+       the tie-low cell; the crossing check passed with the new synchronizer
+       among its items, and the chain check found 8 chains of one domain
+       (chain 7 at 341 with the second stage).
+
+The review's less serious points are each handled in the release 1.3 work:
+the integration notes hand the top level the new mean clock arrivals and
+chain order; LVT copies of ``INV``, ``BUF``, ``NAND2``, ``NOR2`` and ``AO22``
+stand in the clusters; each rehearsal is measured against its own base;
+a fix that the spares cannot carry goes to a functional ECO or a new
+layout (``doc/spares.rst``); and the spare density follows the placement's
+wire demand, with light sets over the north band.
