@@ -121,10 +121,11 @@ groups by y.
 
 The distance from each control register to the nearest free spare of each
 type is measured by ``scripts/spare_reach.py`` on the final layout and kept
-in the run record. Every register of the window control, allocator and
-register block has a spare of each RVT type within 21, 14 and 36 um; a
-few hash-control and egress-credit registers that the placer put in the
-macro channels are 40 to 43 um from the nearest cluster.
+in the run record (``runs/040-spare-reach.txt``). Every register of the
+window control, allocator and register block has a spare of each RVT type
+within 21, 26 and 36 um; a few hash-control and egress-credit registers
+that the placer put in the macro channels are 40 to 44 um from the
+nearest spare of some types.
 
 How the flow makes them
 -----------------------
