@@ -8,15 +8,70 @@ writes from the NoC on four AXI4 write ports along its north edge and sends
 edge. Registers, clocks and test sit on the west edge. The block is one flat
 hard macro in the ASAP7 kit with signals up to M7 and its supply pins on M9.
 
-These notes describe release 1.2. It is release 1.1's signed-off layout with
-one functional ECO, which fixes the hash-select reset (design review, row
-V1): 126 cells added and 127 removed in the hash-mask control, and 204 nets
-routed anew, every other cell and wire as in release 1.1. Unless another run
-is named, the figures below come from the routed layout of release 1.1 (run
-036), which the ECO holds, or from the patched layout's record run 038, whose
-whole sign-off run ended in ``SIGNOFF PASS`` in the func, shift and capture
-modes at SS, TT and FF. The release build reproduces that layout. The ports
-and registers themselves are specified in the interface specification.
+These notes describe release 1.3. It is a new layout of release 1.2's RTL
+by the main flow, with 1,345 spare cells for later metal-only fixes and the
+clock nets on M5 to M7. Its record run 040 ended in ``SIGNOFF PASS`` in the
+func, shift and capture modes at SS, TT and FF, and the release build 045
+reproduced the layout exactly (``tapeout/``). Unless another run is named,
+the figures below come from run 040. Figures marked run 036 are release
+1.1's layout and were not measured again on release 1.3: the drop map, the
+power grid's pitches, the worst port paths and the chain lengths' load
+times hold for the same grid and chains, and the drop itself went from
+2.33% to 2.31% on ``VDD``. The ports and registers themselves are
+specified in the interface specification.
+
+Changes for the top level in release 1.3
+----------------------------------------
+
+- New GDS, netlist, SPEF, six Liberty models and six block SDCs, all from
+  the new layout. Replace them together, merge the new GDS, and run the top
+  level's LVS, flat timing and scan patterns again.
+- Pins, pin order, LEF abstract and outline are release 1.1's: the new
+  abstract equals release 1.1's pin by pin (2,881 pins, no other line
+  differs), die 203.040 x 136.080 um. Supply straps, port budgets and the
+  function are release 1.2's.
+- Each domain's mean clock arrival moved, so the top balances its trees
+  again. At SS the means are now 240.9 ps (``core_clk``, was 229.8), 237.0
+  ps (``chan_clk``, was 246.2) and 241.0 ps (``reg_clk``, was 224.2); the
+  table under Clocks gives every corner.
+- The chains keep their ports, domains and lengths, with a new order of
+  flops. Patterns must be generated again from the new netlist:
+
+  =====  ======  =====  ==============================================
+  Chain  Domain  Flops  First / last
+  =====  ======  =====  ==============================================
+  0      chan    1,708  ``u_egress0.pc_data[4]`` / ``u_buffer3.rd_word[296]``
+  1      chan    1,708  ``u_egress2.pc_addr[32]`` / ``u_egress3.u_request_sync.sync_stage2[1]``
+  2      core    2,041  ``u_crossbar.gen_slice[2].transit_word[204]`` / ``u_crossbar.gen_slice[0].slice_word[132]``
+  3      core    2,040  ``u_buffer3.u_read_ptr_sync.sync_stage2[4]`` / ``u_ingress3.entry_data[0][0][116]``
+  4      core    2,041  ``u_ingress3.entry_data[0][1][105]`` / ``u_ingress0.entry_data[0][0][39]``
+  5      core    2,040  ``u_ingress0.entry_data[0][0][1]`` / ``u_ingress1.bq_error[19]``
+  6      core    2,041  ``u_ingress1.bq_id[22][1]`` / ``u_ingress1.bresp[0]``
+  7      reg     340    ``u_csr.u_stall_count_sync.sync_stage2[27]`` / ``u_csr.w_data[13]``
+  =====  ======  =====  ==============================================
+
+  Register names carry synthesis's ``$_DFF_P_`` or ``$_DFFE_PP_`` suffix in
+  the netlist. The full order is in the handed netlist and
+  ``build/pnr/reports/scan_chains.rpt``.
+- The block holds 65 clusters of spare cells (``spare_<cluster>_<type>_<n>``,
+  with ``spare_<cluster>_TIELO`` and ``_TIEHI``), listed with their types
+  and places in ``doc/spares.rst``. Every input is tied and every output is
+  open. They are in the netlist, GDS and SPEF, and count in power; the
+  top's LVS and equivalence see them as cells that drive nothing.
+- Worst slacks: setup +46.5 ps (SS), hold +5.6 ps (FF), shift hold at FF
+  +6.3 ps. Power on the workload 188.7 mW, idle 12.2% of full, static drop
+  2.31% (VDD).
+
+After a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix on this release changes metal and via masks only, with every
+base layer, M8 and M9, the pins, outline and clock tree held. The top level
+then takes the new GDS, netlist, SPEF, models and SDCs, merges the GDS, and
+reruns LVS, DRC on the block's window, flat timing at every corner, and its
+scan patterns if the fix joined a chain (the new stitch record comes with
+it). The mean clock arrivals move by well under 1 ps (runs 041 to 043), so
+the trees need no new balancing unless the fix's record says so.
 
 Changes for the top level in release 1.2
 ----------------------------------------
@@ -274,36 +329,35 @@ Clock         Period   Source                        Setup        Hold
 
 Each clock passes its domain's clock controller before it fans out. The
 table gives the delay from each pin to the registers, as sign-off's mean
-arrival at the port registers (run 036) and as the project's clock check at
-SS (run 036), which includes the
-macro clock pins (clocked early on purpose).
+arrival at the port registers (run 040) and as the project's clock check at
+SS (run 040), which includes the macro clock pins (clocked early on
+purpose).
 
 =============  =====  =====  =====  ============  ==============  ============
 Clock          Mean   Mean   Mean   Latest        Earliest        Skew
                SS     TT     FF     SS            SS              SS
 =============  =====  =====  =====  ============  ==============  ============
-``core_clk``   229.8  176.6  148.5  261.0         196.2           53.6
-``chan_clk``   246.2  186.1  154.4  273.8         217.5           48.2
-``reg_clk``    224.2  171.2  142.7  243.8         207.2           19.7
-``scan_clk``   215.3  165.6  139.1
+``core_clk``   240.9  184.2  154.2  275.9         205.7           58.1
+``chan_clk``   237.0  179.8  149.7  264.4         206.7           46.7
+``reg_clk``    241.0  183.0  151.3  262.0         220.6           23.0
+``scan_clk``   219.8  169.1  142.1
 =============  =====  =====  =====  ============  ==============  ============
 
 Times are in ps, and ``scan_clk`` is measured in shift. The limits are 350
 ps of insertion and 80 ps of skew per domain (requirements, Targets). The
-registers at the ports sit close to the mean, within 12.9 ps for
-``core_clk``, 5.6 ps for ``chan_clk`` and 1.1 ps for ``reg_clk`` at SS
-(sign-off's clock check, run 036).
+registers at the ports sit within 15.0 ps of the mean (sign-off's clock
+check, run 040).
 
 The top level balances its own registers at each interface against the
 block's mean. For example, a NoC register on ``core_clk`` should see its edge
-when the block's port registers do, about 230 ps after the edge at the
-block's ``core_clk`` pin at SS and 149 ps at FF.
+when the block's port registers do, about 241 ps after the edge at the
+block's ``core_clk`` pin at SS and 154 ps at FF.
 
 ``reg_clk`` runs at half the rate of ``core_clk`` from the same generator,
 with its rising edges on rising edges of ``core_clk``. The block defines it
 as a clock of its own on its own pin with the same zero phase, so paths
 between the two domains are timed both ways, and the trees were built to the
-same insertion (mean 229.8 and 224.2 ps at SS). The top level must bring both
+same insertion (mean 240.9 and 241.0 ps at SS, run 040). The top level must bring both
 edges to the two pins aligned. Any offset between the pins comes straight off
 the margins of the paths between the two domains.
 
@@ -549,9 +603,8 @@ Macro model                Typical view only, derated by 10%. Paths through
 Extraction                 One set of rules for both corners. The SPEF files
                            are identical, and the wire part of every figure
                            is an estimate.
-Hold at the inputs         +5.9 ps at FF at ``pc0_credit`` (run 036),
-                           +6.6 ps over every endpoint by the flow's own
-                           extraction. Any lateness of the block's clock
+Hold at the inputs         +5.6 ps at FF worst over the block (run 040;
+                           release 1.1: +5.9 ps at ``pc0_credit``). Any lateness of the block's clock
                            against the launching registers outside comes
                            off it.
 Isolation, nearly empty    Bench figure ``isolation_empty`` 1000 (run 036,
