@@ -147,11 +147,46 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 9,436
+   * - 040 record run of release 1.3, layout with spare cells
+     - whole sign-off, ``--record``, project checks
+     - +46.5
+     - 0
+     - +5.6
+     - -
+     - 0 (router and deck)
+     - 9,579
+   * - 041 to 043 metal-only ECO rehearsals on release 1.1's base
+     - patched layouts, partial sign-off (frozen, equivalence, timing,
+       crossings, DRC, LVS) and project checks
+     - +47.5
+     - 0
+     - +6.5
+     - -
+     - 0 (router and deck)
+     - -
+   * - 044 AO22 over-ask
+     - the stage's stop for want of spares
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 045 release build of release 1.3, clean clone of 40b74f7
+     - whole sign-off with the release bars, taped-out record, project
+       checks, hand-off set
+     - +46.5
+     - 0
+     - +5.6
+     - -
+     - 0 (router and deck)
+     - 9,579
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run signoff/wdd.toml --record`` and
-holds the figures of the last recorded whole run (038, on release 1.2's
-patched layout; before it 035, repeated as 036 with the same file), against
+holds the figures of the last recorded whole run (040, on release 1.3's
+layout; before it 038 on release 1.2's patched layout, and 035, repeated
+as 036 with the same file), against
 which later runs are compared. A release run compares with it and may not write it.
 
 RTL freeze
