@@ -41,8 +41,8 @@ Results
 - Sign-off (frozen with ``base_layers``, equivalence against the head's
   synthesized RTL, structure, placement, routing, parasitics, corners,
   slack in all modes and corners, clocks, electrical, DRC, LVS): all 12
-  passed; the crossing check was run on its own afterwards
-  (``build/signoff/meco_v1_fix_crossings``).
+  passed; the crossing check, run on its own afterwards
+  (``build/signoff/meco_v1_fix_crossings``), passed 13 of 13 items.
 - Power-up check on the patched netlist with the head's RTL: 28 of 28 runs
   pass, 7,168 beats, none bad. On the unpatched base (``make
   check-powerup-negative``): 27 of 28 runs fail (wrong channel on 46 to

@@ -37,8 +37,8 @@ Results
 - Sign-off: frozen (with the spare flop excepted from ``clock_tree``, and
   its reason), equivalence against the synthesized patched RTL, structure,
   placement, routing, parasitics, corners, slack (shift hold at FF +9.6 ps),
-  clocks, electrical, DRC and LVS, 12 of 12 passed; the crossing check was
-  run on its own afterwards.
+  clocks, electrical, DRC and LVS, 12 of 12 passed; the crossing check, run
+  on its own afterwards, passed 13 of 13 items.
 - Scan shift 8 of 8 chains (chain 4 shifted 2,042 flops) and capture 3 of 3
   domains on the patched netlist.
 
