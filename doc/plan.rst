@@ -1255,7 +1255,8 @@ drive is timed without skew, and ``scan_clk`` gets its port buffer.
 
 In the layout as built, placement put all three controllers at the west
 end, in the pin channel of Q0 and just above it, close to their clock pins. The
-trees are routed on M4 to M7, and the builder gives their upper nets a rule
+trees are routed on M5 to M7 (M4 to M7 up to release 1.2; see run 040), and
+the builder gives their upper nets a rule
 of double spacing at the normal width. Clock buffers and gates are SLVT, and
 SLVT cells came to between 2.3% and 4.2% of all cells over the passes so
 far.

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 
 # Global route
 #
-# Signals run on M2 to M7 and clocks on M4 to M7, with a quarter of every
+# Signals run on M2 to M7 and clocks on M5 to M7, with a quarter of every
 # layer's tracks kept for the detailed router's detours. M8 and M9 carry
 # only the grid.
 set_global_routing_layer_adjustment $signal_layers 0.25
