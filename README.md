@@ -114,7 +114,9 @@ Open in release 1.3, each with its reason:
   902 and 880; W trailing its AW and the cycle model's 989 stay as in
   release 1.2. At a release, sign-off counts the locked bench alone (26 of
   30 and 17 of 20 mutants; 28 and 18 with the extra benches).
-- CI_LINE
+- CI (`bash .ci/run` on a clean clone of 75c3d57 with an empty `HOME`)
+  passed 7 of 7 steps in 648 s on this machine, its placement step with
+  the spares; the protocol model and the rehearsals are outside it.
 
 The RTL was frozen at commit f42331d for release 1.0. Release 1.1 changes
 it at commit 222cab5 for the area recovery, and nothing else in the function.
@@ -161,7 +163,7 @@ and are estimates. Release 1.0's figures are in
 | Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | pass | `make check-model`, run 045 |
 | W beat 0 behind its AW | reported | lag 1: near-empty isolation 830; lag 2: ingress 800, drain 920 | `make directed` |
 | Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
-| CI time on a clean clone | about 20 minutes | 11.7 minutes (703 s, 6 of 6 steps, commit 173cd07; release 1.0: 37.7 minutes on another machine) | `bash .ci/run`; `runs/031-ci-time.rst` |
+| CI time on a clean clone | about 20 minutes | 10.8 minutes (648 s, 7 of 7 steps, commit 75c3d57; release 1.0: 37.7 minutes on another machine) | `bash .ci/run`; `runs/031-ci-time.rst` |
 
 ## Building
 
