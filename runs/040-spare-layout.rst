@@ -136,5 +136,7 @@ Sign-off notes
 On this layout ``make check-spares-negative`` (a spare flop moved onto a
 leaf net), ``make hold-cells-negative`` (a cut layout) and
 ``make record-negative`` (a spare moved by one site against the taped-out
-record) each failed for their planted reason. Not run on it: ``make
-checks-negative`` and CI.
+record) each failed for their planted reason, and so did ``make
+checks-negative`` afterwards (every project check on its faulty copy of
+this layout: SLVT share, reset, cut chain, one capture pulse, open clock
+gates in the idle window, the placed layout's clock).

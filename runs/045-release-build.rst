@@ -42,5 +42,6 @@ laid out by this flow in 3 minutes, and its comparison with
 rehearsals' base is reproducible without the history.
 
 Not run in this build: the rehearsals' sign-off runs (runs 041 to 043 ran
-on the working machine's build of the same commits' base), ``make
-checks-negative`` and CI (run separately, see the README).
+on the working machine's build of the same base) and ``make
+checks-negative`` (run on run 040's identical layout, see its record). CI
+ran on a clean clone of 75c3d57 and passed 7 of 7 steps in 648 s.
