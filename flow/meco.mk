@@ -75,8 +75,11 @@ MECO_SIGNOFF_CHECKS ?= frozen,equiv,structure,crossings,placement,routing,antenn
 
 .PHONY: meco meco-map meco-route meco-synth meco-signoff meco-rehearsals
 
-# Spares for each new gate, and the edits
-meco-map: meco-base-check
+# Spares for each new gate, and the edits, once the base is rebuilt and
+# found equal to its record
+meco-map:
+	$(MAKE) --no-print-directory meco-base
+	$(MAKE) --no-print-directory meco-base-check
 	rm -rf $(MECO_DIR)
 	mkdir -p $(MECO_DIR)/reports
 	python3 flow/meco/map.py --def $(MECO_BASE_PNR)/final.def --patch $(MECO_PATCH) \
