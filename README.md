@@ -84,10 +84,12 @@ its commit:
     cd ../wdd-1.2 && ln -s /var/cache/wdd-1.2 build   # any empty folder
     make release RUN="release 1.2 rebuild"
 
-Release 1.1's layout is also rebuilt from this checkout alone by `make start`
-(release 1.2's ECO start), and release 1.2's functional ECO by `make
-functional-eco` on it. Release 1.1's RTL with this flow and spare plan is the
-metal-only ECO's rehearsal base (`make meco-base`).
+Release 1.2's own steps (`make start`, `start-check`, `functional-eco`,
+`eco-clocks`) stay in the tree, but at this commit they run this flow, which
+adds spares and routes clocks on M5 to M7, so they no longer give release
+1.1's layout or release 1.2's patch: rebuild those from their commits as
+above. Release 1.1's RTL with this flow and spare plan is the metal-only
+ECO's rehearsal base (`make meco-base`).
 
 Open in release 1.3, each with its reason:
 
@@ -102,8 +104,9 @@ Open in release 1.3, each with its reason:
   reach (up to 44 um, and 75 um for the control-only types near egress
   credit). The cone tool's form of V1's fix would need 250 spares, 128 more
   than lie within reach; fixes are cut by hand against the base's nets.
-- Release 1.2's functional ECO is no longer the release's layout; its make
-  targets stay for the record. The patches of the rehearsals were written
+- Release 1.2's functional ECO is no longer the release's layout, and its
+  make targets at this commit build on this flow, not on release 1.1's
+  layout; release 1.2 is rebuilt from its commit. The patches of the rehearsals were written
   against the base's synthesized netlist and moved onto the routed base by
   signature (`flow/meco/rebase.py`), which a later base must repeat.
 - The power-up negative run on the rehearsal base failed its own condition:
@@ -181,9 +184,9 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan flops, placement and chains |
 | `make layout` | clock trees, routing, ECO, GDS, pictures (the spares among them) and views |
-| `make start` | release 1.1's layout rebuilt from this checkout with the RTL change reversed, in `build/start` |
-| `make start-check` | sign-off's figures of that start against release 1.1's record (`-negative` on changed figures) |
-| `make functional-eco` | release 1.2's patch on the start, placed and routed with all else held, with its GDS, views and wiring comparison, in `build/eco` |
+| `make start` | release 1.2's step: the RTL change reversed in a copy and laid out by this flow, in `build/start` (release 1.1's layout only at release 1.2's commit) |
+| `make start-check` | release 1.2's step: sign-off's figures of that start against release 1.1's record (`-negative` on changed figures), which holds only at release 1.2's commit |
+| `make functional-eco` | release 1.2's step: the functional patch on that start, in `build/eco` (release 1.2's layout only at its commit) |
 | `make eco-clocks` | insertion delay and skew of every domain before and after the patch |
 | `make checks` | the project's own checks of the layout (`LAYOUT_DIR=...` for another), the power-up and spare checks among them (`check-powerup-negative` on release 1.1's RTL as the rehearsal base lays it out, `check-spares-negative` on a spare flop clocked from a leaf) |
 | `make checks-negative` | each project check on a faulty input, which must fail |
