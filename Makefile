@@ -33,12 +33,15 @@ export WDD_GRADE := $(GRADE)
 -include flow/eco.mk
 -include flow/meco.mk
 -include flow/record.mk
+-include flow/vt_swap.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 -include scripts/hold_cells.mk
 -include scripts/powerup.mk
 -include flow/handoff.mk
 -include scripts/model_check.mk
+-include scripts/mtbf.mk
+-include char/char.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/$(CONFIG_NAME).toml
@@ -89,7 +92,7 @@ equiv-place: $(PNR_DIR)/2_place.v
 
 # One step after another. .ci/run takes the same steps side by side, with the
 # cores shared out among them.
-ci: model-test spare-test test-capture-window test-capture-window-negative bench-hs signoff-function place equiv-place \
+ci: model-test mtbf-test spare-test test-capture-window test-capture-window-negative bench-hs signoff-function place equiv-place \
   early check-floorplan
 
 # From a clean checkout: synthesis of the head's RTL and the main flow's

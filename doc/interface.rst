@@ -533,3 +533,110 @@ data in every mask flop, and capture gives each domain two pulses, far too
 few for a mask reload. A functional reset of all three domains with
 ``test_mode`` at 0 must therefore follow every scan test before any traffic
 (design review, row E5).
+
+Synchronizer reliability
+------------------------
+
+Every signal that crosses between ``core_clk``, ``chan_clk`` and
+``reg_clk`` goes through a synchronizer of two or more flops in the
+destination domain, and every reset is released through a reset
+synchronizer. A synchronizer fails when its first flop is still unresolved
+at the next stage's capture, and the rate of such failures falls
+exponentially with the settling time between the stages.
+
+The synchronizers of one instance together must reach a mean time between
+failures of at least 10^9 years, at SS (0.63 V, 100 C), at the grade's
+clock periods and at the data rates in the table below, which are upper
+bounds. The total counts every synchronized bus, every synchronized bit and
+every reset synchronizer, as the sum of their failure rates (1/MTBF). The
+figure comes from the fleet that the part is planned for: 48 instances a
+part, 100,000 parts and 10 years in service make 4.8 x 10^7
+instance-years, so at 10^9 years an instance the fleet expects about 0.05
+failures in its life.
+
+Each reset input may be released at most once per microsecond. A release
+is the only event on which a reset synchronizer can go metastable, and its
+failure rate scales with the release rate, so the system's reset controller
+must not release a reset more often than that. Resets are given at
+power-up, after a scan test and by software recovery, and each of these
+takes far longer than a microsecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Synchronizers
+     - Bits
+     - From, to
+     - Data rate
+   * - Read pointer
+     - ``u_buffer*.u_read_ptr_sync``
+     - 4 x 8, Gray
+     - ``chan_clk``, ``core_clk``
+     - one step per ``chan_clk`` cycle
+   * - Write pointer
+     - ``u_buffer*.u_write_ptr_sync``
+     - 4 x 8, Gray
+     - ``core_clk``, ``chan_clk``
+     - one step per ``core_clk`` cycle
+   * - Channel state (running, cleared)
+     - ``u_buffer*.u_chan_state_sync`` [1:0]
+     - 4 x 2
+     - ``chan_clk``, ``core_clk``
+     - each bit once per ``chan_clk`` cycle
+   * - Channel reset as seen by the core
+     - ``u_buffer*.u_chan_state_sync`` [2], ``u_hash_control.u_chan_rst_sync``
+     - 4 + 1
+     - ``chan_clk``, ``core_clk``
+     - 2 MHz, one assertion and one release per reset
+   * - Core state (running, cleared)
+     - ``u_buffer*.u_core_state_sync`` [1:0]
+     - 4 x 2
+     - ``core_clk``, ``chan_clk``
+     - each bit once per ``core_clk`` cycle
+   * - Core reset as seen by the channel side
+     - ``u_buffer*.u_core_state_sync`` [2]
+     - 4
+     - ``core_clk``, ``chan_clk``
+     - 2 MHz, one assertion and one release per reset
+   * - Mask load request
+     - ``u_egress*.u_request_sync`` [2]
+     - 4
+     - ``core_clk``, ``chan_clk``
+     - once per ``core_clk`` cycle
+   * - Limit and error-clear requests
+     - ``u_egress*.u_request_sync`` [1:0]
+     - 4 x 2
+     - ``reg_clk``, ``chan_clk``
+     - each bit once per ``reg_clk`` cycle
+   * - Mask load acknowledge
+     - ``u_hash_control.u_load_ack_sync``
+     - 4
+     - ``chan_clk``, ``core_clk``
+     - each bit once per ``chan_clk`` cycle
+   * - Limit and error-clear acknowledges, error flags
+     - ``u_csr.u_limit_ack_sync``, ``u_error_ack_sync``, ``u_error_flag_sync``
+     - 3 x 4
+     - ``chan_clk``, ``reg_clk``
+     - each bit once per ``chan_clk`` cycle
+   * - Stall counters
+     - ``u_csr.u_stall_count_sync``
+     - 4 x 32, Gray
+     - ``chan_clk``, ``reg_clk``
+     - one step per ``chan_clk`` cycle
+   * - Scan enable
+     - ``u_core_occ``, ``u_chan_occ``, ``u_reg_occ`` (``u_scan_en_sync``)
+     - 3
+     - ``scan_en``, each functional clock
+     - none in service, since ``scan_en`` is 0 in functional operation
+   * - Reset release
+     - ``u_core_reset_sync``, ``u_chan_reset_sync``, ``u_reg_reset_sync``
+     - 3
+     - reset pin, its domain's clock
+     - one release per microsecond
+
+A Gray bus counts once, at its worst bit, because only one of its bits
+changes per step. A bit that changes at most once per source cycle is a
+flop's output in the source domain. The two reset rows that are seen
+through the state synchronizers count each reset's assertion and release,
+which both reach those synchronizers as data edges.
