@@ -1,0 +1,47 @@
+# Threshold-swap ECO on a grade's taped-out layout (releases 1.4 and 2.1)
+#
+# The start is the main flow's final layout of the head's RTL, which the
+# release build checks against the grade's older record. The swap list names
+# each cell and its new threshold variant. The swapped block gets its own
+# layout and view folders, sign-off configuration and taped-out record, so
+# the grade's older release stays buildable beside it.
+
+ifeq ($(GRADE),standard)
+SWAP_RELEASE := 1.4
+else
+SWAP_RELEASE := 2.1
+endif
+SWAP_TAG := $(subst .,_,$(SWAP_RELEASE))
+SWAP_DIR := build/pnr$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+SWAP_VIEWS := build/views$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+SWAP_LIST := eco/vt_swap-$(SWAP_RELEASE).csv
+SWAP_STAMPS := $(SWAP_DIR)/stamps
+SWAP_START := $(PNR_DIR)
+SWAP_CONFIG_NAME := $(CONFIG_NAME)_$(SWAP_TAG)
+SWAP_RECORD := tapeout$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+
+.PHONY: swap swap-start-check
+
+$(SWAP_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SWAP_STAMPS)/swap.sum: flow/vt_swap.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(SWAP_LIST) $(SWAP_START)/final.odb
+
+$(SWAP_DIR)/final.def: $(SWAP_STAMPS)/swap.sum
+	@mkdir -p $(SWAP_DIR)/logs
+	rm -f $@
+	PNR_DIR=$(SWAP_DIR) VTSWAP_START=$(SWAP_START) VTSWAP_LIST=$(SWAP_LIST) \
+	  $(PNR) flow/vt_swap.tcl < /dev/null > $(SWAP_DIR)/logs/5_swap.log 2>&1 \
+	  && test -s $@ || (tail -30 $(SWAP_DIR)/logs/5_swap.log; exit 1)
+
+# GDS, pictures and views by the main flow's own rules, in the swap's
+# folders; -o keeps make from rebuilding the routed stages there
+swap: $(SWAP_DIR)/final.def
+	$(MAKE) --no-print-directory PNR_DIR=$(SWAP_DIR) VIEWS_DIR=$(SWAP_VIEWS) \
+	  -o $(SWAP_DIR)/5_eco.def -o $(SWAP_DIR)/final.def -o $(SWAP_DIR)/final.odb gds views
+
+# The start against the release that the swap changes
+swap-start-check:
+	$(MAKE) --no-print-directory tapeout-check TAPEOUT_LAYOUT=$(SWAP_START) TAPEOUT_RECORD=tapeout$(GRADE_SUFFIX)
