@@ -20,6 +20,32 @@ else
 $(error GRADE is standard or hs, not '$(GRADE)')
 endif
 GRADE_CORE_NS := $(word 1,$(GRADE_PERIODS_NS))
+
+# The threshold-swap ECO on the grade's taped-out layout makes release 1.4
+# of the standard grade and 2.1 of HS, in folders, a sign-off configuration
+# and a taped-out record of its own. ECO=swap builds, checks and releases
+# that block in place of the main flow's.
+SWAP_RELEASE := $(if $(filter standard,$(GRADE)),1.4,2.1)
+SWAP_DIR := build/pnr$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+SWAP_VIEWS := build/views$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+SWAP_LIST := eco/vt_swap-$(SWAP_RELEASE).csv
+SWAP_CONFIG_NAME := $(CONFIG_NAME)_$(subst .,_,$(SWAP_RELEASE))
+SWAP_RECORD := tapeout$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+ECO ?=
+LAYOUT_TARGETS := layout
+SIGNOFF_VARS :=
+ifeq ($(ECO),swap)
+CONFIG_NAME := $(SWAP_CONFIG_NAME)
+LAYOUT_DIR := $(SWAP_DIR)
+LAYOUT_VIEWS := $(SWAP_VIEWS)
+TAPEOUT_LAYOUT := $(SWAP_DIR)
+TAPEOUT_RECORD := $(SWAP_RECORD)
+HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+LAYOUT_TARGETS := layout swap-start-check swap
+SIGNOFF_VARS := -D layout=$(SWAP_DIR)
+else ifneq ($(ECO),)
+$(error ECO is empty or swap, not '$(ECO)')
+endif
 export WDD_GRADE := $(GRADE)
 
 -include tools/tools.mk
@@ -110,13 +136,15 @@ signoff:
 	@mkdir -p build
 	rm -f $(STEPS)
 	$(step) synthesis $(MAKE) --no-print-directory synth
-	$(step) layout $(MAKE) --no-print-directory -j 3 layout
+	$(step) layout $(MAKE) --no-print-directory -j 3 $(LAYOUT_TARGETS)
 	status=0; \
 	( for target in $(BESIDE); do \
 	    $(step) $$target $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1 || failed=1; \
 	  done; exit $${failed:-0} ) & beside=$$!; \
-	$(step) signoff $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG_NAME) || status=1; \
+	$(step) signoff $(SIGNOFF) run $(CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG_NAME) || status=1; \
 	wait $$beside || status=1; \
+	$(step) mtbf $(MAKE) --no-print-directory mtbf-timing mtbf-check MTBF_SIGNOFF_DIR=build/signoff/$(CONFIG_NAME) > build/mtbf.log 2>&1 || status=1; \
+	echo "== mtbf"; tail -n 25 build/mtbf.log; \
 	for target in $(BESIDE); do echo "== $$target"; tail -n 25 build/$$target.log; done; \
 	echo "== steps"; cat $(STEPS); \
 	exit $$status

@@ -6,19 +6,9 @@
 # layout and view folders, sign-off configuration and taped-out record, so
 # the grade's older release stays buildable beside it.
 
-ifeq ($(GRADE),standard)
-SWAP_RELEASE := 1.4
-else
-SWAP_RELEASE := 2.1
-endif
-SWAP_TAG := $(subst .,_,$(SWAP_RELEASE))
-SWAP_DIR := build/pnr$(GRADE_SUFFIX)-$(SWAP_RELEASE)
-SWAP_VIEWS := build/views$(GRADE_SUFFIX)-$(SWAP_RELEASE)
-SWAP_LIST := eco/vt_swap-$(SWAP_RELEASE).csv
+# The swap's names and folders are set in the Makefile, beside the grade's.
 SWAP_STAMPS := $(SWAP_DIR)/stamps
 SWAP_START := $(PNR_DIR)
-SWAP_CONFIG_NAME := $(CONFIG_NAME)_$(SWAP_TAG)
-SWAP_RECORD := tapeout$(GRADE_SUFFIX)-$(SWAP_RELEASE)
 
 .PHONY: swap swap-start-check
 
