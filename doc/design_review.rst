@@ -767,3 +767,65 @@ estimated at the trial (2.8%) and measured at sign-off. Release 1.3's
 outline holds, since the HS netlist grew by 0.7%. The plan gives the
 synchronizers' settling time and MTBF at both grades. The HS spare
 clusters add SLVT copies of ``INV``, ``BUF``, ``NAND2`` and ``NOR2``.
+
+Synchronizer reliability (releases 2.1 and 1.4)
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - T1
+     - A sweep of the data edge that ends a few tau above the nominal delay
+       measures only the master latch, while about half of the settling at
+       HS happens in the slave.
+     - major
+     - The deck runs the grade's clock with its falling edge. The master is
+       swept against the rising edge and the slave is started at its
+       balance point with the clock held low, each fitted beyond its first
+       few tau. The MTBF check takes the larger of the two throughout.
+     - ``make char`` (table ``char/tau_table.csv``); ``make mtbf-check``
+     - Open. ``DFFHQNx1`` RVT at SS: master 21.9 ps, slave 19 to 20 ps; slave
+       LVT 11.4 ps, SLVT 9.5 ps. The full table (every cell, master and
+       slave, SS and TT, with the calibration error) was not finished in
+       this session.
+   * - T2
+     - A third stage at tau 25 ps still leaves the die 50 times short, and
+       the check credited only the first stage pair.
+     - major
+     - The stage count per crossing is chosen from the measured tau before
+       any change; the check sums every stage-to-stage interval with the
+       cell of each stage.
+     - ``make mtbf-test`` (in CI), ``make mtbf-check-negative``
+     - Pass. A three-stage synchronizer is credited with both intervals in
+       the unit tests, and the check fails on the die's report with one
+       interval cut out and on a missing report. At the measured tau the
+       first-stage swap meets the requirement, so every crossing keeps two
+       stages.
+   * - T3
+     - The reset synchronizers were judged on a data edge, not on the
+       release of their reset, at a release rate given without a reason.
+     - major
+     - The reset flop is swept on the release of ``SETN`` against the
+       clock (event recovery). The specification allows one release per
+       microsecond and says why; the other domain's reset seen through the
+       state synchronizers is its own crossing (2 MHz).
+     - ``make char``; crossing table; ``make directed-reset``
+     - Partly open. The RVT recovery sweep ran; its fit is in the table
+       once that is complete. No reset synchronizer got a third stage, so
+       the reset section and the reset runs are unchanged.
+   * - T4
+     - A drive swap is not in place, and an SLVT second stage takes shift
+       hold margin for nothing.
+     - major
+     - Threshold swap of the first stage only; drive variants are no
+       candidate; no second stage is swapped.
+     - ``flow/vt_swap.tcl`` (refuses another footprint or pin shape);
+       sign-off of the swapped dies with FF shift hold
+     - The swap lists name first stages only (107 a die). See run 049 for
+       the FF hold of the swapped dies.

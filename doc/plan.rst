@@ -1516,3 +1516,85 @@ into the same place in the part.
 Faster data cells shorten short paths, so the HS layout needs more hold
 delay cells than release 1.3. The count by class is given with the layout
 (run 047).
+
+Synchronizer reliability: releases 2.1 and 1.4
+----------------------------------------------
+
+The synchronizer estimate of release 2.0 (section Speed grade HS) rested on
+an assumed tau of 15 ps. The interface specification now sets a requirement
+of 10^9 years for all synchronizers of one instance at SS, and this section
+gives how the kit's flops were measured, what the released dies reach, and
+what was changed.
+
+Measurement
+~~~~~~~~~~~
+
+The flops are simulated in the circuit simulator from the kit's extracted
+cell netlists and its SS and TT model cards, with the grade's clock (0.8 ns,
+falling edge included) and 2.0 fF on QN, which is the next stage's D pin and
+the worst first-stage wire on either die. ``char/characterize.py`` writes the
+table and runs by ``make char`` outside CI. The master latch is measured by
+sweeping the data edge against the rising clock edge, the slave by starting
+it at its balance point (found by bisection of its start voltage) with the
+clock held low, and the reset synchronizer's flop by sweeping the release of
+``SETN`` against the clock. Fits use only points beyond the first few tau.
+
+The swap lists below had to be chosen before the table was complete, from
+these figures for ``DFFHQNx1`` at SS:
+
+==========  ============  ===========  ===============================
+Threshold   Master (ps)   Slave (ps)   Source
+==========  ============  ===========  ===============================
+RVT         21.9          19.0-20.0    data-edge sweep; balance runs
+LVT         not measured  11.4         balance run
+SLVT        not measured  9.5          balance run
+==========  ============  ===========  ===============================
+
+The master's T0 from the RVT sweep is 1.7 ps (the offset window at which the
+clock-to-output grows past its nominal value, both sides). The choice used
+21.9 ps for master and slave of every released cell and 1.7 ps for T0
+(``eco/provisional_tau_rvt.csv``). The MTBF check itself reads the
+generated table, ``char/tau_table.csv``.
+
+The released dies
+~~~~~~~~~~~~~~~~~
+
+Settling is the setup slack with the uncertainty put back, for every
+stage-to-stage path, in an OpenROAD session on sign-off's own SS parasitics
+and the committed constraints (``make mtbf-timing``). The worst settling of
+a crossing into ``core_clk`` is 619.5 ps at HS (``u_buffer1`` read pointer,
+30 ps of it lost to the first stage's wire) and 834.6 ps in the standard
+grade. With the RVT figures the instance total is 0.009 years at HS and 149
+years in the standard grade, so both dies miss by far. Every crossing into
+``core_clk`` or ``chan_clk`` misses on its own. The crossings into
+``reg_clk`` reach 4 x 10^14 years or more at HS, and ``scan_en`` has no
+events in service.
+
+Fix
+~~~
+
+The plan's ladder was taken in order:
+
+1. Placement and clocks. The worst stage pair loses about 40 ps (5% of the
+   HS period) to wire and clock branches, which is 2 tau at RVT and closes
+   a gap of about 30 tau by far less than needed. Moving cells on a frozen
+   die also means routing again, so this step was not taken.
+2. A threshold swap of the first stage in place. On a trial die with every
+   first stage in SLVT, settling grew by 34 to 43 ps (faster clock-to-QN),
+   and the slave's tau falls to 9.5 ps. ``scripts/swap_select.py`` picks
+   every synchronizer whose own MTBF with the released cells is under
+   10^12 years: 24 synchronizers and 107 first stages on each die, the
+   ``reg_clk`` ones and the ``scan_en`` ones kept. Second stages are not
+   swapped, since none of them resolves in a two-stage synchronizer.
+3. More stages. Not needed once the swap is in. A level parameter for the
+   stage counts (``SYNC_PLAN``, default the released RTL) was built and
+   tested on its own branch (``stages``): 64 flops for a third stage on the
+   pointers, every bench, directed run and model passing, but it is not
+   merged, since the dies meet the requirement without it.
+
+LVT was not taken although it is cheaper in leakage and hold, because its
+master latch was not measured before the swap was chosen. On the trials,
+SLVT first stages took the worst FF hold of the HS die to +2.6 ps (the
+``chan_clk`` reset synchronizer's stage pair) and failed the standard die by
+0.8 ps on the ``reg_clk`` reset synchronizer, which the swap list therefore
+leaves alone.
