@@ -17,7 +17,9 @@ $(SWAP_STAMPS)/%.sum: FORCE
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SWAP_STAMPS)/swap.sum: flow/vt_swap.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(SWAP_LIST) $(SWAP_START)/final.odb
+# The scan chains are the start's, since no flop is added, moved or restitched
+$(SWAP_STAMPS)/swap.sum: flow/vt_swap.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(SWAP_LIST) $(SWAP_START)/final.odb \
+  $(SWAP_START)/reports/scan_chains.rpt
 
 $(SWAP_DIR)/final.def: $(SWAP_STAMPS)/swap.sum
 	@mkdir -p $(SWAP_DIR)/logs
@@ -25,6 +27,7 @@ $(SWAP_DIR)/final.def: $(SWAP_STAMPS)/swap.sum
 	PNR_DIR=$(SWAP_DIR) VTSWAP_START=$(SWAP_START) VTSWAP_LIST=$(SWAP_LIST) \
 	  $(PNR) flow/vt_swap.tcl < /dev/null > $(SWAP_DIR)/logs/5_swap.log 2>&1 \
 	  && test -s $@ || (tail -30 $(SWAP_DIR)/logs/5_swap.log; exit 1)
+	cp $(SWAP_START)/reports/scan_chains.rpt $(SWAP_DIR)/reports/scan_chains.rpt
 
 # GDS, pictures and views by the main flow's own rules, in the swap's
 # folders; -o keeps make from rebuilding the routed stages there
