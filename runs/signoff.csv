@@ -25,6 +25,32 @@ wdd,setup_slack_ns,0.046534
 wdd,synth_cells,51805
 wdd,timed_endpoints,107724
 wdd,wire_length_um,555024
+wdd_1_4,bench_cycles,6212
+wdd_1_4,bench_drain_milli,1000
+wdd_1_4,bench_full_end_ns,5027
+wdd_1_4,bench_full_start_ns,4526
+wdd_1_4,bench_idle_end_ns,6212
+wdd_1_4,bench_idle_start_ns,5912
+wdd_1_4,bench_ingress_milli,1000
+wdd_1_4,bench_isolation_empty_milli,1000
+wdd_1_4,bench_isolation_full_milli,1000
+wdd_1_4,bench_isolation_milli,1000
+wdd_1_4,bench_random_drain_milli,847
+wdd_1_4,bench_random_ingress_milli,690
+wdd_1_4,bench_random_isolation_milli,640
+wdd_1_4,cell_area_um2,9579.32
+wdd_1_4,core_area_um2,26183.3
+wdd_1_4,die_area_um2,27629.7
+wdd_1_4,excepted_endpoints,62050
+wdd_1_4,exceptions,26
+wdd_1_4,hold_slack_ns,0.004203
+wdd_1_4,max_delays_ns,21.25
+wdd_1_4,period_ns,1
+wdd_1_4,power_mw,188.719
+wdd_1_4,setup_slack_ns,0.046973
+wdd_1_4,synth_cells,51805
+wdd_1_4,timed_endpoints,107724
+wdd_1_4,wire_length_um,555024
 wdd_hs,bench_cycles,6662
 wdd_hs,bench_drain_milli,1000
 wdd_hs,bench_full_end_ns,4379
@@ -51,3 +77,29 @@ wdd_hs,setup_slack_ns,0.025931
 wdd_hs,synth_cells,52236
 wdd_hs,timed_endpoints,107724
 wdd_hs,wire_length_um,566063
+wdd_hs_2_1,bench_cycles,6662
+wdd_hs_2_1,bench_drain_milli,1000
+wdd_hs_2_1,bench_full_end_ns,4379
+wdd_hs_2_1,bench_full_start_ns,3978
+wdd_hs_2_1,bench_idle_end_ns,5330
+wdd_hs_2_1,bench_idle_start_ns,5090
+wdd_hs_2_1,bench_ingress_milli,1000
+wdd_hs_2_1,bench_isolation_empty_milli,1000
+wdd_hs_2_1,bench_isolation_full_milli,1000
+wdd_hs_2_1,bench_isolation_milli,1000
+wdd_hs_2_1,bench_random_drain_milli,847
+wdd_hs_2_1,bench_random_ingress_milli,690
+wdd_hs_2_1,bench_random_isolation_milli,640
+wdd_hs_2_1,cell_area_um2,9707.76
+wdd_hs_2_1,core_area_um2,26183.3
+wdd_hs_2_1,die_area_um2,27629.7
+wdd_hs_2_1,excepted_endpoints,62050
+wdd_hs_2_1,exceptions,26
+wdd_hs_2_1,hold_slack_ns,0.0026
+wdd_hs_2_1,max_delays_ns,18.6
+wdd_hs_2_1,period_ns,0.8
+wdd_hs_2_1,power_mw,236.263
+wdd_hs_2_1,setup_slack_ns,0.026831
+wdd_hs_2_1,synth_cells,52236
+wdd_hs_2_1,timed_endpoints,107724
+wdd_hs_2_1,wire_length_um,566063
