@@ -564,6 +564,24 @@ counterexample 4). The sequence is:
 Each limit must cover the credit loop, which is six channel clocks inside
 the block plus the controller's return time (plan, section Credits).
 
+
+Synchronizer reliability
+------------------------
+
+The top level must release each reset at most once per microsecond
+(interface specification, section Synchronizer reliability), because the
+reset synchronizers' failure rate follows the release rate.
+
+Releases 2.0 and 1.3 miss the specification's 10^9 years an instance at SS
+(0.009 and 149 years with the measured RVT figures). Releases 2.1 and 1.4
+swap the first stage of every synchronizer into ``core_clk`` and
+``chan_clk`` to SLVT on the same layouts, with no change to ports, pins,
+outline, latency or function, and reach about 10^14 years (HS) and 10^22
+years (standard) by estimate (run 049). The top takes the new GDS, netlist
+and timing views of the swapped die and reruns its own timing; nothing else
+changes for it. The hand-off sets of releases 2.1 and 1.4 were not written
+in this session (``make handoff ECO=swap``, with ``GRADE=hs`` for 2.1).
+
 Test
 ----
 

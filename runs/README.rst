@@ -222,6 +222,14 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 9,708
+   * - 049 threshold swap, record runs of ``wdd_hs_2_1`` and ``wdd_1_4``
+     - whole sign-off with ``--record`` of each swapped die
+     - +26.8 (HS), +47.0
+     - 0
+     - +2.6 (HS), +4.2
+     - -
+     - 0 (router and deck)
+     - 9,708 (HS), 9,579
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run CONFIG --record`` and holds the

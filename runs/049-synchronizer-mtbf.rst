@@ -1,0 +1,122 @@
+049 Synchronizer MTBF and the threshold swaps of releases 2.1 and 1.4
+======================================================================
+
+The interface specification now requires 10^9 years for all synchronizers
+of one instance at SS. This record gives the first measurements of tau, the
+MTBF of the two released dies, the choice of the swap, and the record runs
+of sign-off on the swapped dies. Figures from commits d5c6e29 to the head on
+one machine.
+
+Measurement
+-----------
+
+``DFFHQNx1_ASAP7_75t_R`` at SS (0.63 V, 100 C), 2.0 fF on QN, 0.8 ns clock:
+the data-edge sweep of the characterization script gives 50.5 ps more
+clock-to-QN per decade of offset on both sides, so a master tau of 21.9 ps,
+and a window T0 of 1.7 ps. Balance-point runs of the slave latch (start
+voltage bisected with the clock held low, then offsets of 10^-4 to 10^-7.5 V)
+give 19.0 to 20.0 ps for RVT, 11.4 ps for LVT and 9.5 ps for SLVT. The first
+calibration of the deck read 88.4 and 86.1 ps of clock-to-QN where the SS
+Liberty gives 82.8 and 82.0 ps (+6.8% and +5.0%, against the 5% bound); the
+installed compact model is BSIM-CMG 111 and the cards are for 107. TT decks
+run at 27 C, because no operating point was found at 24 to 26 C. The full
+table (``char/tau_table.csv``, every cell and corner, master and slave) was
+not finished in this session.
+
+The released dies
+-----------------
+
+``make mtbf-timing`` on sign-off's parasitics of each released die
+(``--only slack`` runs), and ``make mtbf-check`` with the provisional RVT
+figures (``eco/provisional_tau_rvt.csv``, 21.9 ps for both latches, T0 1.7
+ps; TT judged with the same figures):
+
+=========================  ==========  ===========  ===========  ===========
+Crossing                   Settling    MTBF HS (y)  Settling     MTBF std (y)
+                           HS (ps)                  std (ps)
+=========================  ==========  ===========  ===========  ===========
+read pointer               619.5       0.02         850.9        606
+channel state              664.0       0.032        858.0        367
+load acknowledge           648.3       0.038        834.6        432
+reset release              658.0       167          884.3        6.4e6
+write pointer              811.0       132          1099.8       5.2e7
+stall count                1448.0      4.6e14       1837.7       4.3e22
+instance total (SS)                    0.0093                    149
+=========================  ==========  ===========  ===========  ===========
+
+The HS read pointer's worst bit (``u_buffer1``) loses about 30 ps to the
+first stage's wire and 9 ps to clock branches, 5% of the period. That step
+of the plan (placement and one clock leaf) would gain 2 tau against a gap of
+about 30, and was not taken.
+
+Trials and choice
+-----------------
+
+Every first stage was swapped to LVT and to SLVT on scratch copies of both
+dies, and sign-off's slack group was run on each:
+
+=========  =============  =============
+Trial      HS             standard
+=========  =============  =============
+all LVT    +25.8 / +6.8   +46.5 / +3.6
+all SLVT   +26.8 / +2.6   +47.0 / -0.8
+=========  =============  =============
+
+Setup at SS / hold at FF in ps. The standard die's SLVT trial failed hold by
+0.8 ps on the ``reg_clk`` reset synchronizer's stage pair. The SLVT trial
+gained 34 to 43 ps of settling. ``scripts/swap_select.py`` then took every
+synchronizer whose own MTBF with the released cells is under 10^12 years,
+with the SLVT cell of the trial: 24 synchronizers and 107 first stages on
+each die (``eco/vt_swap-2.1.csv``, ``eco/vt_swap-1.4.csv``). Every
+synchronizer into ``reg_clk``, the ``reg_clk`` reset synchronizer and the
+three ``scan_en`` synchronizers keep their cells. LVT was not chosen,
+although it is cheaper in leakage and hold, because its master latch was not
+measured before the swap had to be chosen.
+
+Record runs
+-----------
+
+``make swap ECO=swap`` (and ``GRADE=hs``) swaps the cells on the grade's
+taped-out layout in 2.5 minutes, with every wire kept. Sign-off with
+``--record``, ``-D layout=`` the swap's folder:
+
+============================  ========================  ========================
+Figure                        2.1 (HS)                  1.4 (standard)
+============================  ========================  ========================
+verdict                       SIGNOFF PASS, 29          SIGNOFF PASS, 29
+frozen                        25 of 25                  25 of 25
+setup SS / TT / FF (ps)       +26.8 / +133.7 / +186.8   +47.0 / +181.2 / +247.0
+hold SS / TT / FF (ps)        +13.3 / +8.1 / +2.6       +15.5 / +9.7 / +4.2
+shift hold FF (ps)            +2.6                      +4.2
+power (mW)                    236.26                    188.72
+cell area (um2)               9,707.8                   9,579.3
+============================  ========================  ========================
+
+The HS die's worst hold is the ``chan_clk`` reset synchronizer's stage pair
+(+2.6 ps at FF in every mode); release 2.0 had +9.4 ps. Project checks on
+the swapped dies (``make checks ECO=swap``):
+
+==================  =======================  =======================
+Check               2.1 (HS)                 1.4 (standard)
+==================  =======================  =======================
+insertion           291.0 ps                 275.9 ps
+skew                50.5 ps                  58.1 ps
+SLVT share          3.4% (2,252 of 66,004)   2.8% (1,838 of 64,598)
+idle power          11.1%                    12.2%
+reset X-check       pass                     pass
+scan shift          8 of 8                   8 of 8
+capture             3 of 3                   3 of 3
+power-up            0 bad of 7,168           0 bad of 7,168
+spares              0 faults, 1,549          0 faults, 1,345
+==================  =======================  =======================
+
+MTBF after the swap, on the record runs' own parasitics, is estimated with
+9.5 ps (the measured SLVT slave) for both latches of the SLVT cells and the
+RVT figures for the rest: HS 1.3 x 10^14 years (limited by the ``reg_clk``
+crossings, 4 x 10^14 each), standard 1.7 x 10^22 years. The SLVT master is
+not measured, so the MTBF check of both releases stays open until the table
+is complete.
+
+Not run: the release builds of 2.1 and 1.4 from a clean clone, the
+equivalence and bench reruns beyond sign-off's own, the hand-off sets of the
+swapped dies and their SDC and model checks.

@@ -22,6 +22,41 @@ GRADE=hs` builds the HS grade in folders of its own (`build/synth-hs`,
 `build/pnr-hs` and so on); without `GRADE` every target builds the standard
 grade as before.
 
+## Releases 2.1 (HS) and 1.4 (standard): synchronizer reliability
+
+The interface specification now requires the synchronizers of one instance
+to reach 10^9 years at SS (section Synchronizer reliability). Measured from
+the kit's extracted cell netlists in the circuit simulator, the released
+RVT flops resolve slowly at SS (master tau 21.9 ps, slave 19 to 20 ps), and
+releases 2.0 and 1.3 reach only 0.009 and 149 years an instance. Each die
+therefore gets a threshold swap of the first stage of the 24 synchronizers
+into `core_clk` and `chan_clk` (107 flops, SLVT, same footprint and pins,
+every wire kept) as an ECO on its taped-out layout: `make swap ECO=swap`
+(with `GRADE=hs` for 2.1). No RTL changed.
+
+| Figure | 2.0 (run 047) | 2.1, HS (run 049) | 1.3 (run 040) | 1.4 (run 049) |
+|---|---|---|---|---|
+| Sign-off | PASS, 28 | PASS, 29, `wdd_hs_2_1` | PASS | PASS, 29, `wdd_1_4` |
+| Setup SS / hold FF | +25.9 / +9.4 ps | +26.8 / +2.6 ps | +46.5 / +5.6 ps | +47.0 / +4.2 ps |
+| Power | 236.2 mW | 236.26 mW | 188.7 mW | 188.72 mW |
+| SLVT share | 3.2% | 3.4% | 2.7% | 2.8% |
+| Idle ratio | 11.1% | 11.1% | 12.2% | 12.2% |
+| Worst settling into `core_clk` | 619.5 ps | 659.0 ps | 834.6 ps | 873.6 ps |
+| Instance MTBF at SS | 0.009 y | 1.3e14 y (estimate) | 149 y | 1.7e22 y (estimate) |
+
+The MTBF before is with the measured RVT figures; after, with the measured
+SLVT slave tau (9.5 ps) standing for both latches, since the SLVT master was
+not measured in time. Both swapped dies passed sign-off with `--record` and
+every project check at the grade; their taped-out records are
+`tapeout-hs-2.1/` and `tapeout-1.4/`, beside `tapeout-hs/` and `tapeout/`,
+which the default builds still equal. **Releases 2.1 and 1.4 are not
+declared**: their release builds from a clean clone were not run, the tau
+table is incomplete, and the MTBF check (`make mtbf-check`, run after
+sign-off by `make signoff` and `make release`) therefore has no final table
+to read. Details in `runs/049-synchronizer-mtbf.rst`, the plan (section
+Synchronizer reliability: releases 2.1 and 1.4) and the design review (rows
+T1 to T4).
+
 ## Release 2.0, speed grade HS
 
 ![Release 2.0 (HS) layout, run 047](doc/images/wdd_hs_layout.png)
