@@ -1,0 +1,28 @@
+# Metastability characterization of the synchronizer flops (outside CI)
+
+CHAR_DIR ?= build/char
+CHAR_JOBS ?= 6
+CHAR_OPTIONS ?=
+
+.PHONY: char char-negative char-test
+
+# About half an hour at six simulator processes. A calibration outside 5%
+# stops the run unless CHAR_OPTIONS=--accept-calibration records it.
+char:
+	mkdir -p $(CHAR_DIR)
+	set -o pipefail; python3 char/characterize.py --jobs $(CHAR_JOBS) --build $(CHAR_DIR) $(CHAR_OPTIONS) \
+	  | tee $(CHAR_DIR)/run.log
+
+# The master fit on offsets of 10 to 100 ps from balance, which must be refused
+char-negative:
+	mkdir -p $(CHAR_DIR)/negative
+	! python3 char/characterize.py --cells DFFHQNx1_ASAP7_75t_R --corners SS --events master --far \
+	  --accept-calibration --jobs $(CHAR_JOBS) --build $(CHAR_DIR)/negative \
+	  --table $(CHAR_DIR)/negative/table.csv > $(CHAR_DIR)/negative/report.txt 2>&1
+	grep -q "^FAIL fit DFFHQNx1_ASAP7_75t_R SS master: .*never enters the metastable window" \
+	  $(CHAR_DIR)/negative/report.txt
+	@grep "^FAIL fit" $(CHAR_DIR)/negative/report.txt
+	@echo "the fit refused a sweep that stays far from balance"
+
+char-test:
+	python3 -m unittest discover -s tests/char
