@@ -390,6 +390,9 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make bench-hs` | the locked bench's twelve runs at 0.8 ns |
 | `make test-capture-window` | the project's controller bench at both grades with one capture at the stated minimum window (`-negative` with the window one `reg_clk` period shorter and on a controller that waits seven cycles) |
 | `make release GRADE=hs RUN=NAME` | release 2.0's build: sign-off of `wdd_hs` with the release bars, the comparison with `tapeout-hs/`, the project's checks, and the HS hand-off set with its SDC and model checks |
+| `make swap ECO=swap [GRADE=hs]` | the first-stage threshold swap of release 1.4 (2.1 with `GRADE=hs`) on the grade's taped-out layout, into `build/pnr-1.4` (`build/pnr-hs-2.1`) |
+| `make mtbf-timing mtbf-check [GRADE=hs] [ECO=swap] MTBF_SIGNOFF_DIR=DIR` | settling of every synchronizer stage pair on a sign-off run's parasitics, and the instance MTBF against the specification |
+| `make char` | the synchronizer flops' tau and T0 in the circuit simulator (outside CI) |
 | `bash .ci/run` | the CI test: the steps of `make ci`, side by side |
 
 The tools that each step uses, with their versions, are listed in
