@@ -408,6 +408,7 @@ class Setup:
 SUPPLY_RAMP = 20e-12
 FIRST_EDGE = 100e-12
 STRETCH = 400e-12
+SETTLE_FROM = 100e-12
 JITTER = 0.037e-12
 ATTEMPTS = 3
 OPTIONS = ".options method=gear vntol=1e-9 chgtol=1e-17"
@@ -429,20 +430,32 @@ def deck_text(title, cell, corner, netlist, sources, connections, load, tstop, m
     lines += [f"X1 {nets} mh ms sh ss clkn clkb {cell}_char",
               f"CL qn 0 {load!r}",
               f".tran 2p {tstop + 1e-12!r} uic",
-              ".control",
-              "run"]
-    lines += measures
+              ".control"]
+    lines += measures if "run" in measures else ["run"] + measures
     lines += [".endc", ".end", ""]
     return "\n".join(lines)
 
 
-def crossing_measures(plus, minus, threshold, end):
-    return [f"let diff = v({plus})-v({minus})",
-            f"meas tran tpos when diff={threshold!r} cross=last",
-            f"meas tran tneg when diff={-threshold!r} cross=last",
-            f"meas tran tq when v(qn)={threshold!r} cross=last",
-            f"meas tran qend find v(qn) at={end!r}",
-            f"meas tran end find diff at={end!r}"]
+def crossing_measures(plus, minus, vdd, settled_after):
+    """Latch and QN crossings, and the last values of both.
+
+    The run stops once the latch is within 5% of its rails and QN has followed,
+    after settled_after. The simulator crawls on some cells' floating stack
+    nodes once the latch has resolved, and nothing after that point is used.
+    """
+    half, rail, low = vdd / 2, 0.95 * vdd, 0.05 * vdd
+    settled = (f"(time > {settled_after!r}) * ((v({plus})-v({minus}) > {rail!r}) * (v(qn) < {low!r})"
+               f" + (v({plus})-v({minus}) < {-rail!r}) * (v(qn) > {rail!r}))")
+    return [f"Bsettled settled 0 V={settled}"], [
+        "stop when v(settled) > 0.5",
+        "run",
+        f"let diff = v({plus})-v({minus})",
+        f"meas tran tpos when diff={half!r} cross=last",
+        f"meas tran tneg when diff={-half!r} cross=last",
+        f"meas tran tq when v(qn)={half!r} cross=last",
+        "let qend = v(qn)[length(diff)-1]",
+        "let end = diff[length(diff)-1]",
+        "print qend end"]
 
 
 def outcome_of(values, threshold):
@@ -462,6 +475,30 @@ class Point:
         self.side, self.resolved = (0, None) if status else outcome_of(values, threshold)
         self.q_time = values.get("tq")
         self.values = values
+
+
+def narrow(run, low, high, low_side, width):
+    """Bracket search with three decks a round, run side by side.
+
+    run(x) returns the point and the x it was run at. The search returns the
+    balance, the width of the bracket left, and stops early on a deck that had
+    not resolved by its end.
+    """
+    while high - low > width:
+        trials = [low + (high - low) * k / 4 for k in (1, 2, 3)]
+        with ThreadPoolExecutor(len(trials)) as pool:
+            results = list(pool.map(run, trials))
+        for point, x in results:
+            if point.side == 0:
+                return x, high - low
+        bracket = [low, high]
+        for point, x in results:
+            if point.side != low_side:
+                bracket[1] = x
+                break
+            bracket[0] = x
+        low, high = bracket
+    return (low + high) / 2, high - low
 
 
 # Edge sweep (master and recovery)
@@ -540,7 +577,8 @@ class EdgeSweep:
         else:
             sources = [clock] + self.moving_source("D", "d", offset, shift, fine)
             connections = {"SE": "vss", "SI": "vss", "RESETN": "vdd", "SETN": "vdd"}
-        measures = crossing_measures("ms", "mh", self.threshold, end)
+        monitor, measures = crossing_measures("ms", "mh", self.vdd, self.clock_mid + SETTLE_FROM)
+        sources += monitor
         title = (f"{self.cell} {self.corner} {self.event} {self.direction}, edge at "
                  f"{(offset + shift) * 1e12:+.6f} ps from the clock ({offset!r} + {shift!r} s)"
                  + (", clock held high to locate the balance" if locate else ""))
@@ -576,23 +614,25 @@ class EdgeSweep:
             raise CharError(f"{self.cell} {self.corner} {self.event} {self.direction}: the edge at "
                             f"-150 and +150 ps does not change the outcome")
         self.capture = early.side
-        while high - low > 0.2e-12:
-            point, middle, _ = self.decide((low + high) / 2, 0, "coarse", False, (high - low) / 50)
-            if point.side == 0:
-                return middle, 0.0, high - low
-            low, high = (middle, high) if point.side == self.capture else (low, middle)
-        reference = (low + high) / 2 + self.attempt * JITTER
+
+        def coarse(x):
+            point, offset, _ = self.decide(x, 0, "coarse", False, (high - low) * 1e-3)
+            return point, offset
+
+        reference, _ = narrow(coarse, low, high, self.capture, 0.2e-12)
+        reference += self.attempt * JITTER
         low, high = -0.5e-12, 0.5e-12
         for end, expected in ((low, self.capture), (high, -self.capture)):
             point, _, _ = self.decide(reference, end, "fine_end", True, -end / 50)
             if point.side != expected:
                 raise CharError(f"{self.cell} {self.corner} {self.event}: fine bracket lost at {end!r}")
-        while high - low > 1e-20:
-            point, _, middle = self.decide(reference, (low + high) / 2, "fine", True, (high - low) / 50)
-            if point.side == 0:
-                return reference, middle, high - low
-            low, high = (middle, high) if point.side == self.capture else (low, middle)
-        return reference, (low + high) / 2, high - low
+
+        def fine(x):
+            point, _, shift = self.decide(reference, x, "fine", True, 1e-22)
+            return point, shift
+
+        shift, width = narrow(fine, low, high, self.capture, 1e-20)
+        return reference, shift, width
 
     def sweep(self, exponents):
         reference, shift, self.bracket = self.balance()
@@ -663,7 +703,8 @@ class SlaveSweep:
                    "S1 force sh hold 0 release",
                    ".model release sw vt=0.5 vh=0 ron=10 roff=1e14"]
         connections = {"SE": "vss", "SI": "vss", "RESETN": "vdd", "SETN": "vdd"}
-        measures = crossing_measures("sh", "ss", self.threshold, self.end)
+        monitor, measures = crossing_measures("sh", "ss", self.vdd, self.RELEASE + 20e-12)
+        sources += monitor
         title = f"{self.cell} {self.corner} slave, start {start!r} V"
         values, status = self.runner.run(path, deck_text(title, self.cell, self.corner, self.netlist, sources,
                                                          connections, self.setup.load, self.end, measures))
@@ -682,12 +723,7 @@ class SlaveSweep:
         top, high = self.decide(high, "high", -0.01 * self.vdd)
         if bottom.side != -1 or top.side != 1:
             raise CharError(f"{self.cell} {self.corner} slave: starts at 15% and 85% of VDD do not resolve apart")
-        while high - low > 1e-12:
-            point, middle = self.decide((low + high) / 2, "bisect", (high - low) / 50)
-            if point.side == 0:
-                return middle, high - low
-            low, high = (middle, high) if point.side == -1 else (low, middle)
-        return (low + high) / 2, high - low
+        return narrow(lambda x: self.decide(x, "bisect", 1e-14), low, high, -1, 1e-12)
 
     def sweep(self, exponents):
         centre, self.bracket = self.balance()
@@ -719,7 +755,9 @@ def usable(samples):
     excess. The series ends at a sample that resolved to the wrong side, had
     not resolved by the end of the deck, or resolved no later than the one
     before it, because below that offset the sweep is at the simulator's
-    numerical floor or past the clock's falling edge.
+    numerical floor or past the clock's falling edge. A single such sample
+    whose next one is back on the trend is dropped instead, since the
+    simulator makes isolated jumps of that size.
     """
     kept = []
     last = None
@@ -741,6 +779,12 @@ def usable(samples):
             continue
         elif last is not None and sample.time <= last:
             reason = "no later than the offset before it"
+        following = ordered[index + 1] if index + 1 < len(ordered) else None
+        if reason and not sample.close and not sample.unresolved and following is not None \
+                and not following.failed and following.right_side and following.time is not None \
+                and (last is None or following.time > last):
+            sample.note = f"dropped, {reason} between two on the trend"
+            continue
         if reason:
             sample.note = reason
             for rest in ordered[index + 1:]:

@@ -65,10 +65,17 @@ class WindowFit(unittest.TestCase):
 
 class UsableSamples(unittest.TestCase):
     def test_series_ends_at_wrong_side(self):
-        samples = [sample(11, 1, 50e-12), sample(12, 1, 80e-12), sample(13, -1, 90e-12), sample(14, 1, 130e-12)]
+        samples = [sample(11, 1, 50e-12), sample(12, 1, 80e-12), sample(13, -1, 90e-12), sample(14, -1, 95e-12),
+                   sample(15, 1, 150e-12)]
         kept = characterize.usable(samples)
         self.assertEqual([s.exponent for s in kept], [11, 12])
         self.assertEqual(samples[2].note, "resolved to the wrong side")
+
+    def test_isolated_jump_is_dropped(self):
+        samples = [sample(11, 1, 50e-12), sample(12, 1, 80e-12), sample(13, -1, 90e-12), sample(14, 1, 130e-12)]
+        kept = characterize.usable(samples)
+        self.assertEqual([s.exponent for s in kept], [11, 12, 14])
+        self.assertTrue(samples[2].note.startswith("dropped"))
 
     def test_series_ends_when_not_later(self):
         samples = [sample(11, 1, 50e-12), sample(12, 1, 80e-12), sample(13, 1, 79e-12)]
