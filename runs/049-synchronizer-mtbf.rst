@@ -110,12 +110,14 @@ power-up            0 bad of 7,168           0 bad of 7,168
 spares              0 faults, 1,549          0 faults, 1,345
 ==================  =======================  =======================
 
-MTBF after the swap, on the record runs' own parasitics, is estimated with
-9.5 ps (the measured SLVT slave) for both latches of the SLVT cells and the
-RVT figures for the rest: HS 1.3 x 10^14 years (limited by the ``reg_clk``
-crossings, 4 x 10^14 each), standard 1.7 x 10^22 years. The SLVT master is
-not measured, so the MTBF check of both releases stays open until the table
-is complete.
+The characterization script then finished its table (``char/tau_table.csv``,
+nine cells at SS and TT; ``DFFHQNx1`` master/slave 22.2/19.5 ps RVT,
+12.9/11.2 ps LVT, 11.1/9.3 ps SLVT; ``DFFASRHQNx1`` recovery 24.7 ps RVT,
+13.6 ps master SLVT; calibration +5.6% to +7.9%, all over the 5% bound and
+recorded with ``--accept-calibration``). The MTBF check with it, on the
+record runs' own parasitics: 2.1 (HS) 1.45 x 10^10 years at SS, limited by
+the reset synchronizers (1.46 x 10^10); 1.4 (standard) 1.88 x 10^17 years;
+both PASS. The released dies read 0.0047 years (2.0) and 65.2 years (1.3).
 
 Not run: the release builds of 2.1 and 1.4 from a clean clone, the
 equivalence and bench reruns beyond sign-off's own, the hand-off sets of the

@@ -42,18 +42,18 @@ every wire kept) as an ECO on its taped-out layout: `make swap ECO=swap`
 | SLVT share | 3.2% | 3.4% | 2.7% | 2.8% |
 | Idle ratio | 11.1% | 11.1% | 12.2% | 12.2% |
 | Worst settling into `core_clk` | 619.5 ps | 659.0 ps | 834.6 ps | 873.6 ps |
-| Instance MTBF at SS | 0.009 y | 1.3e14 y (estimate) | 149 y | 1.7e22 y (estimate) |
+| Instance MTBF at SS (`char/tau_table.csv`) | 0.0047 y | 1.45e10 y | 65.2 y | 1.88e17 y |
 
-The MTBF before is with the measured RVT figures; after, with the measured
-SLVT slave tau (9.5 ps) standing for both latches, since the SLVT master was
-not measured in time. Both swapped dies passed sign-off with `--record` and
+The MTBF figures come from the MTBF check with the generated tau table
+(RVT master 22.2 ps and slave 19.5 ps for DFFHQNx1, SLVT 11.1 and 9.3 ps).
+The HS die's limit is its reset synchronizers (1.46e10 years). Both swapped dies passed sign-off with `--record` and
 every project check at the grade; their taped-out records are
 `tapeout-hs-2.1/` and `tapeout-1.4/`, beside `tapeout-hs/` and `tapeout/`,
 which the default builds still equal. **Releases 2.1 and 1.4 are not
-declared**: their release builds from a clean clone were not run, the tau
-table is incomplete, and the MTBF check (`make mtbf-check`, run after
-sign-off by `make signoff` and `make release`) therefore has no final table
-to read. Details in `runs/049-synchronizer-mtbf.rst`, the plan (section
+declared**: their release builds from a clean clone were not run. The MTBF
+check (`make mtbf-check`, run after sign-off by `make signoff` and `make
+release`) passes on both, and every cell's calibration misses the 5% bound
+(+5.6% to +7.9%), which the table records. Details in `runs/049-synchronizer-mtbf.rst`, the plan (section
 Synchronizer reliability: releases 2.1 and 1.4) and the design review (rows
 T1 to T4).
 
