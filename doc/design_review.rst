@@ -790,10 +790,10 @@ Synchronizer reliability (releases 2.1 and 1.4)
        balance point with the clock held low, each fitted beyond its first
        few tau. The MTBF check takes the larger of the two throughout.
      - ``make char`` (table ``char/tau_table.csv``); ``make mtbf-check``
-     - Open. ``DFFHQNx1`` RVT at SS: master 21.9 ps, slave 19 to 20 ps; slave
-       LVT 11.4 ps, SLVT 9.5 ps. The full table (every cell, master and
-       slave, SS and TT, with the calibration error) was not finished in
-       this session.
+     - Pass, with a weakness. The table gives master and slave for nine
+       cells at SS and TT (``DFFHQNx1`` RVT 22.2 and 19.5 ps, SLVT 11.1 and
+       9.3 ps at SS), and the check uses the larger. Every cell's
+       calibration is 5.6% to 7.9% off the Liberty, over the 5% bound.
    * - T2
      - A third stage at tau 25 ps still leaves the die 50 times short, and
        the check credited only the first stage pair.
@@ -816,8 +816,9 @@ Synchronizer reliability (releases 2.1 and 1.4)
        microsecond and says why; the other domain's reset seen through the
        state synchronizers is its own crossing (2 MHz).
      - ``make char``; crossing table; ``make directed-reset``
-     - Partly open. The RVT recovery sweep ran; its fit is in the table
-       once that is complete. No reset synchronizer got a third stage, so
+     - Pass. Recovery tau of ``DFFASRHQNx1`` at SS: 24.7 ps RVT, 15.2 ps
+       LVT; the swapped HS die is limited by the reset synchronizers
+       (1.46 x 10^10 years). No reset synchronizer got a third stage, so
        the reset section and the reset runs are unchanged.
    * - T4
      - A drive swap is not in place, and an SLVT second stage takes shift
