@@ -41,6 +41,7 @@ LAYOUT_VIEWS := $(SWAP_VIEWS)
 TAPEOUT_LAYOUT := $(SWAP_DIR)
 TAPEOUT_RECORD := $(SWAP_RECORD)
 HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)-$(SWAP_RELEASE)
+# one after another: the swap starts from the checked main layout
 LAYOUT_TARGETS := layout swap-start-check swap
 SIGNOFF_VARS := -D layout=$(SWAP_DIR)
 else ifneq ($(ECO),)
@@ -136,7 +137,7 @@ signoff:
 	@mkdir -p build
 	rm -f $(STEPS)
 	$(step) synthesis $(MAKE) --no-print-directory synth
-	$(step) layout $(MAKE) --no-print-directory -j 3 $(LAYOUT_TARGETS)
+	$(step) layout bash -c 'for target in $(LAYOUT_TARGETS); do $(MAKE) --no-print-directory -j 3 $$target || exit 1; done'
 	status=0; \
 	( for target in $(BESIDE); do \
 	    $(step) $$target $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1 || failed=1; \

@@ -21,6 +21,9 @@ $(SWAP_STAMPS)/%.sum: FORCE
 $(SWAP_STAMPS)/swap.sum: flow/vt_swap.tcl $(SETUP) $(TIMING) $(SDC_FILES) $(SWAP_LIST) $(SWAP_START)/final.odb \
   $(SWAP_START)/reports/scan_chains.rpt
 
+# The chain report comes with the start's stitched and clock-tree stages
+$(SWAP_START)/reports/scan_chains.rpt: $(SWAP_START)/final.def ;
+
 $(SWAP_DIR)/final.def: $(SWAP_STAMPS)/swap.sum
 	@mkdir -p $(SWAP_DIR)/logs
 	rm -f $@
