@@ -1540,21 +1540,36 @@ clock held low, and the reset synchronizer's flop by sweeping the release of
 ``SETN`` against the clock. Fits use only points beyond the first few tau.
 
 The swap lists below had to be chosen before the table was complete, from
-these figures for ``DFFHQNx1`` at SS:
-
-==========  ============  ===========  ===============================
-Threshold   Master (ps)   Slave (ps)   Source
-==========  ============  ===========  ===============================
-RVT         21.9          19.0-20.0    data-edge sweep; balance runs
-LVT         not measured  11.4         balance run
-SLVT        not measured  9.5          balance run
-==========  ============  ===========  ===============================
-
-The master's T0 from the RVT sweep is 1.7 ps (the offset window at which the
-clock-to-output grows past its nominal value, both sides). The choice used
-21.9 ps for master and slave of every released cell and 1.7 ps for T0
+early figures for ``DFFHQNx1`` RVT at SS: master 21.9 ps (data-edge sweep,
+T0 1.7 ps) and slave 19.0 to 20.0 ps (balance runs). The choice used 21.9 ps
+for master and slave of every released cell and 1.7 ps for T0
 (``eco/provisional_tau_rvt.csv``). The MTBF check itself reads the
-generated table, ``char/tau_table.csv``.
+generated table, ``char/tau_table.csv`` (``make char``, run 049); its SS
+figures, in ps:
+
+==================  =========  ======  ======  ========  =======  ===========
+Cell                Threshold  Master  Slave   Recovery  T0       Calibration
+==================  =========  ======  ======  ========  =======  ===========
+``DFFHQNx1``        RVT        22.15   19.52   --        2.27     +7.0%
+``DFFHQNx1``        LVT        12.87   11.16   --        1.10     +6.2%
+``DFFHQNx1``        SLVT       11.07    9.25   --        0.58     +5.6%
+``SDFHx1``          RVT        22.28   19.52   --        4.14     +7.2%
+``SDFHx1``          LVT        13.53   11.18   --        1.13     +6.3%
+``SDFHx1``          SLVT       11.23    9.16   --        1.63     +5.7%
+``DFFASRHQNx1``     RVT        25.89   19.86   24.72     30.9 *   +7.9%
+``DFFASRHQNx1``     LVT        15.32   11.63   15.22     32.4 *   +6.8%
+``DFFASRHQNx1``     SLVT       13.62    9.37   13.13     38.1 *   +5.7%
+==================  =========  ======  ======  ========  =======  ===========
+
+T0 marked * is the recovery sweep's (release of ``SETN`` against the clock),
+which is what the reset synchronizers' first stage uses. Calibration is the
+worse edge of clock-to-QN at a large offset against the kit's SS Liberty at
+the same slew and load; every cell misses the 5% bound by 0.6 to 2.9 points
+and the table is recorded with ``--accept-calibration`` (the installed
+compact model is a later version than the one the cards were written for).
+At TT (27 C) the taus are 35 to 42% lower. The provisional RVT taus lie
+within 2% of the table's for ``DFFHQNx1`` (its T0 is 2.27 ps against the
+provisional 1.7 ps); the swap chosen with them holds with the table (below).
 
 The released dies
 ~~~~~~~~~~~~~~~~~
@@ -1564,8 +1579,9 @@ stage-to-stage path, in an OpenROAD session on sign-off's own SS parasitics
 and the committed constraints (``make mtbf-timing``). The worst settling of
 a crossing into ``core_clk`` is 619.5 ps at HS (``u_buffer1`` read pointer,
 30 ps of it lost to the first stage's wire) and 834.6 ps in the standard
-grade. With the RVT figures the instance total is 0.009 years at HS and 149
-years in the standard grade, so both dies miss by far. Every crossing into
+grade. With the provisional RVT figures the instance total was 0.009 years
+at HS and 149 years in the standard grade; with the generated table it is
+0.0047 years and 65.2 years, so both dies miss by far. Every crossing into
 ``core_clk`` or ``chan_clk`` misses on its own. The crossings into
 ``reg_clk`` reach 4 x 10^14 years or more at HS, and ``scan_en`` has no
 events in service.
@@ -1592,9 +1608,15 @@ The plan's ladder was taken in order:
    pointers, every bench, directed run and model passing, but it is not
    merged, since the dies meet the requirement without it.
 
-LVT was not taken although it is cheaper in leakage and hold, because its
-master latch was not measured before the swap was chosen. On the trials,
-SLVT first stages took the worst FF hold of the HS die to +2.6 ps (the
-``chan_clk`` reset synchronizer's stage pair) and failed the standard die by
-0.8 ps on the ``reg_clk`` reset synchronizer, which the swap list therefore
-leaves alone.
+LVT was not taken when the swap was chosen, because its master latch was
+not yet measured. With the finished table the MTBF check was run again on
+the all-LVT trial dies (their own sign-off parasitics): HS reaches
+1.65 x 10^7 years, under the requirement, so SLVT is needed there; the
+standard grade reaches 5.08 x 10^13 years, so LVT would have served it too.
+The standard die keeps SLVT: the difference in the SS Liberty's leakage over
+107 first stages is about 6 uW (0.003% of the die's 188.7 mW), the signed-off
+die has 3,700 times more margin with it, and its FF hold is +4.2 ps against
++3.6 ps on the all-LVT trial. On the trials, SLVT first stages took the
+worst FF hold of the HS die to +2.6 ps (the ``chan_clk`` reset
+synchronizer's stage pair) and failed the standard die by 0.8 ps on the
+``reg_clk`` reset synchronizer, which the swap list therefore leaves alone.
