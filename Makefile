@@ -119,7 +119,7 @@ equiv-place: $(PNR_DIR)/2_place.v
 
 # One step after another. .ci/run takes the same steps side by side, with the
 # cores shared out among them.
-ci: model-test mtbf-test spare-test test-capture-window test-capture-window-negative bench-hs signoff-function place equiv-place \
+ci: model-test mtbf-test char-test spare-test test-capture-window test-capture-window-negative bench-hs signoff-function place equiv-place \
   early check-floorplan
 
 # From a clean checkout: synthesis of the head's RTL and the main flow's

@@ -393,6 +393,8 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make swap ECO=swap [GRADE=hs]` | the first-stage threshold swap of release 1.4 (2.1 with `GRADE=hs`) on the grade's taped-out layout, into `build/pnr-1.4` (`build/pnr-hs-2.1`) |
 | `make mtbf-timing mtbf-check [GRADE=hs] [ECO=swap] MTBF_SIGNOFF_DIR=DIR` | settling of every synchronizer stage pair on a sign-off run's parasitics, and the instance MTBF against the specification |
 | `make char` | the synchronizer flops' tau and T0 in the circuit simulator (outside CI) |
+| `make char-test` | unit tests of the characterization's fit on committed small inputs (in CI) |
+| `make mtbf-test` | unit tests of the MTBF check on committed small inputs (in CI) |
 | `bash .ci/run` | the CI test: the steps of `make ci`, side by side |
 
 The tools that each step uses, with their versions, are listed in
