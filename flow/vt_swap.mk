@@ -10,7 +10,7 @@
 SWAP_STAMPS := $(SWAP_DIR)/stamps
 SWAP_START := $(PNR_DIR)
 
-.PHONY: swap swap-start-check
+.PHONY: swap swap-start-check swap-image
 
 $(SWAP_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -41,3 +41,13 @@ swap: $(SWAP_DIR)/final.def
 # The start against the release that the swap changes
 swap-start-check:
 	$(MAKE) --no-print-directory tapeout-check TAPEOUT_LAYOUT=$(SWAP_START) TAPEOUT_RECORD=tapeout$(GRADE_SUFFIX)
+
+# The swapped cells over the routed block, drawn in the GUI because
+# highlights exist only there; not part of the release build
+swap-image: $(SWAP_DIR)/swap.png
+
+$(SWAP_DIR)/swap.png: flow/image_swap.tcl $(SWAP_LIST) $(SWAP_DIR)/final.def
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(SWAP_DIR) VTSWAP_LIST=$(SWAP_LIST) IMAGE_FILE=$@ \
+	  $(or $(OPENROAD),openroad -exit) -gui flow/image_swap.tcl < /dev/null > $(SWAP_DIR)/logs/6_image_swap.log 2>&1 \
+	  && test -s $@ || (tail -30 $(SWAP_DIR)/logs/6_image_swap.log; exit 1)
