@@ -573,14 +573,78 @@ The top level must release each reset at most once per microsecond
 reset synchronizers' failure rate follows the release rate.
 
 Releases 2.0 and 1.3 miss the specification's 10^9 years an instance at SS
-(0.009 and 149 years with the measured RVT figures). Releases 2.1 and 1.4
+(0.0047 and 65.2 years with the generated tau table). Releases 2.1 and 1.4
 swap the first stage of every synchronizer into ``core_clk`` and
-``chan_clk`` to SLVT on the same layouts, with no change to ports, pins,
-outline, latency or function, and reach about 10^14 years (HS) and 10^22
-years (standard) by estimate (run 049). The top takes the new GDS, netlist
-and timing views of the swapped die and reruns its own timing; nothing else
-changes for it. The hand-off sets of releases 2.1 and 1.4 were not written
-in this session (``make handoff ECO=swap``, with ``GRADE=hs`` for 2.1).
+``chan_clk`` to SLVT on the same layouts (107 flops a die, same footprint,
+pins and wires), with no change to ports, pins, outline, latency, reset
+sequence or function, and reach 1.45 x 10^10 years (HS) and 1.88 x 10^17
+years (standard). The tables below are the project's MTBF check on the
+record runs' own SS and TT parasitics (run 049): every synchronizer has two
+stages, Bits gives the bit indices of a bus, Inst. the instances in the
+block, Settling the worst interval at SS after the swap, and MTBF is in
+years. ``reset_release`` is the three reset synchronizers at one release per
+microsecond each; ``scan_enable`` sees no events in service.
+
+HS, release 2.0 to 2.1, periods 0.8, 1.0 and 1.6 ns:
+
+===========================  =====  =====  ===========  ============  ============  ============
+Crossing                     Inst.  Bits   Settling SS  MTBF SS, 2.0  MTBF SS, 2.1  MTBF TT, 2.1
+===========================  =====  =====  ===========  ============  ============  ============
+``read_pointer``             4      0-7    659.0 ps     0.0108        2.89e12       2.59e29
+``write_pointer``            4      0-7    849.6 ps     64.8          8.77e19       6.27e40
+``channel_reset_seen``       4      2      702.6 ps     16.4          2.45e16       2.03e33
+``channel_state``            4      0-1    701.5 ps     0.0171        2.50e13       1.98e30
+``core_reset_seen``          4      2      893.7 ps     1.40e5        1.21e24       1.07e45
+``core_state``               4      0-1    893.8 ps     127           1.16e21       1.07e42
+``egress_load_request``      4      2      887.7 ps     167           1.21e21       1.28e42
+``egress_register_request``  4      0-1    897.5 ps     248           2.28e21       2.01e42
+``load_acknowledge``         1      0-3    690.7 ps     0.0201        2.19e13       1.53e30
+``hash_channel_reset_seen``  1      0      704.2 ps     64.3          9.19e16       7.73e33
+``limit_acknowledge``        1      0-3    1450.1 ps    1.78e14       1.78e14       1.70e34
+``error_acknowledge``        1      0-3    1439.8 ps    1.40e14       1.40e14       1.29e34
+``error_flag``               1      0-3    1465.2 ps    3.24e14       3.24e14       3.31e34
+``stall_count``              1      0-127  1448.0 ps    1.61e14       1.61e14       1.52e34
+``scan_enable``              3      0      689.6 ps     no events     no events     no events
+``reset_release``            3      0      700.7 ps     0.0894        1.46e10       1.80e24
+Instance total                                          0.00472       1.45e10       1.80e24
+===========================  =====  =====  ===========  ============  ============  ============
+
+Standard grade, release 1.3 to 1.4, periods 1.0, 1.25 and 2.0 ns:
+
+===========================  =====  =====  ===========  ============  ============  ============
+Crossing                     Inst.  Bits   Settling SS  MTBF SS, 1.3  MTBF SS, 1.4  MTBF TT, 1.4
+===========================  =====  =====  ===========  ============  ============  ============
+``read_pointer``             4      0-7    888.8 ps     291           2.28e21       2.23e42
+``write_pointer``            4      0-7    1137.8 ps    2.18e7        1.15e31       1.77e57
+``channel_reset_seen``       4      2      900.7 ps     1.77e5        2.05e24       2.27e45
+``channel_state``            4      0-1    896.4 ps     176           1.73e21       1.94e42
+``core_reset_seen``          4      2      1142.6 ps    1.45e10       1.07e34       1.54e60
+``core_state``               4      0-1    1138.8 ps    1.55e7        1.13e31       1.69e57
+``egress_load_request``      4      2      1139.2 ps    2.20e7        1.48e31       2.05e57
+``egress_register_request``  4      0-1    1126.3 ps    2.33e7        1.25e31       2.08e57
+``load_acknowledge``         1      0-3    873.6 ps     209           9.56e20       6.33e41
+``hash_channel_reset_seen``  1      0      906.7 ps     7.58e5        1.01e25       1.16e46
+``limit_acknowledge``        1      0-3    1861.7 ps    3.20e22       3.20e22       2.95e47
+``error_acknowledge``        1      0-3    1842.4 ps    1.95e22       1.95e22       1.71e47
+``error_flag``               1      0-3    1853.2 ps    2.23e22       2.23e22       1.96e47
+``stall_count``              1      0-127  1837.7 ps    1.24e22       1.24e22       1.02e47
+``scan_enable``              3      0      887.4 ps     no events     no events     no events
+``reset_release``            3      0      920.6 ps     699           1.88e17       9.62e34
+Instance total                                          65.2          1.88e17       9.62e34
+===========================  =====  =====  ===========  ============  ============  ============
+
+What the top takes for release 2.1 or 1.4: the new GDS, LEF (unchanged in
+pins and outline), netlist, parasitics and the Liberty models of the three
+modes at the slow and fast corners, from the hand-off set of its release
+build (``make release ECO=swap [GRADE=hs]``, written to
+``build/handoff-hs-2.1`` or ``build/handoff-1.4``), and the block SDC of
+each mode; the release builds (runs 050 and 051) wrote both sets, and their
+SDC check (88 rows within tolerance) and model check passed. The top reruns
+its own timing with them; hold at the fast corner
+is the figure to watch, since the swapped first stages launch earlier (the
+block's own worst FF hold is +2.6 ps at HS and +4.2 ps in the standard
+grade, at a ``chan_clk`` and a ``core_clk`` reset synchronizer). No latency,
+port budget, exception or test procedure changes.
 
 Test
 ----
