@@ -230,6 +230,24 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 9,708 (HS), 9,579
+   * - 050 release build of release 2.1, clean clone of 8a0e3d9
+     - whole sign-off of ``wdd_hs_2_1`` with the release bars, both HS
+       taped-out records, project checks, MTBF check, hand-off set
+     - +26.8
+     - 0
+     - +2.6
+     - -
+     - 0 (router and deck)
+     - 9,708
+   * - 051 release build of release 1.4, clean clone of 8a0e3d9
+     - whole sign-off of ``wdd_1_4`` with the release bars, both standard
+       taped-out records, project checks, MTBF check, hand-off set
+     - +47.0
+     - 0
+     - +4.2
+     - -
+     - 0 (router and deck)
+     - 9,579
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run CONFIG --record`` and holds the
