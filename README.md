@@ -20,42 +20,130 @@ registers at 500 MHz. The HS grade (release 2.0, `signoff/wdd_hs.toml`) runs
 them at 1.25 GHz, 1.0 GHz (an 8.0 Gb/s channel) and 625 MHz. `make ...
 GRADE=hs` builds the HS grade in folders of its own (`build/synth-hs`,
 `build/pnr-hs` and so on); without `GRADE` every target builds the standard
-grade as before.
+grade as before. Releases 1.4 and 2.1 are those layouts with the first
+stages of their synchronizers swapped to SLVT for the synchronizer
+reliability that the specification now requires; `make ... ECO=swap`
+builds, checks and releases them (`signoff/wdd_1_4.toml`,
+`signoff/wdd_hs_2_1.toml`).
 
 ## Releases 2.1 (HS) and 1.4 (standard): synchronizer reliability
 
-The interface specification now requires the synchronizers of one instance
-to reach 10^9 years at SS (section Synchronizer reliability). Measured from
-the kit's extracted cell netlists in the circuit simulator, the released
-RVT flops resolve slowly at SS (master tau 21.9 ps, slave 19 to 20 ps), and
-releases 2.0 and 1.3 reach only 0.009 and 149 years an instance. Each die
-therefore gets a threshold swap of the first stage of the 24 synchronizers
-into `core_clk` and `chan_clk` (107 flops, SLVT, same footprint and pins,
-every wire kept) as an ECO on its taped-out layout: `make swap ECO=swap`
-(with `GRADE=hs` for 2.1). No RTL changed.
+![Release 2.1 (HS): the 107 swapped first stages in red over the routed die, run 049](doc/images/wdd_hs_2_1_swap.png)
 
-| Figure | 2.0 (run 047) | 2.1, HS (run 049) | 1.3 (run 040) | 1.4 (run 049) |
+**Releases 2.1 and 1.4 are commit 8a0e3d9, and both are signed off.** Their
+release builds ran `make release ECO=swap GRADE=hs` (run 050,
+`runs/050-release-2.1.rst`) and `make release ECO=swap` (run 051,
+`runs/051-release-1.4.rst`), each on a clean clone of that commit with an
+empty `build/` link and an empty `HOME`, and ended in `SIGNOFF PASS
+wdd_hs_2_1: 30 passed` and `SIGNOFF PASS wdd_1_4: 30 passed` in all three
+modes at SS, TT and FF, the record check against run 049 included. Beside
+sign-off, in the same builds: the main flow's layout equal to `tapeout-hs/`
+and `tapeout/`, the swapped layouts equal to `tapeout-hs-2.1/` (325,805
+instances) and `tapeout-1.4/` (328,433 instances) in every instance and all
+47 GDS layers, every project check at the grade, the MTBF check, and the
+hand-off sets (`build/handoff-hs-2.1`, `build/handoff-1.4`) with their SDC
+check (88 rows within tolerance) and model check, all passing. Later
+commits are documents, CI's list of unit tests and a picture script; none
+changes what the release build writes.
+
+The interface specification now requires the synchronizers of one
+instance together to reach 10^9 years at SS (section Synchronizer
+reliability). Measured from the kit's extracted cell netlists in the
+circuit simulator (`make char`, `char/tau_table.csv`), the released RVT
+flops resolve slowly at SS (DFFHQNx1 master tau 22.2 ps and slave 19.5 ps,
+SLVT 11.1 and 9.3 ps), and releases 2.0 and 1.3 reach only 0.0047 and 65.2
+years an instance. Each die therefore gets a threshold swap of the first
+stage of the 24 synchronizers into `core_clk` and `chan_clk` (107 flops to
+SLVT, same footprint and pins, every wire kept) as an ECO on its taped-out
+layout: `make swap ECO=swap` (with `GRADE=hs` for 2.1). No RTL, port, pin,
+latency or reset sequence changed, and no stage was added. LVT was tried on
+trial dies too: it misses at HS (1.65 x 10^7 years) and would meet the
+standard grade (5.08 x 10^13 years), which keeps SLVT for the reasons in
+the plan (section Synchronizer reliability: releases 2.1 and 1.4).
+
+Per crossing, from the MTBF check (`make mtbf-check`) on sign-off's own
+parasitics of the released layouts (a `--only slack` run of each, run 049) and of
+the swapped dies (run 049; runs 050 and 051 gave the same reports). Every
+synchronizer has two stages; Bits are the bit indices of a bus; the
+`reset_release` row is the three reset synchronizers at one release per
+microsecond each, of which the `reg_clk` one keeps its RVT flops. HS, 2.0
+against 2.1:
+
+| Crossing | Instances | Bits | Stages | Settling SS, 2.0 / 2.1 (ps) | MTBF SS, 2.0 / 2.1 (years) | MTBF TT, 2.0 / 2.1 (years) |
+|---|---|---|---|---|---|---|
+| `read_pointer` | 4 | 0-7 | 2 | 619.5 / 659.0 | 0.0108 / 2.89e+12 | 1.28e+08 / 2.59e+29 |
+| `write_pointer` | 4 | 0-7 | 2 | 811.0 / 849.6 | 64.8 / 8.77e+19 | 1.77e+14 / 6.27e+40 |
+| `channel_reset_seen` | 4 | 2 | 2 | 664.2 / 702.6 | 16.4 / 2.45e+16 | 2.14e+11 / 2.03e+33 |
+| `channel_state` | 4 | 0-1 | 2 | 664.0 / 701.5 | 0.0171 / 2.5e+13 | 2.17e+08 / 1.98e+30 |
+| `core_reset_seen` | 4 | 2 | 2 | 856.5 / 893.7 | 1.4e+05 / 1.21e+24 | 4.76e+17 / 1.07e+45 |
+| `core_state` | 4 | 0-1 | 2 | 856.9 / 893.8 | 127 / 1.16e+21 | 4.38e+14 / 1.07e+42 |
+| `egress_load_request` | 4 | 2 | 2 | 848.9 / 887.7 | 167 / 1.21e+21 | 6.13e+14 / 1.28e+42 |
+| `egress_register_request` | 4 | 0-1 | 2 | 861.2 / 897.5 | 248 / 2.28e+21 | 8.56e+14 / 2.01e+42 |
+| `load_acknowledge` | 1 | 0-3 | 2 | 648.3 / 690.7 | 0.0201 / 2.19e+13 | 2.39e+08 / 1.53e+30 |
+| `hash_channel_reset_seen` | 1 | 0 | 2 | 666.2 / 704.2 | 64.3 / 9.19e+16 | 8.64e+11 / 7.73e+33 |
+| `limit_acknowledge` | 1 | 0-3 | 2 | 1450.1 / 1450.1 | 1.78e+14 / 1.78e+14 | 1.7e+34 / 1.7e+34 |
+| `error_acknowledge` | 1 | 0-3 | 2 | 1439.8 / 1439.8 | 1.4e+14 / 1.4e+14 | 1.29e+34 / 1.29e+34 |
+| `error_flag` | 1 | 0-3 | 2 | 1465.2 / 1465.2 | 3.24e+14 / 3.24e+14 | 3.31e+34 / 3.31e+34 |
+| `stall_count` | 1 | 0-127 | 2 | 1448.0 / 1448.0 | 1.61e+14 / 1.61e+14 | 1.52e+34 / 1.52e+34 |
+| `scan_enable` | 3 | 0 | 2 | 689.6 / 689.6 | inf / inf | inf / inf |
+| `reset_release` | 3 | 0 | 2 | 658.0 / 700.7 | 0.0894 / 1.46e+10 | 2.34e+08 / 1.8e+24 |
+| Instance total | | | | | 0.00472 / 1.45e+10 | 4.79e+07 / 1.8e+24 |
+
+Standard grade, 1.3 against 1.4:
+
+| Crossing | Instances | Bits | Stages | Settling SS, 1.3 / 1.4 (ps) | MTBF SS, 1.3 / 1.4 (years) | MTBF TT, 1.3 / 1.4 (years) |
+|---|---|---|---|---|---|---|
+| `read_pointer` | 4 | 0-7 | 2 | 850.9 / 888.8 | 291 / 2.28e+21 | 1.02e+15 / 2.23e+42 |
+| `write_pointer` | 4 | 0-7 | 2 | 1099.8 / 1137.8 | 2.18e+07 / 1.15e+31 | 9.58e+22 / 1.77e+57 |
+| `channel_reset_seen` | 4 | 2 | 2 | 862.7 / 900.7 | 1.77e+05 / 2.05e+24 | 6.69e+17 / 2.27e+45 |
+| `channel_state` | 4 | 0-1 | 2 | 858.0 / 896.4 | 176 / 1.73e+21 | 6.62e+14 / 1.94e+42 |
+| `core_reset_seen` | 4 | 2 | 2 | 1105.7 / 1142.6 | 1.45e+10 / 1.07e+34 | 6.4e+25 / 1.54e+60 |
+| `core_state` | 4 | 0-1 | 2 | 1100.9 / 1138.8 | 1.55e+07 / 1.13e+31 | 6.79e+22 / 1.69e+57 |
+| `egress_load_request` | 4 | 2 | 2 | 1097.7 / 1139.2 | 2.2e+07 / 1.48e+31 | 9.36e+22 / 2.05e+57 |
+| `egress_register_request` | 4 | 0-1 | 2 | 1085.7 / 1126.3 | 2.33e+07 / 1.25e+31 | 1.06e+23 / 2.08e+57 |
+| `load_acknowledge` | 1 | 0-3 | 2 | 834.6 / 873.6 | 209 / 9.56e+20 | 6.14e+14 / 6.33e+41 |
+| `hash_channel_reset_seen` | 1 | 0 | 2 | 868.9 / 906.7 | 7.58e+05 / 1.01e+25 | 2.96e+18 / 1.16e+46 |
+| `limit_acknowledge` | 1 | 0-3 | 2 | 1861.7 / 1861.7 | 3.2e+22 / 3.2e+22 | 2.95e+47 / 2.95e+47 |
+| `error_acknowledge` | 1 | 0-3 | 2 | 1842.4 / 1842.4 | 1.95e+22 / 1.95e+22 | 1.71e+47 / 1.71e+47 |
+| `error_flag` | 1 | 0-3 | 2 | 1853.2 / 1853.2 | 2.23e+22 / 2.23e+22 | 1.96e+47 / 1.96e+47 |
+| `stall_count` | 1 | 0-127 | 2 | 1837.7 / 1837.7 | 1.24e+22 / 1.24e+22 | 1.02e+47 / 1.02e+47 |
+| `scan_enable` | 3 | 0 | 2 | 887.4 / 887.4 | inf / inf | inf / inf |
+| `reset_release` | 3 | 0 | 2 | 884.3 / 920.6 | 699 / 1.88e+17 | 5.25e+14 / 9.62e+34 |
+| Instance total | | | | | 65.2 / 1.88e+17 | 1.66e+14 / 9.62e+34 |
+
+The weakest crossing is the `u_buffer` read pointers into `core_clk` at HS
+before (0.0108 years) and the reset synchronizers after (1.46 x 10^10
+years); in the standard grade the channel state into `core_clk` before
+(176 years) and the reset synchronizers after (1.88 x 10^17 years).
+
+| Figure | 2.0 (run 047) | 2.1, HS (runs 049, 050) | 1.3 (run 040) | 1.4 (runs 049, 051) |
 |---|---|---|---|---|
-| Sign-off | PASS, 28 | PASS, 29, `wdd_hs_2_1` | PASS | PASS, 29, `wdd_1_4` |
-| Setup SS / hold FF | +25.9 / +9.4 ps | +26.8 / +2.6 ps | +46.5 / +5.6 ps | +47.0 / +4.2 ps |
-| Power | 236.2 mW | 236.26 mW | 188.7 mW | 188.72 mW |
+| Sign-off | PASS, 29 | PASS, 30 (release build) | PASS | PASS, 30 (release build) |
+| Setup SS / TT / FF | +25.9 / +132.7 / +186.7 ps | +26.8 / +133.7 / +186.8 ps | +46.5 / +181.1 / +247.1 ps | +47.0 / +181.2 / +247.0 ps |
+| Hold SS / TT / FF | +26.4 / +15.1 / +9.4 ps | +13.3 / +8.1 / +2.6 ps | +22.9 / +15.6 / +5.6 ps | +15.5 / +9.7 / +4.2 ps |
+| Power on the workload, TT | 236.2 mW | 236.26 mW | 188.7 mW | 188.72 mW |
+| Cells RVT / LVT / SLVT | 60,228 / 3,631 / 2,145 | 60,121 / 3,631 / 2,252 | 59,993 / 2,874 / 1,731 | 59,886 / 2,874 / 1,838 |
 | SLVT share | 3.2% | 3.4% | 2.7% | 2.8% |
+| Insertion SS, core / chan / reg | 258.7 / 291.0 / 251.3 ps | the same | 275.9 / 264.4 / 262.0 ps | the same |
+| Skew SS, core / chan / reg | 50.5 / 37.9 / 19.9 ps | the same | 58.1 / 46.7 / 23.0 ps | the same |
 | Idle ratio | 11.1% | 11.1% | 12.2% | 12.2% |
 | Worst settling into `core_clk` | 619.5 ps | 659.0 ps | 834.6 ps | 873.6 ps |
-| Instance MTBF at SS (`char/tau_table.csv`) | 0.0047 y | 1.45e10 y | 65.2 y | 1.88e17 y |
+| Instance MTBF at SS | 0.0047 y | 1.45e10 y | 65.2 y | 1.88e17 y |
 
-The MTBF figures come from the MTBF check with the generated tau table
-(RVT master 22.2 ps and slave 19.5 ps for DFFHQNx1, SLVT 11.1 and 9.3 ps).
-The HS die's limit is its reset synchronizers (1.46e10 years). Both swapped dies passed sign-off with `--record` and
-every project check at the grade; their taped-out records are
-`tapeout-hs-2.1/` and `tapeout-1.4/`, beside `tapeout-hs/` and `tapeout/`,
-which the default builds still equal. **Releases 2.1 and 1.4 are not
-declared**: their release builds from a clean clone were not run. The MTBF
-check (`make mtbf-check`, run after sign-off by `make signoff` and `make
-release`) passes on both, and every cell's calibration misses the 5% bound
-(+5.6% to +7.9%), which the table records. Details in `runs/049-synchronizer-mtbf.rst`, the plan (section
-Synchronizer reliability: releases 2.1 and 1.4) and the design review (rows
-T1 to T4).
+The swap costs hold: the worst FF hold is now a reset synchronizer's stage
+pair, whose SLVT first stage launches earlier (`chan_clk` at HS, `core_clk`
+in the standard grade). The MTBF figures rest on a tau table whose every
+cell misses its calibration bound of 5% (+5.6% to +7.9% against the kit's
+SS Liberty), which the table records. Details in
+`runs/049-synchronizer-mtbf.rst`, the plan (section Synchronizer
+reliability: releases 2.1 and 1.4), the integration notes (section
+Synchronizer reliability) and the design review (rows T1 to T4).
+
+Releases 2.0 and 1.3 are rebuilt at this commit by `make release GRADE=hs`
+and `make release` (no `ECO`): the release builds of 2.1 and 1.4 built the
+main flow's layout of each grade first and found it equal to `tapeout-hs/`
+and `tapeout/`; a whole release build without `ECO` was not run at this
+commit. Older releases are rebuilt as the sections below say.
 
 ## Release 2.0, speed grade HS
 
@@ -323,6 +411,7 @@ and are estimates. Release 1.0's figures are in
 | Scan shift through every chain | 8 chains | 8 of 8, lengths 340 to 2,041 | `make checks`, run 040 |
 | Block SDC against the project's constraints | at most 1 ps | within tolerance on 88 rows | `make check-sdc`, run 045 |
 | Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | pass | `make check-model`, run 045 |
+| Synchronizer MTBF of one instance at SS (interface specification) | at least 10^9 years | release 1.3: 65.2 years, missed; release 1.4: 1.88 x 10^17 years | `make mtbf-check`, runs 049 and 051 |
 | W beat 0 behind its AW | reported | lag 1: near-empty isolation 830; lag 2: ingress 800, drain 920 | `make directed` |
 | Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
 | CI time on a clean clone | about 20 minutes | 12.5 minutes (747 s, 10 of 10 steps, commit 2cce4bc, beside run 048's sign-off); release 1.3: 648 s, 7 steps; release 1.0: 37.7 minutes on another machine | `bash .ci/run`; `runs/031-ci-time.rst` |
@@ -351,6 +440,7 @@ power.
 | Scan shift, reset X, power-up, spares | 8 chains; none unknown; every beat right; 0 faults | 8 of 8; none; 7,168 of 7,168; 0 over 1,549 spares | `make checks GRADE=hs` |
 | Taped-out record | a clean-clone rebuild equals it | 325,805 instances and 47 GDS layers equal | `make tapeout-check GRADE=hs`, run 048 |
 | Standard build at the same commit | equals release 1.3's record | equal: 328,433 instances and 47 GDS layers | `make tapeout-check`, run 048 |
+| Synchronizer MTBF of one instance at SS (interface specification) | at least 10^9 years | release 2.0: 0.0047 years, missed; release 2.1: 1.45 x 10^10 years | `make mtbf-check GRADE=hs`, runs 049 and 050 |
 
 ## Building
 
