@@ -804,7 +804,8 @@ Synchronizer reliability (releases 2.1 and 1.4)
      - ``make mtbf-test`` (in CI), ``make mtbf-check-negative``
      - Pass. A three-stage synchronizer is credited with both intervals in
        the unit tests, and the check fails on the die's report with one
-       interval cut out and on a missing report. At the measured tau the
+       interval cut out and on a missing report (run on all four dies'
+       SS reports with the generated table). At the measured tau the
        first-stage swap meets the requirement, so every crossing keeps two
        stages.
    * - T3
@@ -828,5 +829,9 @@ Synchronizer reliability (releases 2.1 and 1.4)
        candidate; no second stage is swapped.
      - ``flow/vt_swap.tcl`` (refuses another footprint or pin shape);
        sign-off of the swapped dies with FF shift hold
-     - The swap lists name first stages only (107 a die). See run 049 for
-       the FF hold of the swapped dies.
+     - Pass. The swap lists name first stages only (107 a die), each the
+       same footprint and pins. Sign-off of the swapped dies passed FF
+       hold in every mode (runs 049, 050 and 051). The worst FF hold of
+       each mode, shift included, is a reset synchronizer's first stage
+       into its second: +2.6 ps at HS (``chan_clk``) and +4.2 ps in the
+       standard grade (``core_clk``).
