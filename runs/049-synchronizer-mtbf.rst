@@ -119,6 +119,20 @@ record runs' own parasitics: 2.1 (HS) 1.45 x 10^10 years at SS, limited by
 the reset synchronizers (1.46 x 10^10); 1.4 (standard) 1.88 x 10^17 years;
 both PASS. The released dies read 0.0047 years (2.0) and 65.2 years (1.3).
 
-Not run: the release builds of 2.1 and 1.4 from a clean clone, the
-equivalence and bench reruns beyond sign-off's own, the hand-off sets of the
-swapped dies and their SDC and model checks.
+Not run in this record: the release builds of 2.1 and 1.4 from a clean
+clone, with the hand-off sets of the swapped dies and their SDC and model
+checks; runs 050 and 051 did them. Equivalence, the benches, coverage and
+mutants ran only as sign-off's own checks.
+
+Afterwards, on the same table and reports:
+
+- ``make char-negative`` (the master fit on a sweep kept 10 to 100 ps from
+  balance) failed as it must: ``FAIL fit DFFHQNx1_ASAP7_75t_R SS master:
+  side before: 2 points over 0.3 decades of offset ... so the sweep never
+  enters the metastable window``.
+- ``make mtbf-check-negative`` on the SS reports of all four dies (2.0,
+  2.1, 1.3, 1.4) failed on a missing report and on a report with one stage
+  interval cut out (``u_buffer0.u_chan_state_sync bit 0: no interval 1``).
+- ``make mtbf-check`` on the all-LVT trial dies: HS 1.65 x 10^7 years
+  (FAIL), standard 5.08 x 10^13 years (PASS); the all-SLVT HS trial reads
+  1.45 x 10^10 years, as the 2.1 die.
