@@ -1620,3 +1620,15 @@ die has 3,700 times more margin with it, and its FF hold is +4.2 ps against
 worst FF hold of the HS die to +2.6 ps (the ``chan_clk`` reset
 synchronizer's stage pair) and failed the standard die by 0.8 ps on the
 ``reg_clk`` reset synchronizer, which the swap list therefore leaves alone.
+
+Result
+~~~~~~
+
+With the swap, the MTBF check on the record runs' parasitics gives 1.45 x
+10^10 years an instance at HS (limited by the reset synchronizers, 1.46 x
+10^10) and 1.88 x 10^17 years in the standard grade. The release builds of
+commit 8a0e3d9 (runs 050 and 051) signed off ``wdd_hs_2_1`` and ``wdd_1_4``
+with 30 checks passed each, equalled both grades' old and new taped-out
+records, and passed every project check, the MTBF check and the hand-off
+checks. The table per crossing is in the integration notes (section
+Synchronizer reliability).
