@@ -4,7 +4,7 @@ CHAR_DIR ?= build/char
 CHAR_JOBS ?= 6
 CHAR_OPTIONS ?=
 
-.PHONY: char char-negative char-test
+.PHONY: char char-negative char-test char-calibration
 
 # About half an hour at six simulator processes. A calibration outside 5%
 # stops the run unless CHAR_OPTIONS=--accept-calibration records it.
@@ -23,6 +23,16 @@ char-negative:
 	  $(CHAR_DIR)/negative/report.txt
 	@grep "^FAIL fit" $(CHAR_DIR)/negative/report.txt
 	@echo "the fit refused a sweep that stays far from balance"
+
+# The calibration decks alone, on the extracted netlists (as make char) or,
+# with CHAR_NETLIST=schematic, on the kit's schematics without parasitics,
+# to show which of the two the Liberty's clock-to-output follows. Under a
+# minute; a miss of the 5% bound is reported, a deck that fails stops it.
+CHAR_NETLIST ?= extracted
+char-calibration:
+	mkdir -p $(CHAR_DIR)/calibration-$(CHAR_NETLIST)
+	set -o pipefail; python3 char/characterize.py --calibration-only --netlist $(CHAR_NETLIST) --jobs $(CHAR_JOBS) \
+	  --build $(CHAR_DIR)/calibration-$(CHAR_NETLIST) | tee $(CHAR_DIR)/calibration-$(CHAR_NETLIST)/run.log
 
 char-test:
 	python3 -m unittest discover -s tests/char

@@ -270,6 +270,39 @@ def write_netlist(cell, folder):
     return path, nodes
 
 
+def write_schematic_netlist(cell, folder):
+    """Run-time copy of the cell's schematic (no parasitics), for the calibration comparison only.
+
+    The schematic names the latch and clock nets as the probes do, so they
+    are brought out as ports under those names.
+    """
+    variant = variant_of(cell)
+    lines = joined_lines(f"{NETLISTS}/asap7sc7p5t_28_{variant}.cdl")
+    blocks = subckt_blocks(lines, lambda name: name.upper() == cell.upper())
+    if cell not in blocks:
+        raise CharError(f"{cell} is not in the kit schematic")
+    pins = FAMILIES[family_of(cell)]
+    block = blocks[cell]
+    header = [p.upper() for p in block[0].split()[2:]]
+    if sorted(header) != sorted(pins):
+        raise CharError(f"{cell}: schematic pins {header} are not {pins}")
+    devices = [line for line in block[1:] if re.match(r"M\w+\s", line, re.I)]
+    nets = {net.upper() for line in devices for net in line.split()[1:5]}
+    missing = [probe for probe in PROBES if probe not in nets]
+    if missing:
+        raise CharError(f"{cell}: schematic has no net {' '.join(missing)}")
+    path = os.path.join(folder, f"{cell}.schematic.sp")
+    with open(path, "w") as stream:
+        stream.write(f"* run-time copy of {cell} from the kit schematic, for calibration only\n")
+        stream.write(" ".join([".subckt", f"{cell}_char"] + pins + PROBES) + "\n")
+        for line in devices:
+            fields = line.split()
+            params = [f for f in fields[6:] if not f.lower().startswith("w=")]
+            stream.write(" ".join(["N" + fields[0]] + fields[1:6] + params) + "\n")
+        stream.write(f".ends {cell}_char\n")
+    return path
+
+
 # Liberty reference
 
 def liberty_block(text, start):
@@ -1034,11 +1067,17 @@ def main(argv=None):
     parser.add_argument("--table", default="char/tau_table.csv")
     parser.add_argument("--accept-calibration", action="store_true",
                         help="record a calibration outside the limit instead of stopping")
+    parser.add_argument("--netlist", choices=["extracted", "schematic"], default="extracted",
+                        help="the cell netlist; the schematic serves only --calibration-only")
+    parser.add_argument("--calibration-only", action="store_true",
+                        help="run the calibration decks alone, report each against the Liberty and stop")
     parser.add_argument("--far", action="store_true",
                         help="sweep offsets of 10 to 100 ps from balance only (the fit must refuse)")
     args = parser.parse_args(argv)
     if not 1 <= args.jobs <= 8:
         parser.error("--jobs is 1 to 8")
+    if args.netlist == "schematic" and not args.calibration_only:
+        parser.error("the schematic netlist serves only --calibration-only")
     for cell in args.cells:
         if cell not in CELLS:
             parser.error(f"unknown cell {cell}")
@@ -1058,8 +1097,12 @@ def main(argv=None):
     netlists = {}
     for cell in args.cells:
         try:
-            netlists[cell], probes = write_netlist(cell, netlist_folder)
-            print(f"netlist {cell}: " + " ".join(f"{p}={probes[p][0]}" for p in PROBES), flush=True)
+            if args.netlist == "schematic":
+                netlists[cell] = write_schematic_netlist(cell, netlist_folder)
+                print(f"netlist {cell}: schematic", flush=True)
+            else:
+                netlists[cell], probes = write_netlist(cell, netlist_folder)
+                print(f"netlist {cell}: " + " ".join(f"{p}={probes[p][0]}" for p in PROBES), flush=True)
         except CharError as error:
             failures.append(f"{cell} netlist: {error}")
 
@@ -1086,6 +1129,12 @@ def main(argv=None):
             cleared.append(pair)
         else:
             failures.append(f"{pair[0]} {pair[1]} calibration outside {CALIBRATION_LIMIT:g}%")
+
+    if args.calibration_only:
+        for failure in failures:
+            if "calibration outside" not in failure:
+                print(f"FAIL {failure}")
+        return 1 if any("calibration outside" not in f for f in failures) or len(calibrations) < len(pairs) else 0
 
     tasks = []
     for cell, corner in cleared:

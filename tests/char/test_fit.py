@@ -134,6 +134,46 @@ class Setup(unittest.TestCase):
                 setattr(characterize, name, saved)
 
 
+class SchematicNetlist(unittest.TestCase):
+    """The schematic copy for the calibration comparison, on a small made-up schematic."""
+
+    CELL = "DFFHQNx1_ASAP7_75t_R"
+
+    def write(self, folder, nets):
+        lines = [f".SUBCKT {self.CELL} CLK D QN VDD VSS"]
+        for n, (drain, gate, source) in enumerate(nets):
+            lines.append(f"MM{n} {drain} {gate} {source} VSS nmos_rvt w=27.0n l=20n nfin=1")
+        lines.append(".ENDS")
+        with open(os.path.join(folder, "asap7sc7p5t_28_R.cdl"), "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+
+    def run_in(self, nets):
+        import tempfile
+        folder = tempfile.mkdtemp()
+        saved = characterize.NETLISTS
+        characterize.NETLISTS = folder
+        try:
+            self.write(folder, nets)
+            return characterize.write_schematic_netlist(self.CELL, folder)
+        finally:
+            characterize.NETLISTS = saved
+
+    def test_probes_become_ports(self):
+        path = self.run_in([("MH", "D", "VSS"), ("MS", "MH", "VSS"), ("SH", "clkb", "MS"),
+                            ("SS", "SH", "VSS"), ("clkn", "CLK", "VSS"), ("clkb", "clkn", "VSS"),
+                            ("QN", "SH", "VSS")])
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+        self.assertEqual(lines[1].split(), [".subckt", f"{self.CELL}_char", "VSS", "VDD", "CLK", "D", "QN",
+                                            "MH", "MS", "SH", "SS", "CLKN", "CLKB"])
+        self.assertEqual(lines[2], "NMM0 MH D VSS VSS nmos_rvt l=20n nfin=1")
+
+    def test_missing_probe_net_fails(self):
+        with self.assertRaisesRegex(characterize.CharError, "no net SS"):
+            self.run_in([("MH", "D", "VSS"), ("MS", "MH", "VSS"), ("SH", "clkb", "MS"),
+                         ("clkn", "CLK", "VSS"), ("clkb", "clkn", "VSS"), ("QN", "SH", "VSS")])
+
+
 class LibertyTable(unittest.TestCase):
     def test_index_point(self):
         group = ('cell_rise (delay_template_7x7) { index_1 ("5, 20"); index_2 ("0.72, 1.44");\n'
