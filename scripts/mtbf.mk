@@ -18,10 +18,11 @@ mtbf_comma := ,
 MTBF_PERIODS := $(subst $(mtbf_space),$(mtbf_comma),$(strip $(GRADE_PERIODS_NS)))
 
 MTBF_SETTLING = $(foreach corner,$(MTBF_CORNERS),$(corner)=$(MTBF_DIR)/settling_$(corner).csv)
-MTBF_CHECK = python3 scripts/mtbf_check.py --tau $(MTBF_TAU) --crossings $(MTBF_CROSSINGS) \
+MTBF_CHECK_ON = python3 scripts/mtbf_check.py --crossings $(MTBF_CROSSINGS) \
   --periods $(MTBF_PERIODS) --scan-period-ns $(MTBF_SCAN_PERIOD_NS) --requirement-years $(MTBF_REQUIREMENT_YEARS)
+MTBF_CHECK = $(MTBF_CHECK_ON) --tau $(MTBF_TAU)
 
-.PHONY: mtbf-parasitics mtbf-timing mtbf-check mtbf-check-negative mtbf-test
+.PHONY: mtbf-parasitics mtbf-timing mtbf-check mtbf-check-negative mtbf-test mtbf-sensitivity
 
 # A sign-off run of the slack step alone, for a die without a run folder
 mtbf-parasitics:
@@ -80,6 +81,25 @@ mtbf-check-negative:
 	! $(MTBF_CHECK) --settling SS=$(MTBF_BAD_DIR)/missing.csv > $(MTBF_BAD_DIR)/missing.txt
 	grep -q "^fault: $(MTBF_BAD_DIR)/missing.csv: cannot be read" $(MTBF_BAD_DIR)/missing.txt
 	@echo "the MTBF check failed on a missing report and on one with a stage interval cut out ($$(cat $(MTBF_BAD_DIR)/expected))"
+
+# The instance total with every tau of the table scaled, one check a factor,
+# on the reports as they stand. It reports each total against the
+# requirement and fails only where a check gives no total.
+MTBF_TAU_SCALES ?= 0.93 1.00 1.05 1.07
+MTBF_SENSITIVITY := $(MTBF_DIR)/sensitivity
+mtbf-sensitivity:
+	@rm -rf $(MTBF_SENSITIVITY)
+	@mkdir -p $(MTBF_SENSITIVITY)
+	@for factor in $(MTBF_TAU_SCALES); do \
+	  python3 scripts/tau_scale.py $(MTBF_TAU) --factor $$factor --out $(MTBF_SENSITIVITY)/tau_$$factor.csv \
+	    || { echo "tau x $$factor: no total (no scaled table)"; continue; }; \
+	  $(MTBF_CHECK_ON) --tau $(MTBF_SENSITIVITY)/tau_$$factor.csv --settling $(MTBF_SETTLING) \
+	    --out $(MTBF_SENSITIVITY)/mtbf_$$factor.txt > $(MTBF_SENSITIVITY)/check_$$factor.log; \
+	  total=$$(sed -n 's/^instance total at SS: \([^ ]*\) years, \(meets\|under\) .*/\1 \2/p' $(MTBF_SENSITIVITY)/check_$$factor.log); \
+	  if [ -z "$$total" ]; then echo "tau x $$factor: no total"; tail -n 3 $(MTBF_SENSITIVITY)/check_$$factor.log; \
+	  else echo "tau x $$factor: instance total at SS $${total% *} years ($${total#* } the requirement)"; fi; \
+	done | tee $(MTBF_SENSITIVITY)/summary.txt; \
+	! grep -q "no total" $(MTBF_SENSITIVITY)/summary.txt
 
 # The check on small committed inputs
 mtbf-test:
