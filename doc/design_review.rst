@@ -793,7 +793,12 @@ Synchronizer reliability (releases 2.1 and 1.4)
      - Pass, with a weakness. The table gives master and slave for nine
        cells at SS and TT (``DFFHQNx1`` RVT 22.2 and 19.5 ps, SLVT 11.1 and
        9.3 ps at SS), and the check uses the larger. Every cell's
-       calibration is 5.6% to 7.9% off the Liberty, over the 5% bound.
+       calibration is 5.6% to 7.9% off the Liberty at SS, over the 5%
+       bound; the schematics without parasitics are 40 to 49% off
+       (``make char-calibration CHAR_NETLIST=schematic``), so the
+       extracted cells are the Liberty's reference and the rest lies in
+       the compact model. The HS die meets the requirement with every tau
+       up to 5% higher, not 7% (``make mtbf-sensitivity``).
    * - T2
      - A third stage at tau 25 ps still leaves the die 50 times short, and
        the check credited only the first stage pair.

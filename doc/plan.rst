@@ -1632,3 +1632,19 @@ with 30 checks passed each, equalled both grades' old and new taped-out
 records, and passed every project check, the MTBF check and the hand-off
 checks. The table per crossing is in the integration notes (section
 Synchronizer reliability).
+
+Two checks bound what the table's calibration miss means. The calibration
+decks on the kit's schematics, without parasitics, run 40 to 49% faster than
+the Liberty at every cell and corner (``make char-calibration
+CHAR_NETLIST=schematic``), so the Liberty follows the extracted cells and
+the remaining 3 to 8% lie in the compact model; the cards are written for
+version 107 of the model and set ``capmod``, which the installed version
+ignores with a warning. The decks are slower than the Liberty, which
+suggests that the measured taus are high rather than low, but that was not
+shown. With every tau scaled (``make mtbf-sensitivity``), the 2.1 die holds
+the requirement up to tau x 1.05 (1.25 x 10^9 years) and misses at x 1.07
+(4.99 x 10^8 years), while the 1.4 die holds at x 1.07 (2.25 x 10^15
+years). The HS margin is therefore smaller than the calibration's spread; a
+third stage on the ``core_clk`` and ``chan_clk`` reset synchronizers, which
+set the HS total, is the next step if a better model shows the taus to be
+higher (``SYNC_PLAN`` on the branch ``stages``).

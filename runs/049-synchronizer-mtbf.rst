@@ -136,3 +136,13 @@ Afterwards, on the same table and reports:
 - ``make mtbf-check`` on the all-LVT trial dies: HS 1.65 x 10^7 years
   (FAIL), standard 5.08 x 10^13 years (PASS); the all-SLVT HS trial reads
   1.45 x 10^10 years, as the 2.1 die.
+- ``make char-calibration`` reproduced the table's calibration on the
+  extracted netlists (SS +3.4% to +7.9% by edge, TT +2.7% to +5.5%), and
+  ``make char-calibration CHAR_NETLIST=schematic`` put the schematics
+  without parasitics 40.5% to 49.1% faster than the Liberty, every cell and
+  corner.
+- ``make mtbf-sensitivity`` (tau x 0.93, 1.00, 1.05, 1.07) on the swapped
+  dies' reports: 2.1 7.01 x 10^11, 1.45 x 10^10, 1.25 x 10^9 and
+  4.99 x 10^8 years (the last under the requirement); 1.4 3.04 x 10^19,
+  1.88 x 10^17, 7.49 x 10^15 and 2.25 x 10^15 years. It fails on a missing
+  table, a bad factor and missing reports.

@@ -134,7 +134,12 @@ The swap costs hold: the worst FF hold is now a reset synchronizer's stage
 pair, whose SLVT first stage launches earlier (`chan_clk` at HS, `core_clk`
 in the standard grade). The MTBF figures rest on a tau table whose every
 cell misses its calibration bound of 5% (+5.6% to +7.9% against the kit's
-SS Liberty), which the table records. Details in
+SS Liberty), which the table records; the decks are slower than the
+Liberty, and the schematics without parasitics far faster (40% to 49%), so
+the rest lies in the compact model. The 2.1 die keeps the requirement with
+every tau up to 5% higher than measured and misses it at 7% higher (4.99 x
+10^8 years, `make mtbf-sensitivity`); the 1.4 die keeps it at 7% higher
+(2.25 x 10^15 years). Details in
 `runs/049-synchronizer-mtbf.rst`, the plan (section Synchronizer
 reliability: releases 2.1 and 1.4), the integration notes (section
 Synchronizer reliability) and the design review (rows T1 to T4).
@@ -483,6 +488,8 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make swap ECO=swap [GRADE=hs]` | the first-stage threshold swap of release 1.4 (2.1 with `GRADE=hs`) on the grade's taped-out layout, into `build/pnr-1.4` (`build/pnr-hs-2.1`) |
 | `make mtbf-timing mtbf-check [GRADE=hs] [ECO=swap] MTBF_SIGNOFF_DIR=DIR` | settling of every synchronizer stage pair on a sign-off run's parasitics, and the instance MTBF against the specification |
 | `make char` | the synchronizer flops' tau and T0 in the circuit simulator (outside CI) |
+| `make char-calibration [CHAR_NETLIST=schematic]` | the characterization's calibration decks alone, on the extracted netlists or the kit's schematics |
+| `make mtbf-sensitivity [GRADE=hs] [ECO=swap]` | the instance MTBF with every tau of the table scaled (0.93 to 1.07) |
 | `make char-test` | unit tests of the characterization's fit on committed small inputs (in CI) |
 | `make mtbf-test` | unit tests of the MTBF check on committed small inputs (in CI) |
 | `bash .ci/run` | the CI test: the steps of `make ci`, side by side |
