@@ -140,7 +140,7 @@ Afterwards, on the same table and reports:
   extracted netlists (SS +3.4% to +7.9% by edge, TT +2.7% to +5.5%), and
   ``make char-calibration CHAR_NETLIST=schematic`` put the schematics
   without parasitics 40.5% to 49.1% faster than the Liberty, every cell and
-  corner.
+  corner. With the Liberty folder missing it failed on every deck.
 - ``make mtbf-sensitivity`` (tau x 0.93, 1.00, 1.05, 1.07) on the swapped
   dies' reports: 2.1 7.01 x 10^11, 1.45 x 10^10, 1.25 x 10^9 and
   4.99 x 10^8 years (the last under the requirement); 1.4 3.04 x 10^19,
