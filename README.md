@@ -419,7 +419,7 @@ and are estimates. Release 1.0's figures are in
 | Synchronizer MTBF of one instance at SS (interface specification) | at least 10^9 years | release 1.3: 65.2 years, missed; release 1.4: 1.88 x 10^17 years | `make mtbf-check`, runs 049 and 051 |
 | W beat 0 behind its AW | reported | lag 1: near-empty isolation 830; lag 2: ingress 800, drain 920 | `make directed` |
 | Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
-| CI time on a clean clone | about 20 minutes | 11.9 minutes (713 s, 12 of 12 steps, commit eb49006, alone on the machine); 12.5 minutes (747 s, 10 of 10 steps, commit 2cce4bc, beside run 048's sign-off); release 1.3: 648 s, 7 steps; release 1.0: 37.7 minutes on another machine | `bash .ci/run`; `runs/031-ci-time.rst` |
+| CI time on a clean clone | about 20 minutes | 16.5 minutes (992 s, 12 of 12 steps, commit bd18a07, alone on the machine; its early sign-off took 924 s); 11.9 minutes (713 s, commit eb49006); 12.5 minutes (747 s, 10 of 10 steps, commit 2cce4bc, beside run 048's sign-off); release 1.3: 648 s, 7 steps; release 1.0: 37.7 minutes on another machine | `bash .ci/run`; `runs/031-ci-time.rst` |
 
 ### At the HS grade
 
