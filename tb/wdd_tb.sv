@@ -413,7 +413,6 @@ module wdd_tb;
   logic [1:0]  stream_target [PORTS] = '{2'd0, 2'd1, 2'd2, 2'd3};
   logic [32:0] stream_next [PORTS];
   logic [30:0] stream_upper [PORTS];
-  int          stream_turn [PORTS] = '{0, 0, 0, 0};
   int          avoid_channel = 0;
   int          strobe_mode = STROBE_FULL;
   bit          collisions = 1'b0;
@@ -597,7 +596,6 @@ module wdd_tb;
 
   function automatic logic [32:0] next_line(int port);
     logic [32:0] line;
-    logic [1:0] channel;
     case (stream_mode[port])
       MODE_CHANNEL: begin
         line = line_to_channel(stream_upper[port], stream_target[port], hash_in_use[0], hash_in_use[1]);
@@ -605,12 +603,12 @@ module wdd_tb;
       end
       MODE_RANDOM: line = random_line();
       MODE_AVOID: begin
-        stream_turn[port] = (stream_turn[port] + 1) % CHANNELS;
-        if (stream_turn[port] == avoid_channel)
-          stream_turn[port] = (stream_turn[port] + 1) % CHANNELS;
-        channel = 2'(stream_turn[port]);
-        line = line_to_channel(stream_upper[port], channel, hash_in_use[0], hash_in_use[1]);
-        stream_upper[port]++;
+        line = stream_next[port];
+        stream_next[port]++;
+        while (hash_channel(line, hash_in_use[0], hash_in_use[1]) == 2'(avoid_channel)) begin
+          line = stream_next[port];
+          stream_next[port]++;
+        end
       end
       default: begin
         line = stream_next[port];
