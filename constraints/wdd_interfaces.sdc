@@ -98,10 +98,24 @@ if {$scan_stitched} {
     set_max_delay [expr {$core_period + 4000}] -ignore_clock_latency -from [get_ports test_mode] -to [get_ports scan_out*]
 }
 
+# test_mode also opens the reset gates of the handshake outputs, whose budget
+# counts from the clock, so its bound there is the core period plus that
+# budget.
+if {$mode ne "shift"} {
+    set_max_delay [expr {$core_period + round(0.50 * $core_period)}] -ignore_clock_latency \
+        -from [get_ports test_mode] -to [get_ports {in*_awready in*_wready in*_bvalid}]
+    set_max_delay [expr {$core_period + round(0.44 * $chan_period)}] -ignore_clock_latency \
+        -from [get_ports test_mode] -to [get_ports pc*_valid]
+    set_max_delay [expr {$core_period + $reg_period / 2}] -ignore_clock_latency \
+        -from [get_ports test_mode] -to [get_ports {csr_awready csr_wready csr_bvalid csr_arready csr_rvalid}]
+}
+
 # Resets
 # Each reset port is asynchronous. It sets or clears its domain's reset
 # synchronizer at once and, with test_mode high, drives the synchronous resets
-# behind it. We bound each to one period of its own domain. Hold and removal
+# behind it. It also gates its domain's handshake outputs, so that they fall
+# at the assertion. We bound each to one period of its own domain, which
+# leaves the path to those outputs the period less the output budget. Hold and removal
 # mean nothing for an input that no clock launches.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $chan_period -ignore_clock_latency -from [get_ports chan_rst_n]

@@ -187,6 +187,52 @@ module wdd
     .rst_out_n (reg_reset_n)
   );
 
+  // Handshake outputs. The registers behind them clear only at the first
+  // edge in reset, so each is also gated by its reset pin, which makes it 0
+  // from the assertion on. On the tester the pins are scan inputs like any
+  // other, and the gates stay open.
+  logic core_ports_on;
+  logic chan_ports_on;
+  logic reg_ports_on;
+
+  assign core_ports_on = core_rst_n || test_mode;
+  assign chan_ports_on = chan_rst_n || test_mode;
+  assign reg_ports_on  = reg_rst_n || test_mode;
+
+  logic [NUM_PORTS-1:0]    port_awready;
+  logic [NUM_PORTS-1:0]    port_wready;
+  logic [NUM_PORTS-1:0]    port_bvalid;
+  logic [NUM_CHANNELS-1:0] channel_valid;
+  logic                    register_awready;
+  logic                    register_wready;
+  logic                    register_bvalid;
+  logic                    register_arready;
+  logic                    register_rvalid;
+
+  assign in0_awready = port_awready[0] && core_ports_on;
+  assign in0_wready  = port_wready[0] && core_ports_on;
+  assign in0_bvalid  = port_bvalid[0] && core_ports_on;
+  assign in1_awready = port_awready[1] && core_ports_on;
+  assign in1_wready  = port_wready[1] && core_ports_on;
+  assign in1_bvalid  = port_bvalid[1] && core_ports_on;
+  assign in2_awready = port_awready[2] && core_ports_on;
+  assign in2_wready  = port_wready[2] && core_ports_on;
+  assign in2_bvalid  = port_bvalid[2] && core_ports_on;
+  assign in3_awready = port_awready[3] && core_ports_on;
+  assign in3_wready  = port_wready[3] && core_ports_on;
+  assign in3_bvalid  = port_bvalid[3] && core_ports_on;
+
+  assign pc0_valid = channel_valid[0] && chan_ports_on;
+  assign pc1_valid = channel_valid[1] && chan_ports_on;
+  assign pc2_valid = channel_valid[2] && chan_ports_on;
+  assign pc3_valid = channel_valid[3] && chan_ports_on;
+
+  assign csr_awready = register_awready && reg_ports_on;
+  assign csr_wready  = register_wready && reg_ports_on;
+  assign csr_bvalid  = register_bvalid && reg_ports_on;
+  assign csr_arready = register_arready && reg_ports_on;
+  assign csr_rvalid  = register_rvalid && reg_ports_on;
+
   // Core-domain nets
   logic [LINE_W-3:0]                          select0;
   logic [LINE_W-3:0]                          select1;
@@ -221,6 +267,8 @@ module wdd
   logic [LINE_W-3:0]                          hash_select0;
   logic [LINE_W-3:0]                          hash_select1;
   logic                                       hash_req;
+  logic                                       hash_due;
+  logic                                       chan_reset_seen_n;
   logic                                       hash_ack;
   logic                                       hash_busy;
   logic                                       hash_clear_due;
@@ -240,18 +288,18 @@ module wdd
     .core_rst_n    (core_reset_n),
     .test_mode     (test_mode),
     .awvalid       (in0_awvalid),
-    .awready       (in0_awready),
+    .awready       (port_awready[0]),
     .awid          (in0_awid),
     .awaddr        (in0_awaddr),
     .awlen         (in0_awlen),
     .awsize        (in0_awsize),
     .awburst       (in0_awburst),
     .wvalid        (in0_wvalid),
-    .wready        (in0_wready),
+    .wready        (port_wready[0]),
     .wdata         (in0_wdata),
     .wstrb         (in0_wstrb),
     .wlast         (in0_wlast),
-    .bvalid        (in0_bvalid),
+    .bvalid        (port_bvalid[0]),
     .bready        (in0_bready),
     .bid           (in0_bid),
     .bresp         (in0_bresp),
@@ -274,18 +322,18 @@ module wdd
     .core_rst_n    (core_reset_n),
     .test_mode     (test_mode),
     .awvalid       (in1_awvalid),
-    .awready       (in1_awready),
+    .awready       (port_awready[1]),
     .awid          (in1_awid),
     .awaddr        (in1_awaddr),
     .awlen         (in1_awlen),
     .awsize        (in1_awsize),
     .awburst       (in1_awburst),
     .wvalid        (in1_wvalid),
-    .wready        (in1_wready),
+    .wready        (port_wready[1]),
     .wdata         (in1_wdata),
     .wstrb         (in1_wstrb),
     .wlast         (in1_wlast),
-    .bvalid        (in1_bvalid),
+    .bvalid        (port_bvalid[1]),
     .bready        (in1_bready),
     .bid           (in1_bid),
     .bresp         (in1_bresp),
@@ -308,18 +356,18 @@ module wdd
     .core_rst_n    (core_reset_n),
     .test_mode     (test_mode),
     .awvalid       (in2_awvalid),
-    .awready       (in2_awready),
+    .awready       (port_awready[2]),
     .awid          (in2_awid),
     .awaddr        (in2_awaddr),
     .awlen         (in2_awlen),
     .awsize        (in2_awsize),
     .awburst       (in2_awburst),
     .wvalid        (in2_wvalid),
-    .wready        (in2_wready),
+    .wready        (port_wready[2]),
     .wdata         (in2_wdata),
     .wstrb         (in2_wstrb),
     .wlast         (in2_wlast),
-    .bvalid        (in2_bvalid),
+    .bvalid        (port_bvalid[2]),
     .bready        (in2_bready),
     .bid           (in2_bid),
     .bresp         (in2_bresp),
@@ -342,18 +390,18 @@ module wdd
     .core_rst_n    (core_reset_n),
     .test_mode     (test_mode),
     .awvalid       (in3_awvalid),
-    .awready       (in3_awready),
+    .awready       (port_awready[3]),
     .awid          (in3_awid),
     .awaddr        (in3_awaddr),
     .awlen         (in3_awlen),
     .awsize        (in3_awsize),
     .awburst       (in3_awburst),
     .wvalid        (in3_wvalid),
-    .wready        (in3_wready),
+    .wready        (port_wready[3]),
     .wdata         (in3_wdata),
     .wstrb         (in3_wstrb),
     .wlast         (in3_wlast),
-    .bvalid        (in3_bvalid),
+    .bvalid        (port_bvalid[3]),
     .bready        (in3_bready),
     .bid           (in3_bid),
     .bresp         (in3_bresp),
@@ -490,7 +538,7 @@ module wdd
     .error_clear_ack  (error_clear_ack[0]),
     .error_flag       (error_flag[0]),
     .stall_count_gray (stall_count_gray[0]),
-    .pc_valid         (pc0_valid),
+    .pc_valid         (channel_valid[0]),
     .pc_data          (pc0_data),
     .pc_mask          (pc0_mask),
     .pc_addr          (pc0_addr),
@@ -518,7 +566,7 @@ module wdd
     .error_clear_ack  (error_clear_ack[1]),
     .error_flag       (error_flag[1]),
     .stall_count_gray (stall_count_gray[1]),
-    .pc_valid         (pc1_valid),
+    .pc_valid         (channel_valid[1]),
     .pc_data          (pc1_data),
     .pc_mask          (pc1_mask),
     .pc_addr          (pc1_addr),
@@ -546,7 +594,7 @@ module wdd
     .error_clear_ack  (error_clear_ack[2]),
     .error_flag       (error_flag[2]),
     .stall_count_gray (stall_count_gray[2]),
-    .pc_valid         (pc2_valid),
+    .pc_valid         (channel_valid[2]),
     .pc_data          (pc2_data),
     .pc_mask          (pc2_mask),
     .pc_addr          (pc2_addr),
@@ -574,7 +622,7 @@ module wdd
     .error_clear_ack  (error_clear_ack[3]),
     .error_flag       (error_flag[3]),
     .stall_count_gray (stall_count_gray[3]),
-    .pc_valid         (pc3_valid),
+    .pc_valid         (channel_valid[3]),
     .pc_data          (pc3_data),
     .pc_mask          (pc3_mask),
     .pc_addr          (pc3_addr),
@@ -589,6 +637,8 @@ module wdd
     .hash_select0   (hash_select0),
     .hash_select1   (hash_select1),
     .hash_req       (hash_req),
+    .hash_due       (hash_due),
+    .chan_reset_seen_n (chan_reset_seen_n),
     .hash_ack       (hash_ack),
     .hash_busy      (hash_busy),
     .hash_clear_due (hash_clear_due),
@@ -610,25 +660,27 @@ module wdd
     .reg_clk          (reg_clock),
     .reg_rst_n        (reg_reset_n),
     .csr_awvalid      (csr_awvalid),
-    .csr_awready      (csr_awready),
+    .csr_awready      (register_awready),
     .csr_awaddr       (csr_awaddr),
     .csr_wvalid       (csr_wvalid),
-    .csr_wready       (csr_wready),
+    .csr_wready       (register_wready),
     .csr_wdata        (csr_wdata),
     .csr_wstrb        (csr_wstrb),
-    .csr_bvalid       (csr_bvalid),
+    .csr_bvalid       (register_bvalid),
     .csr_bready       (csr_bready),
     .csr_bresp        (csr_bresp),
     .csr_arvalid      (csr_arvalid),
-    .csr_arready      (csr_arready),
+    .csr_arready      (register_arready),
     .csr_araddr       (csr_araddr),
-    .csr_rvalid       (csr_rvalid),
+    .csr_rvalid       (register_rvalid),
     .csr_rready       (csr_rready),
     .csr_rdata        (csr_rdata),
     .csr_rresp        (csr_rresp),
     .hash_select0     (hash_select0),
     .hash_select1     (hash_select1),
     .hash_req         (hash_req),
+    .hash_due         (hash_due),
+    .chan_reset_seen_n (chan_reset_seen_n),
     .hash_ack         (hash_ack),
     .hash_busy        (hash_busy),
     .hash_clear_due   (hash_clear_due),

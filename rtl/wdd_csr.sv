@@ -2,11 +2,17 @@
 // transfer at a time: the address and data are held in registers, the access
 // is done from them, and the response comes from a register. A write whose
 // target still has a change in progress is held, with no response, until that
-// change has finished.
+// change has finished. A hash-select write is held so only while every
+// channel has a credit limit other than 0 written since the last register or
+// channel reset, since without one the change may wait for a limit write that
+// the held write keeps out. Otherwise it is answered at once, reads back at
+// once, and its change starts when the earlier one has ended.
 //
 // Core interface (core_clk, synchronous to reg_clk): hash_select0/1 change
-// only while hash_req, hash_ack and hash_busy are all low. hash_req rises with
-// a hash-select write and falls when hash_ack is seen. The core raises
+// only while hash_req, hash_ack and hash_busy are all low. hash_req rises when
+// a change starts and falls when hash_ack is seen. hash_due is high from a
+// select write that found a change pending until its change starts, and the
+// core takes no AW meanwhile. The core raises
 // hash_ack once the change is complete, lowers it after hash_req falls, and
 // must start a change or a reload even if hash_req has already fallen, which
 // reg_rst_n can cause. hash_clear_due is high from reg_rst_n until the
@@ -48,8 +54,10 @@ module wdd_csr
   output logic [LINE_W-3:0]                    hash_select0,
   output logic [LINE_W-3:0]                    hash_select1,
   output logic                                 hash_req,
+  output logic                                 hash_due,
   input  logic                                 hash_ack,
   input  logic                                 hash_busy,
+  input  logic                                 chan_reset_seen_n,
   output logic                                 hash_clear_due,
 
   output logic [NUM_CHANNELS-1:0][7:0]         limit_value,
@@ -154,6 +162,8 @@ module wdd_csr
 
   // Write decode
   logic                    hash_pending;
+  logic                    hash_status;
+  logic [NUM_CHANNELS-1:0] limit_open;
   logic                    write_hash;
   logic                    write_limit;
   logic [1:0]              limit_channel;
@@ -163,13 +173,14 @@ module wdd_csr
   logic                    write_fire;
 
   assign hash_pending  = hash_req || hash_ack || hash_busy;
+  assign hash_status   = hash_pending || hash_due;
   assign write_hash    = ((aw_index == INDEX_HASH_SELECT0) || (aw_index == INDEX_HASH_SELECT1)) && (w_strb != 4'b0);
   assign write_limit   = (aw_index[5:2] == 4'd1) && w_strb[0];
   assign limit_channel = aw_index[1:0];
   assign clear_mask    = ((aw_index == INDEX_ERROR) && w_strb[0]) ? w_data[NUM_CHANNELS-1:0] : '0;
   assign write_mapped  = (aw_index <= INDEX_ERROR);
 
-  assign write_blocked = (write_hash && hash_pending) ||
+  assign write_blocked = (write_hash && hash_status && (&limit_open)) ||
                          (write_limit && (limit_req[limit_channel] || limit_ack_seen[limit_channel])) ||
                          ((clear_mask & (error_clear_req | error_ack_seen)) != '0);
 
@@ -222,27 +233,54 @@ module wdd_csr
     end
   end
 
-  // Hash selects. A reset that arrives while a change is pending clears the
-  // selects only once it has finished, because the core may still be loading
-  // them. Reads show 0 in the meantime, and the core, seeing hash_clear_due,
-  // keeps the masks in use instead of loading the selects.
+  // Hash selects. The written values are the ones that software reads, and
+  // they go to the core when a change starts. A reset that arrives while a
+  // change is pending clears the core's copy only once it has finished,
+  // because the core may still be loading it. The core, seeing
+  // hash_clear_due, keeps the masks in use instead of loading the selects.
+  logic [LINE_W-3:0] written0;
+  logic [LINE_W-3:0] written1;
+  logic [LINE_W-3:0] written0_next;
+  logic [LINE_W-3:0] written1_next;
+  logic              change_start;
+
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] hash_merged0;
   logic [31:0] hash_merged1;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign hash_merged0 = merge_bytes(hash_clear_due ? 32'b0 : {1'b0, hash_select0}, w_data, w_strb);
-  assign hash_merged1 = merge_bytes(hash_clear_due ? 32'b0 : {1'b0, hash_select1}, w_data, w_strb);
+  assign hash_merged0 = merge_bytes({1'b0, written0}, w_data, w_strb);
+  assign hash_merged1 = merge_bytes({1'b0, written1}, w_data, w_strb);
 
-  always_ff @(posedge reg_clk) begin
+  always_comb begin
+    written0_next = written0;
+    written1_next = written1;
     if (write_fire && write_hash && (aw_index == INDEX_HASH_SELECT0)) begin
-      hash_select0 <= hash_merged0[LINE_W-3:0];
-    end else if (hash_clear_due && !hash_pending) begin
-      hash_select0 <= '0;
+      written0_next = hash_merged0[LINE_W-3:0];
     end
     if (write_fire && write_hash && (aw_index == INDEX_HASH_SELECT1)) begin
-      hash_select1 <= hash_merged1[LINE_W-3:0];
+      written1_next = hash_merged1[LINE_W-3:0];
+    end
+  end
+
+  assign change_start = ((write_fire && write_hash) || hash_due) && !hash_pending;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      written0 <= '0;
+      written1 <= '0;
+    end else begin
+      written0 <= written0_next;
+      written1 <= written1_next;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (change_start) begin
+      hash_select0 <= written0_next;
+      hash_select1 <= written1_next;
     end else if (hash_clear_due && !hash_pending) begin
+      hash_select0 <= '0;
       hash_select1 <= '0;
     end
   end
@@ -250,15 +288,38 @@ module wdd_csr
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       hash_req       <= 1'b0;
+      hash_due       <= 1'b0;
       hash_clear_due <= 1'b1;
     end else begin
-      if (write_fire && write_hash) begin
+      if (change_start) begin
         hash_req <= 1'b1;
       end else if (hash_ack) begin
         hash_req <= 1'b0;
       end
+      if (change_start) begin
+        hash_due <= 1'b0;
+      end else if (write_fire && write_hash) begin
+        hash_due <= 1'b1;
+      end
       if (!hash_pending) begin
         hash_clear_due <= 1'b0;
+      end
+    end
+  end
+
+  // Channels with a limit other than 0 in use, as far as the register side
+  // knows. A limit written during a channel reset is in use after it, but is
+  // counted here only from the next write.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      limit_open <= '0;
+    end else begin
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        if (!chan_reset_seen_n) begin
+          limit_open[channel] <= 1'b0;
+        end else if (write_fire && write_limit && (limit_channel == 2'(channel))) begin
+          limit_open[channel] <= (w_data[7:0] != 8'd0);
+        end
       end
     end
   end
@@ -313,11 +374,11 @@ module wdd_csr
     if (ar_index == INDEX_ID) begin
       read_value = BLOCK_ID;
     end else if (ar_index == INDEX_HASH_SELECT0) begin
-      read_value = hash_clear_due ? 32'b0 : {1'b0, hash_select0};
+      read_value = {1'b0, written0};
     end else if (ar_index == INDEX_HASH_SELECT1) begin
-      read_value = hash_clear_due ? 32'b0 : {1'b0, hash_select1};
+      read_value = {1'b0, written1};
     end else if (ar_index == INDEX_HASH_STATUS) begin
-      read_value = {31'b0, hash_pending};
+      read_value = {31'b0, hash_status};
     end else if (ar_index[5:2] == 4'd1) begin
       read_value = limit_written[ar_index[1:0]] ? {24'b0, limit_value[ar_index[1:0]]} : 32'b0;
     end else if (ar_index[5:2] == 4'd2) begin

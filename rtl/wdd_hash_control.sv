@@ -1,7 +1,8 @@
 // Hash-mask control on core_clk. We hold the core copy of the masks in use
 // and load the egress copies, each by a four-phase request and acknowledge.
 // A select write or a core reset stops AW, waits for an empty datapath, loads
-// every egress and then the core copy. A channel reset holds AW and grants
+// every egress and then the core copy. A select write that waits for an
+// earlier change (hash_due) keeps AW stopped until its own change has ended. A channel reset holds AW and grants
 // and reloads every egress from the masks in use. While the register side
 // has a reset to finish (hash_clear_due), the sequence loads the masks in
 // use again instead of the selects: after a register reset alone they stay
@@ -16,8 +17,10 @@ module wdd_hash_control
   input  logic [LINE_W-3:0]       hash_select0,
   input  logic [LINE_W-3:0]       hash_select1,
   input  logic                    hash_req,
+  input  logic                    hash_due,
   output logic                    hash_ack,
   output logic                    hash_busy,
+  output logic                    chan_reset_seen_n,
   input  logic                    hash_clear_due,
 
   input  logic [NUM_PORTS-1:0]    window_empty,
@@ -53,6 +56,8 @@ module wdd_hash_control
     .async_in (chan_rst_n),
     .sync_out (chan_rst_seen_n)
   );
+
+  assign chan_reset_seen_n = chan_rst_seen_n;
 
   wdd_sync #(
     .WIDTH (NUM_CHANNELS)
@@ -133,7 +138,8 @@ module wdd_hash_control
       state          <= state_next;
       change_pending <= change_pending_next;
       hash_busy      <= (state_next != SEQ_IDLE) || change_pending_next;
-      accept_enable  <= (state_next == SEQ_IDLE) && !change_pending_next && chan_rst_seen_n && (&buffer_running);
+      accept_enable  <= (state_next == SEQ_IDLE) && !change_pending_next && !hash_due && chan_rst_seen_n &&
+                        (&buffer_running);
       grant_enable   <= ((state_next == SEQ_IDLE) || (state_next == SEQ_DRAIN)) && chan_rst_seen_n;
       if (state == SEQ_DRAIN && state_next == SEQ_DRAIN) begin
         drain_wait <= (drain_wait == 2'd3) ? drain_wait : drain_wait + 2'd1;

@@ -43,12 +43,12 @@ plusargs = ["+test=early", "+test=order", "+test=scan"]
 [[extra_bench]]
 top = "wdd_reset_tb"
 files = ["tests/directed/wdd_reset_tb.sv"]
-plusargs = ["+test=chan_reset", "+test=core_reset", "+test=reg_reset"]
+plusargs = ["+test=chan_reset", "+test=core_reset", "+test=reg_reset", "+test=reset_edge"]
 
 [[extra_bench]]
 top = "wdd_control_tb"
 files = ["tests/extra/wdd_control_tb.sv"]
-plusargs = ["+test=limit", "+test=chan_reset"]
+plusargs = ["+test=limit", "+test=chan_reset", "+test=select_hold", "+test=select_hold_reset"]
 
 # the kit's model of the register file has other ports
 [[macro]]
@@ -100,7 +100,7 @@ reason = "outside reset pin, asserted at once and released through two flops of 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "chan_rst_n", "reg_rst_n"]
-reason = "with test_mode at 1 the tester drives each domain's synchronous reset straight from its pin, around the synchronizer; test_mode is free in every mode, so this bypass is always in the search. The tester moves a reset only with the clocks stopped"
+reason = "with test_mode at 1 the tester drives each domain's synchronous reset straight from its pin, around the synchronizer; test_mode is free in every mode, so this bypass is always in the search. The tester moves a reset only with the clocks stopped. In functional operation each pin also gates its own domain's handshake outputs, so that they fall at the assertion; that gate holds no state"
 
 [[crossing]]
 scheme = "reset"

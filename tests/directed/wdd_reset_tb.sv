@@ -932,23 +932,27 @@ module wdd_reset_tb;
     step = $sformatf("case %0d, traffic after the reset", case_index);
     wait_core(300);
 
-    // Software writes both selects again. The second write is held while the first change runs.
+    // Software writes both selects again. No limit has been written since the register reset, so
+    // the second write is answered at once while the first change drains, and HASH_STATUS stays 1
+    // until the change that it asks for has ended.
     step = $sformatf("case %0d, selects written again", case_index);
     rewrite[0] = case_value(case_index, 1);
     rewrite[1] = case_value(case_index, 2);
     write_select(0, rewrite[0]);
     select0_start = epoch_start[epoch_count - 1];
     post_write(REG_HASH_SELECT1, {1'b0, rewrite[1]});
-    read_register(REG_HASH_STATUS, status);
-    if (count_owed(select0_start) > DRAIN_MARGIN && status !== 32'd1)
-      fail($sformatf("HASH_STATUS %08h during the HASH_SELECT0 change with %0d beats to drain", status,
-                     count_owed(select0_start)));
     wait_write();
+    owed = count_owed(select0_start);
     if (write_aborted || write_response !== 2'd0)
       fail("HASH_SELECT1 write got no OKAY");
-    owed = count_owed(select0_start);
-    if (owed != 0)
-      fail($sformatf("HASH_SELECT1 write answered while the HASH_SELECT0 change still had %0d beats to drain", owed));
+    else if (write_response_time - write_taken_time > 2.0 * reg_period + 0.01)
+      fail($sformatf("HASH_SELECT1 write held for %0.3f ns after it was taken, with no limit written since the register reset",
+                     write_response_time - write_taken_time));
+    read_register(REG_HASH_STATUS, status);
+    if (status !== 32'd1)
+      fail($sformatf("HASH_STATUS %08h after the HASH_SELECT1 response, before its change can have ended", status));
+    note($sformatf("case %0d: HASH_SELECT1 answered with %0d beats of the HASH_SELECT0 change still to drain",
+                   case_index, owed));
     registers[1] = rewrite[1];
     in_use = registers;
     add_epoch(write_response_time + 0.5 * core_period, registers[0], registers[1], 1'b0, 31'd0, 31'd0, -1,
@@ -997,12 +1001,215 @@ module wdd_reset_tb;
     figure("beats_checked", beats_sent);
   endtask
 
+  // Handshake outputs from the first edge of a reset. Each reset is asserted EDGE_DELAY after a
+  // rising edge of its own clock while the masters hold valid, and every rising edge of that clock
+  // until the release must see the domain's ready and valid outputs at 0.
+  localparam real EDGE_DELAY = 0.3;
+  localparam int CORE_DOMAIN = 0;
+  localparam int CHAN_DOMAIN = 1;
+  localparam int REG_DOMAIN = 2;
+
+  bit edge_watch [3] = '{0, 0, 0};
+  int edge_count [3] = '{0, 0, 0};
+  int edges_checked = 0;
+
+  function automatic void expect_low(int domain, string name, logic value);
+    string clock_names [3] = '{"core_clk", "chan_clk", "reg_clk"};
+    if (value !== 1'b0)
+      fail($sformatf("%s %b at %s edge %0d after the reset was asserted", name, value, clock_names[domain],
+                     edge_count[domain]));
+  endfunction
+
+  always @(posedge core_clk)
+    if (edge_watch[CORE_DOMAIN] && !core_rst_n) begin
+      edge_count[CORE_DOMAIN]++;
+      edges_checked++;
+      if (edge_count[CORE_DOMAIN] == 1 && !(awvalid[0] && wvalid[0]))
+        fail("bench: port 0 not holding awvalid and wvalid at the first edge of the core reset");
+      for (int port = 0; port < PORTS; port++) begin
+        expect_low(CORE_DOMAIN, $sformatf("in%0d_awready", port), awready[port]);
+        expect_low(CORE_DOMAIN, $sformatf("in%0d_wready", port), wready[port]);
+        expect_low(CORE_DOMAIN, $sformatf("in%0d_bvalid", port), bvalid[port]);
+      end
+    end
+
+  always @(posedge chan_clk)
+    if (edge_watch[CHAN_DOMAIN] && !chan_rst_n) begin
+      edge_count[CHAN_DOMAIN]++;
+      edges_checked++;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        expect_low(CHAN_DOMAIN, $sformatf("pc%0d_valid", channel), pc_valid[channel]);
+    end
+
+  always @(posedge reg_clk)
+    if (edge_watch[REG_DOMAIN] && !reg_rst_n) begin
+      edge_count[REG_DOMAIN]++;
+      edges_checked++;
+      if (edge_count[REG_DOMAIN] == 1 && !(csr_awvalid && csr_wvalid && csr_arvalid))
+        fail("bench: the register master not holding csr_awvalid, csr_wvalid and csr_arvalid at the first edge");
+      expect_low(REG_DOMAIN, "csr_awready", csr_awready);
+      expect_low(REG_DOMAIN, "csr_wready", csr_wready);
+      expect_low(REG_DOMAIN, "csr_arready", csr_arready);
+      expect_low(REG_DOMAIN, "csr_bvalid", csr_bvalid);
+      expect_low(REG_DOMAIN, "csr_rvalid", csr_rvalid);
+    end
+
+  // Shortest legal pulse in cycles of a clock: 16 cycles and at least 20 ns
+  function automatic int pulse_cycles(real period);
+    int cycles;
+    cycles = 16;
+    while (cycles * period < 20.0)
+      cycles++;
+    return cycles;
+  endfunction
+
+  // Port 0 is first made to wait with AW and W valid, by holding credit back until the buffers
+  // fill. The core reset then comes after the edge at which its awready and wready rise, so a
+  // design that keeps them a cycle into the reset completes both handshakes.
+  task automatic core_reset_from_edge();
+    int waited;
+    bit found;
+    withhold = 1'b1;
+    wait_core(200);
+    withhold = 1'b0;
+    found = 1'b0;
+    for (waited = 0; waited < 4000 && !found; waited++) begin
+      @(posedge core_clk);
+      #(EDGE_DELAY);
+      found = awvalid[0] && wvalid[0] && port_busy[0] && !port_aw_done[0] && port_w_done[0] == 0 &&
+              awready[0] === 1'b1 && wready[0] === 1'b1;
+    end
+    if (!found) begin
+      fail("bench: port 0 never had awready and wready rise under a held AW and W");
+      return;
+    end
+    note($sformatf("core reset asserted %0.1f ns after a core_clk edge, port 0 holding line %0d", EDGE_DELAY,
+                   port_number[0]));
+    mark_in_flight();
+    edge_count[CORE_DOMAIN] = 0;
+    edge_watch[CORE_DOMAIN] = 1'b1;
+    core_rst_n = 1'b0;
+    repeat (pulse_cycles(core_period))
+      @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    edge_watch[CORE_DOMAIN] = 1'b0;
+  endtask
+
+  task automatic chan_reset_from_edge();
+    int waited;
+    bit found;
+    found = 1'b0;
+    for (waited = 0; waited < 4000 && !found; waited++) begin
+      @(posedge chan_clk);
+      #(EDGE_DELAY);
+      found = (pc_valid !== '0) && !$isunknown(pc_valid);
+    end
+    if (!found) begin
+      fail("bench: no channel sending");
+      return;
+    end
+    note($sformatf("channel reset asserted %0.1f ns after a chan_clk edge, pc_valid %b", EDGE_DELAY, pc_valid));
+    mark_in_flight();
+    edge_count[CHAN_DOMAIN] = 0;
+    edge_watch[CHAN_DOMAIN] = 1'b1;
+    chan_rst_n = 1'b0;
+    repeat (pulse_cycles(chan_period))
+      @(posedge chan_clk);
+    @(negedge chan_clk);
+    chan_rst_n = 1'b1;
+    edge_watch[CHAN_DOMAIN] = 1'b0;
+  endtask
+
+  // A write of the limit already in use and a read of HASH_STATUS start at one edge. The reset
+  // follows while the slave shows every ready high, so a slave that keeps them a cycle into the
+  // reset completes all three handshakes.
+  task automatic reg_reset_from_edge();
+    @(negedge reg_clk);
+    write_address = REG_CREDIT_LIMIT0;
+    write_value = 32'(LIMIT);
+    write_finished = 1'b0;
+    write_aborted = 1'b0;
+    write_request = 1'b1;
+    read_address = REG_HASH_STATUS;
+    read_finished = 1'b0;
+    read_request = 1'b1;
+    @(posedge reg_clk);
+    #(EDGE_DELAY);
+    if (csr_awready !== 1'b1 || csr_wready !== 1'b1 || csr_arready !== 1'b1 || !csr_awvalid || !csr_arvalid)
+      fail($sformatf("bench: register port not idle before the reset (awready %b wready %b arready %b)", csr_awready,
+                     csr_wready, csr_arready));
+    note($sformatf("register reset asserted %0.1f ns after a reg_clk edge, with a write and a read offered", EDGE_DELAY));
+    edge_count[REG_DOMAIN] = 0;
+    edge_watch[REG_DOMAIN] = 1'b1;
+    reg_rst_n = 1'b0;
+    repeat (pulse_cycles(reg_period))
+      @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    edge_watch[REG_DOMAIN] = 1'b0;
+    wait_write();
+    while (!read_finished)
+      @(negedge reg_clk);
+    if (!write_aborted)
+      fail("register write offered at a register reset got a response");
+  endtask
+
+  // Each reset alone under full traffic, asserted between two edges of its clock. The existing
+  // checks of traffic, masks and B responses hold throughout.
+  task automatic run_reset_edge();
+    power_up(E1_SELECT0, E1_SELECT1);
+    step = "traffic";
+    streams_on = 1'b1;
+    wait_core(400);
+    if (EDGE_DELAY >= core_period / 2.0)
+      fail("bench: EDGE_DELAY does not fall before the falling edge of core_clk");
+
+    step = "core reset from an edge";
+    core_reset_from_edge();
+    phase_since = $realtime;
+    phase_sent = 0;
+    wait_core(800);
+    expect_traffic("after the core reset");
+    expect_register(REG_HASH_STATUS, 32'd0);
+
+    step = "channel reset from an edge";
+    chan_reset_from_edge();
+    phase_since = $realtime;
+    phase_sent = 0;
+    write_limits();
+    wait_core(800);
+    expect_traffic("after the channel reset");
+    expect_register(REG_HASH_STATUS, 32'd0);
+
+    step = "register reset from an edge";
+    phase_since = $realtime;
+    phase_sent = 0;
+    reg_reset_from_edge();
+    registers = '{31'd0, 31'd0};
+    expect_register(REG_HASH_STATUS, 32'd0);
+    expect_register(REG_HASH_SELECT0, 32'd0);
+    expect_register(REG_HASH_SELECT1, 32'd0);
+    wait_core(800);
+    expect_traffic("after the register reset");
+
+    step = "drain";
+    drain("reset edges");
+    figure("edges_checked", edges_checked);
+    figure("lines_accepted", lines_accepted);
+    figure("b_responses", b_total);
+    figure("beats_checked", beats_sent);
+    figure("beats_in_flight_sent", optional_sent);
+    figure("beats_in_flight_lost", count_state(BEAT_OPTIONAL));
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "chan_reset": run_datapath_reset(1'b1);
       "core_reset": run_datapath_reset(1'b0);
       "reg_reset": run_register_reset();
+      "reset_edge": run_reset_edge();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     end_run();

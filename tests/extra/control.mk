@@ -1,8 +1,9 @@
-# Extra bench for credit-limit loads and a channel reset under traffic, run from the project root
+# Extra bench for credit-limit loads, a channel reset and hash-select writes under traffic, run from the
+# project root
 
 CONTROL_DIR := build/extra/control
 CONTROL_BENCH := tests/extra/wdd_control_tb.sv
-CONTROL_RUNS ?= limit chan_reset
+CONTROL_RUNS ?= limit chan_reset select_hold select_hold_reset
 CONTROL_PERIOD_NS ?= 1
 CONTROL_TIMEOUT ?= 60
 CONTROL_VERILATOR_FLAGS := --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps
@@ -15,10 +16,10 @@ CONTROL_BUILD = mkdir -p $$dir && \
     $(BENCH_MODELS) $$rtl $(CONTROL_BENCH) > $$dir/verilator.log 2>&1 \
   || { grep -A4 '%Error' $$dir/verilator.log | head -n 40; exit 1; }
 
-# Every run of the bench in $$dir. A run passes when its last line, apart from the simulator's
-# closing notes that open with "- ", is BENCH PASS. Failed runs are left in $$failed.
+# The runs in $$runs of the bench in $$dir. A run passes when its last line, apart from the
+# simulator's closing notes that open with "- ", is BENCH PASS. Failed runs are left in $$failed.
 CONTROL_RUN_ALL = failed=""; \
-  for run in $(CONTROL_RUNS); do \
+  for run in $$runs; do \
     log=$$dir/$$run.log; \
     start=$$(date +%s%N); \
     timeout $(CONTROL_TIMEOUT) $$dir/verilator/wdd_control_tb +test=$$run +period_ns=$(CONTROL_PERIOD_NS) > $$log 2>&1; \
@@ -32,7 +33,7 @@ $(CONTROL_DIR)/verilator/wdd_control_tb: $(CONTROL_BENCH) $(BENCH_MODELS) $(BENC
 	@dir=$(CONTROL_DIR); rtl="$(BENCH_RTL)"; $(CONTROL_BUILD)
 
 extra-control: $(CONTROL_DIR)/verilator/wdd_control_tb
-	@dir=$(CONTROL_DIR); $(CONTROL_RUN_ALL); \
+	@dir=$(CONTROL_DIR); runs="$(CONTROL_RUNS)"; $(CONTROL_RUN_ALL); \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed (logs in $(CONTROL_DIR))"; exit 1; fi
 
 # Writes a copy of a file with each OLD replaced by NEW. Every OLD must occur exactly once, so an
@@ -46,14 +47,22 @@ CONTROL_EDIT = python3 -c 'import sys; \
   [text := text.replace(old, new) for old, new in pairs]; \
   open(copy, "w").write(text)'
 
-# The three control-logic mutants that the locked bench missed. 1 and 3 are confined to their
-# instance by the egress CHANNEL parameter. The channel buffer has no such parameter, so mutant 2
-# loses the read pipeline's reset in all four buffers, not only in u_buffer1.
+# The three control-logic mutants that the locked bench missed run every run and count as caught
+# when one fails. 1 and 3 are confined to their instance by the egress CHANNEL parameter. The
+# channel buffer has no such parameter, so mutant 2 loses the read pipeline's reset in all four
+# buffers, not only in u_buffer1. The faults planted for the hash-select runs from 4 on name their
+# runs and the error that each of those runs must report.
+#   4  a select write is held whenever a change is pending, which hangs both select_hold runs
+#   5  a channel reset leaves the limits counted as written, so a held select write stays held
+#   6  ports take AW between a change and the one that a select write asked for while it ran, so
+#      lines are hashed for a channel with no limit and the second change never drains
+#   7  a select write is never held, also with every limit written
 extra-control-mutants:
 	@survived=""; \
-	for n in 1 2 3; do \
+	for n in 1 2 3 4 5 6 7; do \
 	  dir=$(CONTROL_DIR)/mutant_$$n; \
 	  rm -rf $$dir; mkdir -p $$dir; \
+	  runs="$(CONTROL_RUNS)"; error=""; \
 	  case $$n in \
 	    1) file=rtl/wdd_egress.sv; what="u_egress1 limit_seen stuck at 0"; \
 	       $(CONTROL_EDIT) $$file $$dir/wdd_egress.sv \
@@ -71,6 +80,27 @@ extra-control-mutants:
 	         "else if (limit_seen && !limit_ack) begin" \
 	         "else if (limit_seen && (!limit_ack || (CHANNEL == 2))) begin" \
 	         || exit 1 ;; \
+	    4) file=rtl/wdd_csr.sv; what="select write held while a change is pending"; \
+	       runs="select_hold select_hold_reset"; error="hang: CREDIT_LIMIT"; \
+	       $(CONTROL_EDIT) $$file $$dir/wdd_csr.sv \
+	         "(write_hash && hash_status && (&limit_open))" "(write_hash && hash_pending)" \
+	         || exit 1 ;; \
+	    5) file=rtl/wdd_csr.sv; what="limits still counted as written after a channel reset"; \
+	       runs="select_hold_reset"; error="hang: CREDIT_LIMIT0 write not answered"; \
+	       $(CONTROL_EDIT) $$file $$dir/wdd_csr.sv \
+	         "        if (!chan_reset_seen_n) begin\n          limit_open[channel] <= 1\x27b0;" \
+	         "        if (1\x27b0) begin\n          limit_open[channel] <= 1\x27b0;" \
+	         || exit 1 ;; \
+	    6) file=rtl/wdd_hash_control.sv; what="AW taken while a select write waits for its change"; \
+	       runs="select_hold"; error="HASH_STATUS still 00000001"; \
+	       $(CONTROL_EDIT) $$file $$dir/wdd_hash_control.sv \
+	         "!change_pending_next && !hash_due && " "!change_pending_next && " \
+	         || exit 1 ;; \
+	    7) file=rtl/wdd_csr.sv; what="select write never held"; \
+	       runs="select_hold"; error="HASH_SELECT1 write answered while the change before it"; \
+	       $(CONTROL_EDIT) $$file $$dir/wdd_csr.sv \
+	         "(write_hash && hash_status && (&limit_open))" "(write_hash && 1\x27b0)" \
+	         || exit 1 ;; \
 	  esac; \
 	  cmp -s $$file $$dir/$$(basename $$file) && { echo "mutant $$n: copy equals $$file"; exit 1; }; \
 	  rtl=""; \
@@ -80,7 +110,20 @@ extra-control-mutants:
 	  $(CONTROL_BUILD); \
 	  echo "mutant $$n, $$what:"; \
 	  $(CONTROL_RUN_ALL); \
-	  if [ -n "$$failed" ]; then echo "mutant $$n: caught (failed runs:$$failed)"; \
+	  if [ -z "$$error" ]; then \
+	    caught=$$failed; \
+	  else \
+	    caught=yes; \
+	    for run in $$runs; do \
+	      log=$$dir/$$run.log; \
+	      if grep -q '^BENCH FAIL' $$log && grep -qF "$$error" $$log; then \
+	        echo "    $$run: $$(grep -F "$$error" $$log | head -n 1 | sed 's/^ERROR at [^:]*: //')"; \
+	      else \
+	        echo "    $$run: no BENCH FAIL with \"$$error\""; caught=""; \
+	      fi; \
+	    done; \
+	  fi; \
+	  if [ -n "$$caught" ]; then echo "mutant $$n: caught (failed runs:$$failed)"; \
 	  else echo "mutant $$n: survived"; survived="$$survived $$n"; fi; \
 	done; \
 	if [ -n "$$survived" ]; then echo "mutants survived:$$survived (logs in $(CONTROL_DIR)/mutant_N)"; exit 1; fi
