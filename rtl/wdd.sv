@@ -2,7 +2,7 @@
 module wdd
   import wdd_pkg::*;
 #(
-  parameter int LOOKASIDE_DEPTH = 2
+  parameter int LOOKASIDE_DEPTH = 3
 ) (
   input  logic         core_clk,
   input  logic         chan_clk,

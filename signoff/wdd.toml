@@ -38,7 +38,7 @@ vars = { WDD_GRADE = "standard" }
 [[extra_bench]]
 top = "wdd_function_tb"
 files = ["tests/extra/wdd_function_tb.sv"]
-plusargs = ["+test=early", "+test=order", "+test=scan"]
+plusargs = ["+test=early", "+test=order", "+test=scan", "+test=near_empty"]
 
 [[extra_bench]]
 top = "wdd_reset_tb"

@@ -1,6 +1,7 @@
-# Extra top-level bench for early W beats, line order and the scan clock path
+# Extra top-level bench for early W beats, line order, the scan clock path and near-empty stall
+# isolation
 
-FUNCTION_RUNS ?= early order scan
+FUNCTION_RUNS ?= early order scan near_empty
 FUNCTION_DIR := build/extra/function
 FUNCTION_TB := tests/extra/wdd_function_tb.sv
 FUNCTION_JOBS ?= 3
@@ -23,7 +24,7 @@ define function_build_run
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	  printf '%-8s %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$last"; \
+	  printf '%-10s %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
 	echo "$$failed" > $(1)/failed

@@ -1,4 +1,5 @@
-// Port-level checks of early W beats, line order under contention and the scan clock path
+// Port-level checks of early W beats, line order under contention, the scan clock path and
+// near-empty stall isolation
 module wdd_function_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,6 +12,7 @@ module wdd_function_tb;
   localparam logic [7:0] REG_CREDIT_LIMIT0 = 8'h10;
 
   string test_name = "early";
+  logic [30:0] select_in_use [2] = '{31'd0, 31'd0};
   real core_period = 1.0;
   real chan_period = 1.25;
   real scan_period = 10.0;
@@ -229,9 +231,18 @@ module wdd_function_tb;
     return {5'd0, 2'(port), 8'(number), 16'h5A00, 2'(channel)};
   endfunction
 
+  function automatic logic [1:0] hashed_channel(logic [32:0] line);
+    logic [1:0] channel;
+    for (int bit_index = 0; bit_index < 2; bit_index++)
+      channel[bit_index] = line[bit_index] ^ (^(line[32:2] & select_in_use[bit_index]));
+    return channel;
+  endfunction
+
   function automatic void expect_line(int port, int number, int channel, logic [7:0] id);
-    logic [32:0] line;
-    line = line_of(port, number, channel);
+    expect_beats(port, number, line_of(port, number, channel), channel, id);
+  endfunction
+
+  function automatic void expect_beats(int port, int number, logic [32:0] line, int channel, logic [7:0] id);
     for (int beat = 0; beat < 2; beat++)
       expected[channel][port].push_back('{{line, 1'(beat)}, beat_mask(port, number, beat),
                                           beat_data(port, number, beat)});
@@ -275,14 +286,18 @@ module wdd_function_tb;
     end
   end
 
-  // Controller: one credit back per beat, a cycle later
+  // Controller: one credit back per beat, a cycle later, unless the channel's credit is held
   int credit_owed [CHANNELS] = '{0, 0, 0, 0};
+  int channel_beats [CHANNELS] = '{0, 0, 0, 0};
+  bit credit_held [CHANNELS] = '{default: 1'b0};
 
   always @(negedge chan_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (pc_valid[c] === 1'b1)
+      if (pc_valid[c] === 1'b1) begin
+        channel_beats[c]++;
         credit_owed[c]++;
-      if (credit_owed[c] > 0) begin
+      end
+      if (credit_owed[c] > 0 && !credit_held[c]) begin
         pc_credit[c] = 1'b1;
         credit_owed[c]--;
       end else
@@ -549,24 +564,247 @@ module wdd_function_tb;
     #(scan_period);
   endtask
 
+  // Near-empty stall isolation. Channel 2 is filled with its credit held, each port parks one
+  // more line for it in its window, and the ports then stream sequential lines that skip
+  // channel 2. Channels 0, 1 and 3 must keep at least 0.9 beat per chan_clk over 100 clocks.
+  localparam int STALLED = 2;
+  localparam int NEAR_EMPTY_LIMIT = 64;
+  localparam int BUFFER_BEATS = 128;
+  localparam int FILL_LINES = (NEAR_EMPTY_LIMIT + BUFFER_BEATS) / (2 * PORTS);
+  localparam int STREAM_LINES = 96;
+  localparam int ISOLATION_CYCLES = 100;
+  localparam int ISOLATION_FLOOR = 900;
+
+  typedef struct {
+    logic [32:0] line;
+    int          number;
+  } planned_t;
+
+  planned_t    plan [PORTS][$];
+  int          line_count [PORTS] = '{0, 0, 0, 0};
+  logic [32:0] cursor [PORTS];
+
+  // Takes lines from the port's cursor on, keeping those that hash to the channel, or with
+  // avoid set, those that do not
+  function automatic void plan_lines(int port, int count, int channel, bit avoid);
+    bit keep;
+    while (count > 0) begin
+      keep = (hashed_channel(cursor[port]) == 2'(channel)) ^ avoid;
+      if (keep) begin
+        plan[port].push_back('{cursor[port], line_count[port]});
+        line_count[port]++;
+        count--;
+      end
+      cursor[port]++;
+    end
+  endfunction
+
+  // Sends the port's planned lines back to back, one W beat a cycle. AW n is offered in the same
+  // cycle as W beat 0 of line n, and neither AW nor W moves on to a line before the other has
+  // reached it.
+  task automatic stream_lines(int port);
+    planned_t sending [$];
+    int aw_index;
+    int w_index;
+    int w_beat;
+    sending = plan[port];
+    plan[port].delete();
+    aw_index = 0;
+    w_index = 0;
+    w_beat = 0;
+    while (w_index < sending.size()) begin
+      @(negedge core_clk);
+      awvalid[port] = (aw_index < sending.size()) && (aw_index <= w_index);
+      if (awvalid[port]) begin
+        awaddr[port] = {sending[aw_index].line, 6'd0};
+        awid[port] = 8'(sending[aw_index].number);
+      end
+      wvalid[port] = (w_beat == 1) || (w_index <= aw_index);
+      wdata[port] = beat_data(port, sending[w_index].number, w_beat);
+      wstrb[port] = beat_mask(port, sending[w_index].number, w_beat);
+      wlast[port] = (w_beat == 1);
+
+      if (awvalid[port] && awready[port]) begin
+        expect_beats(port, sending[aw_index].number, sending[aw_index].line,
+                     int'(hashed_channel(sending[aw_index].line)), 8'(sending[aw_index].number));
+        aw_index++;
+      end
+      if (wvalid[port] && wready[port]) begin
+        if (w_beat == 1)
+          w_index++;
+        w_beat = 1 - w_beat;
+      end
+    end
+    @(negedge core_clk);
+    awvalid[port] = 1'b0;
+    wvalid[port] = 1'b0;
+    wlast[port] = 1'b0;
+    forked_done++;
+  endtask
+
+  task automatic start_streams();
+    forked_done = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      fork
+        automatic int p = port;
+        stream_lines(p);
+      join_none
+    end
+  endtask
+
+  function automatic int stalled_beats_held();
+    int count;
+    count = 0;
+    for (int p = 0; p < PORTS; p++)
+      count += expected[STALLED][p].size();
+    return count;
+  endfunction
+
+  function automatic int open_lines();
+    int count;
+    count = 0;
+    for (int p = 0; p < PORTS; p++)
+      count += expected_id[p].size();
+    return count;
+  endfunction
+
+  task automatic near_empty_round(string name, logic [32:0] base [PORTS], output int figure);
+    int round_start [CHANNELS];
+    int start [CHANNELS];
+    int waited;
+    bit settled;
+    int count;
+    int stalled_sent;
+
+    round_start = channel_beats;
+
+    // Channel 2 without credit, its limit out and its buffer full. The fill lines start 0x80000
+    // lines above the base, clear of the stream.
+    credit_held[STALLED] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      cursor[p] = base[p] + 33'h8_0000;
+      plan_lines(p, FILL_LINES, STALLED, 1'b0);
+    end
+    start_streams();
+    wait (forked_done == PORTS);
+    waited = 0;
+    stalled_sent = 0;
+    while ((open_lines() != 0 || stalled_sent < NEAR_EMPTY_LIMIT) && waited < 2000) begin
+      @(negedge core_clk);
+      stalled_sent = channel_beats[STALLED] - round_start[STALLED];
+      waited++;
+    end
+    repeat (20)
+      @(negedge chan_clk);
+    stalled_sent = channel_beats[STALLED] - round_start[STALLED];
+    if (stalled_sent != NEAR_EMPTY_LIMIT || open_lines() != 0 || stalled_beats_held() != BUFFER_BEATS)
+      fail($sformatf("%s: channel %0d sent %0d beats and holds %0d, %0d lines unanswered, expected %0d, %0d, 0",
+                     name, STALLED, stalled_sent, stalled_beats_held(), open_lines(), NEAR_EMPTY_LIMIT,
+                     BUFFER_BEATS));
+
+    // One more line per port, which must stay in the window
+    for (int p = 0; p < PORTS; p++)
+      plan_lines(p, 1, STALLED, 1'b0);
+    start_streams();
+    wait (forked_done == PORTS);
+    repeat (100)
+      @(negedge core_clk);
+    stalled_sent = channel_beats[STALLED] - round_start[STALLED];
+    if (open_lines() != PORTS || stalled_sent != NEAR_EMPTY_LIMIT)
+      fail($sformatf("%s: %0d of the %0d lines parked for channel %0d open, %0d beats sent, expected all, %0d",
+                     name, open_lines(), PORTS, STALLED, stalled_sent, NEAR_EMPTY_LIMIT));
+
+    // Sequential streams around channel 2
+    for (int p = 0; p < PORTS; p++) begin
+      cursor[p] = base[p];
+      plan_lines(p, STREAM_LINES, STALLED, 1'b1);
+    end
+    start_streams();
+    @(negedge chan_clk);
+    start = channel_beats;
+    waited = 0;
+    do begin
+      @(negedge chan_clk);
+      waited++;
+      settled = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != STALLED && channel_beats[c] - start[c] < 8)
+          settled = 1'b0;
+    end while (!settled && waited < 400);
+    if (!settled)
+      fail($sformatf("%s: channels 0, 1 and 3 not all sending 400 chan_clk cycles into the streams", name));
+
+    // Counted window
+    start = channel_beats;
+    repeat (ISOLATION_CYCLES)
+      @(negedge chan_clk);
+    figure = 1000000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != STALLED) begin
+        count = (channel_beats[c] - start[c]) * 1000 / ISOLATION_CYCLES;
+        if (count < figure)
+          figure = count;
+      end
+    end
+    $display("NOTE  near_empty bases %s: channels 0, 1, 3 sent %0d, %0d, %0d beats in %0d chan_clk, least %0d",
+             name, channel_beats[0] - start[0], channel_beats[1] - start[1], channel_beats[3] - start[3],
+             ISOLATION_CYCLES, figure);
+
+    // Credit back, then every line sent and answered
+    credit_held[STALLED] = 1'b0;
+    wait (forked_done == PORTS);
+    wait_done($sformatf("near_empty bases %s", name));
+  endtask
+
+  task automatic run_near_empty();
+    logic [32:0] base [PORTS];
+    int figure;
+    int least;
+    least = 1000000;
+
+    for (int p = 0; p < PORTS; p++)
+      base[p] = (33'(p + 1) << 20) + 33'(p);
+    near_empty_round("(p+1)<<20 + p", base, figure);
+    if (figure < least)
+      least = figure;
+
+    for (int p = 0; p < PORTS; p++)
+      base[p] = 33'(p + 1) << 20;
+    near_empty_round("(p+1)<<20", base, figure);
+    if (figure < least)
+      least = figure;
+
+    base = '{33'h0_1A2B_3C4D, 33'h0_5E6F_7081, 33'h0_92A3_B4C5, 33'h0_D6E7_F809};
+    near_empty_round("scattered", base, figure);
+    if (figure < least)
+      least = figure;
+
+    $display("FIGURE near_empty_milli %0d", least);
+    if (least < ISOLATION_FLOOR)
+      fail($sformatf("near-empty isolation %0d milli-beats per chan_clk, below %0d", least, ISOLATION_FLOOR));
+  endtask
+
   initial begin : main
     #1;
     start_up();
     wait_accepting("start-up");
 
     // The masks in use after reset are the select registers' power-up state, so both are written
-    // to set them to 0 before any line is sent
-    register_write(REG_HASH_SELECT0, 32'd0);
-    register_write(REG_HASH_SELECT1, 32'd0);
+    // before any line is sent, to 0 except in the near-empty run
+    if (test_name == "near_empty")
+      select_in_use = '{31'd1, 31'd2};
+    register_write(REG_HASH_SELECT0, 32'(select_in_use[0]));
+    register_write(REG_HASH_SELECT1, 32'(select_in_use[1]));
     repeat (20)
       @(negedge core_clk);
     wait_accepting("hash-select writes");
-    set_limits(8);
+    set_limits(test_name == "near_empty" ? NEAR_EMPTY_LIMIT : 8);
     egress_checks = 1'b1;
     case (test_name)
       "early": run_early();
       "order": run_order();
       "scan": run_scan();
+      "near_empty": run_near_empty();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("NOTE  %0d beats checked on egress, %0d B responses", beats_seen, responses_seen);
