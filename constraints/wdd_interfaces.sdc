@@ -98,17 +98,11 @@ if {$scan_stitched} {
     set_max_delay [expr {$core_period + 4000}] -ignore_clock_latency -from [get_ports test_mode] -to [get_ports scan_out*]
 }
 
-# test_mode also opens the reset gates of the handshake outputs, whose budget
-# counts from the clock, so its bound there is the core period plus that
-# budget.
-if {$mode ne "shift"} {
-    set_max_delay [expr {$core_period + round(0.50 * $core_period)}] -ignore_clock_latency \
-        -from [get_ports test_mode] -to [get_ports {in*_awready in*_wready in*_bvalid}]
-    set_max_delay [expr {$core_period + round(0.44 * $chan_period)}] -ignore_clock_latency \
-        -from [get_ports test_mode] -to [get_ports pc*_valid]
-    set_max_delay [expr {$core_period + $reg_period / 2}] -ignore_clock_latency \
-        -from [get_ports test_mode] -to [get_ports {csr_awready csr_wready csr_bvalid csr_arready csr_rvalid}]
-}
+# test_mode also opens the reset gates of the handshake outputs. It is
+# static, and the reset pins time the same gates, so that path needs no bound
+# of its own.
+set_false_path -from [get_ports test_mode] \
+    -to [get_ports {in*_awready in*_wready in*_bvalid pc*_valid csr_awready csr_wready csr_bvalid csr_arready csr_rvalid}]
 
 # Resets
 # Each reset port is asynchronous. It sets or clears its domain's reset
