@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 8
 
-# Speed grade: standard (release 1.3) or hs (release 2.0). A grade builds in
+# Speed grade: standard (release 1.5) or hs (release 2.2). A grade builds in
 # folders of its own and signs off with its own configuration, and the
 # constraints take their periods from WDD_GRADE.
 GRADE ?= standard
@@ -21,32 +21,18 @@ $(error GRADE is standard or hs, not '$(GRADE)')
 endif
 GRADE_CORE_NS := $(word 1,$(GRADE_PERIODS_NS))
 
-# The threshold-swap ECO on the grade's taped-out layout makes release 1.4
-# of the standard grade and 2.1 of HS, in folders, a sign-off configuration
-# and a taped-out record of its own. ECO=swap builds, checks and releases
-# that block in place of the main flow's.
-SWAP_RELEASE := $(if $(filter standard,$(GRADE)),1.4,2.1)
-SWAP_DIR := build/pnr$(GRADE_SUFFIX)-$(SWAP_RELEASE)
-SWAP_VIEWS := build/views$(GRADE_SUFFIX)-$(SWAP_RELEASE)
-SWAP_LIST := eco/vt_swap-$(SWAP_RELEASE).csv
-SWAP_CONFIG_NAME := $(CONFIG_NAME)_$(subst .,_,$(SWAP_RELEASE))
-SWAP_RECORD := tapeout$(GRADE_SUFFIX)-$(SWAP_RELEASE)
-ECO ?=
+# Releases 1.5 and 2.2 are the main flow's layouts of the head's RTL, with
+# the synchronizers' SLVT first stages placed from the start.
+MAIN_RELEASE := $(if $(filter standard,$(GRADE)),1.5,2.2)
+
+# Releases 1.4 and 2.1 were a threshold-swap ECO on the taped-out layouts of
+# releases 1.3 and 2.0 (flow/vt_swap.mk). It needs those releases' RTL and
+# records, and runs at commit 8a0e3d9 with ECO=swap.
+ifneq ($(ECO),)
+$(error ECO=$(ECO): the threshold-swap ECO of releases 1.4 and 2.1 runs at commit 8a0e3d9)
+endif
 LAYOUT_TARGETS := layout
 SIGNOFF_VARS :=
-ifeq ($(ECO),swap)
-CONFIG_NAME := $(SWAP_CONFIG_NAME)
-LAYOUT_DIR := $(SWAP_DIR)
-LAYOUT_VIEWS := $(SWAP_VIEWS)
-TAPEOUT_LAYOUT := $(SWAP_DIR)
-TAPEOUT_RECORD := $(SWAP_RECORD)
-HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)-$(SWAP_RELEASE)
-# one after another: the swap starts from the checked main layout
-LAYOUT_TARGETS := layout swap-start-check swap
-SIGNOFF_VARS := -D layout=$(SWAP_DIR)
-else ifneq ($(ECO),)
-$(error ECO is empty or swap, not '$(ECO)')
-endif
 export WDD_GRADE := $(GRADE)
 
 -include tools/tools.mk
@@ -60,7 +46,6 @@ export WDD_GRADE := $(GRADE)
 -include flow/eco.mk
 -include flow/meco.mk
 -include flow/record.mk
--include flow/vt_swap.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 -include scripts/hold_cells.mk

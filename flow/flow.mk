@@ -4,7 +4,10 @@ PNR_DIR ?= build/pnr$(GRADE_SUFFIX)
 NETLIST ?= build/synth$(GRADE_SUFFIX)/wdd.v
 FLOW_SDC ?= constraints/wdd_flow.sdc
 PNR_THREADS ?= 8
-export PNR_DIR NETLIST FLOW_SDC PNR_THREADS FLOW_HOME
+# First stages of the synchronizers that take SLVT cells, chosen by the MTBF
+# check of the grade's earlier release (scripts/swap_select.py)
+SYNC_VT_LIST ?= eco/vt_swap-$(if $(filter hs,$(GRADE)),2.1,1.4).csv
+export PNR_DIR NETLIST FLOW_SDC PNR_THREADS FLOW_HOME SYNC_VT_LIST
 
 # The flow SDC sources the shared clock and interface files beside it
 SDC_FILES := $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))wdd_clocks.sdc $(dir $(FLOW_SDC))wdd_interfaces.sdc)
@@ -46,7 +49,7 @@ $(STAMPS)/%.sum: FORCE
 
 $(STAMPS)/floorplan.sum: flow/floorplan.tcl $(SETUP) $(NETLIST) $(SDC_FILES)
 $(STAMPS)/pdn.sum: flow/pdn.tcl $(SETUP) $(PNR_DIR)/1_1_floorplan.odb
-$(STAMPS)/scan.sum: flow/scan_replace.tcl $(SETUP) $(PNR_DIR)/1_2_pdn.odb
+$(STAMPS)/scan.sum: flow/scan_replace.tcl $(SETUP) $(SYNC_VT_LIST) $(PNR_DIR)/1_2_pdn.odb
 $(STAMPS)/gplace.sum: flow/place.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/1_3_scan.odb
 $(STAMPS)/stitch.sum: flow/scan_stitch.tcl flow/spares.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/2_1_gplace.odb
 $(STAMPS)/place_report.sum: flow/place_report.tcl $(SETUP) $(SDC_FILES) $(PNR_DIR)/2_place.odb

@@ -60,11 +60,11 @@ record-layer-negative: record
 	grep -Eq "^80/0 .* changed  \(kept layer\)$$" $(RECORD_NEGATIVE)/added_m8_layers.txt || { echo "the layer compare did not name 80/0"; exit 1; }; \
 	echo "the layer compare failed on a shape added on M8, as it must"
 
-# What a grade tapes out: the main flow's final layout and GDS, release 1.3
-# in tapeout/ and release 2.0 (HS) in tapeout-hs/. Each record is committed;
-# the release build compares its own rebuild with it and fails on any
-# difference.
-TAPEOUT_RECORD ?= tapeout$(GRADE_SUFFIX)
+# What a grade tapes out: the main flow's final layout and GDS, release 1.5
+# in tapeout-1.5/ and release 2.2 (HS) in tapeout-hs-2.2/. Each record is
+# committed; the release build compares its own rebuild with it and fails on
+# any difference. The records of earlier releases stay beside them.
+TAPEOUT_RECORD ?= tapeout$(GRADE_SUFFIX)-$(MAIN_RELEASE)
 TAPEOUT_LAYOUT ?= $(PNR_DIR)
 
 .PHONY: tapeout-record tapeout-check

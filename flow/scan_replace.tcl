@@ -81,4 +81,55 @@ if {$total == 0} {
   error "no flop was swapped for a scan flop"
 }
 
+# Synchronizer first stages
+#
+# The listed first stages take the SLVT variant of their cell, which has the
+# same footprint and pins, for the settling time that the MTBF budget needs.
+# They are swapped here, ahead of placement, so that the tree and the hold
+# repair see the cells that go to silicon, and they keep that cell through
+# every repair, since the budget holds for it alone.
+set sync_list [env_or SYNC_VT_LIST ""]
+if {$sync_list eq "" || ![file exists $sync_list]} {
+  error "no list of synchronizer first stages: set SYNC_VT_LIST"
+}
+set stream [open $sync_list]
+set sync_swapped 0
+set report [open $report_dir/scan_replace.rpt a]
+puts $report ""
+while {[gets $stream line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line ,] name new_name
+  if {$name eq "instance"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name for the synchronizer list"
+  }
+  if {![is_sync_first_stage $inst] && ![regexp {reset_sync\.u_stage1$} $name]} {
+    error "$name in the synchronizer list is no first stage"
+  }
+  set old [$inst getMaster]
+  set new [$db findMaster $new_name]
+  if {$new eq "NULL"} {
+    error "no master $new_name"
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "$new_name is not the footprint of [$old getName] ($name)"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $new
+  $inst setDoNotTouch 1
+  puts $report "first stage $name [$old getName] -> $new_name"
+  incr sync_swapped
+}
+close $stream
+close $report
+if {$sync_swapped == 0} {
+  error "the synchronizer list $sync_list names no cell"
+}
+puts "synchronizer first stages: $sync_swapped given their listed cell"
+
 save_stage 1_3_scan

@@ -1,4 +1,6 @@
-# Threshold-swap ECO on a grade's taped-out layout (releases 1.4 and 2.1)
+# Threshold-swap ECO on a grade's taped-out layout (releases 1.4 and 2.1).
+# It runs at commit 8a0e3d9, whose Makefile includes this file; the head's
+# does not.
 #
 # The start is the main flow's final layout of the head's RTL, which the
 # release build checks against the grade's older record. The swap list names

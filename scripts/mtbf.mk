@@ -1,6 +1,6 @@
 # Synchronizer settling on the released die and the MTBF of one instance
 
-MTBF_DIR := build/mtbf$(GRADE_SUFFIX)$(if $(filter swap,$(ECO)),-$(SWAP_RELEASE))
+MTBF_DIR := build/mtbf$(GRADE_SUFFIX)
 MTBF_SIGNOFF_DIR ?= build/signoff/$(CONFIG_NAME)
 MTBF_TAU ?= char/tau_table.csv
 MTBF_CROSSINGS ?= scripts/crossings.csv

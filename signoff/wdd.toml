@@ -5,7 +5,7 @@ patience = 3
 related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
-# Release 1.3 is the main flow's layout of the head's RTL, with spare cells
+# Release 1.5 is the main flow's layout of the head's RTL, with spare cells
 layout = "build/pnr"
 stage = "final"
 # The synthesized netlist that the layout must equal (a metal-only ECO's

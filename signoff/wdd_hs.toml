@@ -6,7 +6,7 @@ patience = 3
 related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
-# Release 2.0 is the main flow's layout of the head's RTL at the HS grade
+# Release 2.2 is the main flow's layout of the head's RTL at the HS grade
 layout = "build/pnr-hs"
 stage = "final"
 # The synthesized netlist that the layout must equal (a metal-only ECO's
