@@ -90,10 +90,10 @@ CREDIT_LATENCY = 3
 CORE_PS = 1000
 CHAN_PS = 1250
 # The workload run's streams start when set_up() returns. The bench's
-# depth-2 note "buffers did not fill" at 4464 ns is 4000 ns after the
+# depth-2 note "buffers did not fill" at 4444 ns is 4000 ns after the
 # saturated phase began, which is 40 + 1 + 256 core cycles after the
-# streams start, so set_up() returned at 167 ns.
-SETUP_END_NS = 167
+# streams start, so set_up() returned at 147 ns.
+SETUP_END_NS = 147
 
 SCHEMES = ("base", "input-hash", "early-aw", "beat-skid", "line-turn", "max-match", "sure-free")
 # Schemes whose shape check and hash work on the AW inputs (the entry holds
@@ -232,7 +232,6 @@ class Port:
         self.stream_target = p
         self.stream_next = ((p << 29) | (0x123400 * (p + 1))) & MASK33
         self.stream_upper = ((p << 27) | (0x45600 * (p + 1))) & MASK31
-        self.stream_turn = 0
         self.source = None          # reported-only workloads: line generator
 
 
@@ -362,11 +361,11 @@ class Sim:
         elif mode == MODE_RANDOM:
             line = self.rng.line()
         elif mode == MODE_AVOID:
-            port.stream_turn = (port.stream_turn + 1) % CHANNELS
-            if port.stream_turn == self.avoid_channel:
-                port.stream_turn = (port.stream_turn + 1) % CHANNELS
-            line = line_to_channel(port.stream_upper, port.stream_turn, s0, s1)
-            port.stream_upper = (port.stream_upper + 1) & MASK31
+            line = port.stream_next
+            port.stream_next = (port.stream_next + 1) & MASK33
+            while hash_channel(line, s0, s1) == self.avoid_channel:
+                line = port.stream_next
+                port.stream_next = (port.stream_next + 1) & MASK33
         else:
             if port.source is not None:
                 line = next(port.source)
@@ -1261,7 +1260,9 @@ SHORT = {"ingress_milli": "ingress", "drain_milli": "drain",
          "isolation_full_milli": "iso full", "isolation_empty_milli": "iso empty",
          "isolation_milli": "isolation", "random_ingress_milli": "rnd ingress",
          "random_drain_milli": "rnd drain", "random_isolation_milli": "rnd iso"}
-ALIGNMENTS = (163, 164, 165, 166, 167)
+# Figures the bench does not print
+MODEL_ONLY = ("empty_start_ns", "empty_end_ns", "bq_peak_workload", "bq_full_ns", "bq_peak_random")
+ALIGNMENTS = tuple(range(SETUP_END_NS - 4, SETUP_END_NS + 1))
 
 
 def run_bench_cases(depth, scheme, lag, setup_end_ns=SETUP_END_NS):
@@ -1501,6 +1502,8 @@ def main(argv):
             configs.append((scheme, depth))
 
     if args.analyse:
+        if args.bench_logs:
+            parser.error("--bench-logs needs the bench cases, not --analyse")
         return analyse(configs, lags, args.jobs, started)
 
     tasks = []
@@ -1578,18 +1581,24 @@ def main(argv):
                "uncontended ingress phase, min-max; B peak: most lines of one port waiting for their B "
                "response (workload run/random run)")
     out.append("")
+    mismatches = []
     if args.bench_logs:
         scheme, depth = configs[0]
         model = results.get((scheme, depth, 0))
         logs = read_bench_logs(args.bench_logs)
+        missing = [run + ".log" for run in ("workload", "random")
+                   if not os.path.exists(os.path.join(args.bench_logs, run + ".log"))]
+        if model is None:
+            mismatches.append("no W lag 0 run of %s at depth %d" % (scheme, depth))
+        if missing:
+            mismatches.append("missing %s in %s" % (", ".join(missing), os.path.relpath(args.bench_logs)))
         if model is not None and logs:
             out.append("Bench logs (%s) against the model, %s at depth %d, W lag 0"
                        % (os.path.relpath(args.bench_logs), scheme, depth))
             rows = []
             names = BENCH_FIGURES + ("full_start_ns", "full_end_ns", "filled", "unfilled_ns",
                                      "unfilled_ports", "unfilled_owed", "idle_start_ns", "idle_end_ns",
-                                     "early_per_port", "empty_start_ns", "empty_end_ns", "bq_peak_workload",
-                                     "bq_full_ns", "bq_peak_random")
+                                     "early_per_port") + MODEL_ONLY
             for name in names:
                 if name not in logs and name not in model:
                     continue
@@ -1601,6 +1610,8 @@ def main(argv):
                     diff = "model only"
                 else:
                     diff = "same" if value == mine else "differs"
+                if diff not in (0, "same") and not (diff == "model only" and name in MODEL_ONLY):
+                    mismatches.append(name)
                 rows.append([name, value, mine, diff])
             out.append("unfilled_ports: AW unsent/W unsent/B owed per port; unfilled_owed: beats owed/at the"
                        " controller per channel; the model alone gives the near-empty window (empty_start/end_ns),"
@@ -1624,7 +1635,8 @@ def main(argv):
     if not args.no_align:
         for lag in lags:
             out.append("Spread over the five alignments of chan_clk to the stream start "
-                       "(set_up() ending at 163 to 167 ns), %s" % lag_name(lag))
+                       "(set_up() ending at %d to %d ns), %s"
+                       % (ALIGNMENTS[0], ALIGNMENTS[-1], lag_name(lag)))
             rows = []
             for scheme, depth in configs:
                 r = results.get((scheme, depth, lag))
@@ -1680,9 +1692,14 @@ def main(argv):
     out.append("one letter per W lag (%s): y met, n not met" % ",".join(str(l) for l in lags))
     out.append(table(["scheme"] + [name for name, _ in TARGETS], rows))
     out.append("")
+    if args.bench_logs:
+        if mismatches:
+            out.append("Bench logs: FAIL, %s" % ", ".join(mismatches))
+        else:
+            out.append("Bench logs: PASS, every figure, time and note matches")
     out.append("%.1f s, %d jobs" % (time.time() - started, args.jobs))
     print("\n".join(out))
-    return 0
+    return 1 if mismatches else 0
 
 
 if __name__ == "__main__":
