@@ -522,20 +522,23 @@ resets). Each reset pin is bounded to one period of its domain (1,000,
    * - Reset alone
      - What the top level sees
    * - ``core_rst_n``
-     - ``awready``, ``wready`` and ``bvalid`` are low, and lines in the
-       windows are lost without a B response. Egress sends the beats it has
+     - ``awready``, ``wready`` and ``bvalid`` are low from the assertion
+       on, and lines in the windows are lost without a B response. Egress sends the beats it has
        already read, then ``pcN_valid`` stays low. After release the core
        reloads the hash masks into itself and every egress, and only then
        accepts AW.
    * - ``chan_rst_n``
-     - ``pcN_valid`` is low and ``pcN_credit`` is ignored. Outstanding
+     - ``pcN_valid`` is low from the assertion on and ``pcN_credit`` is
+       ignored. Outstanding
        counts, limits in use (to 0), stall counters and ``ERROR`` clear, and
        beats in the buffers are lost. Lines in the windows are kept and
        every accepted line still gets its B response. ``awready`` stays low
        until the core has reloaded every egress.
    * - ``reg_rst_n``
-     - The ``csr_`` ready and valid outputs are low and the registers return
-       to their reset values; the hash selects read 0. Masks and limits in
+     - The ``csr_`` ready and valid outputs are low from the assertion on,
+       and the registers return to their reset values, the hash selects 0,
+       except ``STALL_COUNTn`` and ``ERROR``, which show the channel domain's
+       counts and bits until ``chan_rst_n`` clears them. Masks and limits in
        use do not change, and traffic goes on. Software writes both selects
        and the credit limits again afterwards.
    * - all three together
@@ -561,8 +564,16 @@ counterexample 4). The sequence is:
    write CREDIT_LIMIT0..3 (0x10, 0x14, 0x18, 0x1C)    at once
    poll HASH_STATUS (0x0C) until bit 0 reads 0        only after the limits
 
+A select write issued in this window does not keep the limit writes out. Once
+the channel reset has been seen, every limit in use counts as 0 until it is
+written again, and a select write that finds a change pending is then
+answered at once, with its own change following the pending one (interface
+specification, section Hash change).
+
 Each limit must cover the credit loop, which is six channel clocks inside
-the block plus the controller's return time (plan, section Credits).
+the block plus the controller's return time (plan, section Credits). The
+return time is counted in ``chan_clk`` cycles from the edge that takes a beat
+to the edge that samples its credit pulse.
 
 
 Synchronizer reliability
@@ -789,24 +800,25 @@ Hold at the inputs         +5.6 ps at FF worst over the block (run 040;
                            release 1.1: +5.9 ps at ``pc0_credit``). Any lateness of the block's clock
                            against the launching registers outside comes
                            off it.
-Isolation, nearly empty    Bench figure ``isolation_empty`` 1000 (run 036,
-                           limit 900), 830 with W beat 0 one cycle behind
-                           its AW and 650 at two cycles (directed lag
-                           runs, design review, row A4).
-W behind its AW            With W beat 0 two cycles late, ingress falls to
-                           800, drain to 920 and isolation with full
-                           buffers to 890 (directed lag runs, design
-                           review, row A4). One cycle late loses only the
-                           near-empty case. A master should offer beat 0
-                           with its AW.
+Isolation, nearly empty    Bench figure ``isolation_empty`` 990 at both
+                           grades (limit 900) on sequential streams from
+                           each port's own base, and 1000 with W beat 0
+                           one or two cycles behind its AW (directed lag
+                           runs). At ``LOOKASIDE_DEPTH`` 2 it is 860 (850
+                           at HS), which is why the depth is 3.
+W behind its AW            With W beat 0 one or two cycles late, every
+                           bench figure stays at 1000 (directed lag runs,
+                           design review, row A4). An AW one cycle behind
+                           its W beat 0 gives ingress 664 and drain 830 in
+                           the cycle model. A master should offer beat 0
+                           with its AW or after it.
 Starved controller         A channel without credit keeps its beats. Once
                            every window holds only its lines, no port
                            accepts anything, and ``STALL_COUNTn`` shows the
                            channel.
-Random traffic             Reported, not limited: ingress 690, drain 847,
-                           isolation 640 (run 036), against 700, 902 and
-                           880 in release 1.0. A listed weakness of the
-                           two-entry window.
+Random traffic             Reported, not limited: ingress 710, drain 970,
+                           isolation 1000 on the locked bench at both
+                           grades.
 Capture at the top level   Simulated on the routed netlist without delays,
                            one domain at a time (``make checks``). It shows
                            two pulses at every flop and macro of a domain,

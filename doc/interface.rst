@@ -48,8 +48,8 @@ Each reset must be held low for at least 16 cycles of its own clock and at
 least 20 ns, with all three functional clocks running. Shorter pulses are not
 supported.
 
-The frequencies above are those of the standard grade (release 1.3). The
-same RTL also comes as the HS grade (release 2.0), a layout of its own for
+The frequencies above are those of the standard grade (release 1.5). The
+same RTL also comes as the HS grade (release 2.2), a layout of its own for
 the faster part, with the clocks below. The core to channel ratio is 1.25 in
 both grades, so every figure given here in cycles holds for both, and the
 throughput per channel rises with the clocks (32 GB/s per pseudo-channel in
@@ -78,7 +78,9 @@ Ingress ports
 -------------
 
 There are four identical AXI4 write ports, prefixed ``in0_`` to ``in3_``, on
-``core_clk``. Every output is driven from a register.
+``core_clk``. Every output is driven from a register, and ``awready``,
+``wready`` and ``bvalid`` also pass an AND with ``core_rst_n`` (section
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -135,19 +137,20 @@ There are four identical AXI4 write ports, prefixed ``in0_`` to ``in3_``, on
 
 A port can take the first W beat of a line in the same cycle as its AW, or
 before it, into a free window entry. Further beats wait with ``wready`` low
-until that AW has been accepted. A port accepts AW
+until that AW has been accepted. An AW whose W beat 0 already holds a window
+entry takes that entry and needs no other. A port accepts AW
 while its lookaside window and its B queue each have a free place, the core
 domain is out of reset, and no hash-mask load is in progress. With space in
 the target channel's buffer a port takes one W beat every core cycle.
 
-Each port has two window entries (``LOOKASIDE_DEPTH`` 2), and an entry
-turns over in three core cycles only when beat 0 of its line comes in the
-same cycle as the AW. For full rate a master must therefore offer W beat 0
-together with its AW, and keep neither one behind the other. AXI4 allows
-either order, and the port stays correct in every order, but it loses rate.
-The figures below are thousandths of a beat per clock on the testbench's
-workloads (verification document, section Directed runs beside the locked
-bench; Throughput model, section W lag).
+Each port has three window entries (``LOOKASIDE_DEPTH`` 3). An entry turns
+over in three core cycles when beat 0 of its line comes in the same cycle
+as its AW, and with three entries a W beat 0 one or two cycles behind its AW
+still gives full rate. An AW behind its W beat 0 loses rate. AXI4 allows
+either order, and the port stays correct in every order. The figures below
+are thousandths of a beat per clock on the testbench's workloads
+(verification document, section Directed runs beside the locked bench;
+Throughput model, section W lag).
 
 .. list-table::
    :header-rows: 1
@@ -161,25 +164,22 @@ bench; Throughput model, section W lag).
      - 1000
      - 1000
      - 1000
-     - 1000
+     - 990
    * - one cycle later
      - 1000
      - 1000
      - 1000
-     - 830
+     - 1000
    * - two cycles later
-     - 800
-     - 920
-     - 890
-     - 650
+     - 1000
+     - 1000
+     - 1000
+     - 1000
    * - AW one cycle later (model only)
      - 664
-     - 827
      - 830
      - 830
-
-Release 1.0, with three entries, kept full rate with beat 0 one cycle late
-and lost near-empty isolation only (810) at two cycles.
+     - 990
 
 Supported lines
 ~~~~~~~~~~~~~~~
@@ -221,7 +221,8 @@ Egress ports
 ------------
 
 There are four identical credit links, prefixed ``pc0_`` to ``pc3_``, on
-``chan_clk``. Every output is driven from a register.
+``chan_clk``. Every output is driven from a register, and ``pcN_valid``
+also passes an AND with ``chan_rst_n`` (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +291,8 @@ Ordering
      - See the hash change below. No beat is sent with an address rebuilt from
        other masks than those that hashed it.
    * - Credit-limit write under traffic
-     - The new limit takes effect a few ``chan_clk`` cycles after the write
-       response. Beats already sent stay outstanding.
+     - The new limit takes effect at most 8 ``chan_clk`` cycles after the
+       write response. Beats already sent stay outstanding.
 
 Registers
 ---------
@@ -351,10 +352,10 @@ transfer in flight.
      - ``HASH_STATUS``
      - RO
      - 0
-     - [0] change pending: 1 from a hash-select write until the new masks
-       are in use everywhere, while the mask reload after a core or channel
-       reset runs, and after a register reset until a change that it cut
-       into has ended.
+     - [0] change pending: 1 from a hash-select write until its masks are
+       in use everywhere, while a core or channel reset is asserted and
+       while the mask reload after it runs, and after a register reset until
+       a change that it cut into has ended.
    * - 0x10, 0x14, 0x18, 0x1C
      - ``CREDIT_LIMIT0`` .. ``CREDIT_LIMIT3``
      - RW
@@ -372,8 +373,9 @@ transfer in flight.
      - 0
      - [3:0] a credit pulse arrived on channel 0 to 3 with nothing outstanding.
 
-Unused bits read 0. ``STALL_COUNTn`` and ``ERROR`` are copied from the
-channel domain and may lag it by a few cycles. ``HASH_SELECT0`` and
+Unused bits read 0. A write to a read-only register answers OKAY and changes
+nothing. ``STALL_COUNTn`` and ``ERROR`` are copied from the channel domain
+and lag it by at most 8 ``chan_clk`` cycles. ``HASH_SELECT0`` and
 ``HASH_SELECT1`` read 0 from a register reset on, but the masks in use follow
 their own rules (section Resets, Hash masks after a reset).
 
@@ -385,13 +387,15 @@ Each channel's limit in use is a register of the channel domain. A write to
 register while the first is still being passed is held, and its write
 response waits. The limit in use is cleared to 0 by ``chan_rst_n`` only, so
 no channel sends anything until software writes its limit, and a register
-reset does not change it.
+reset does not change it. A ``CREDIT_LIMITn`` write answered while
+``chan_rst_n`` is low is in use after its release.
 
 Hash change
 ~~~~~~~~~~~
 
-A write to ``HASH_SELECT0`` or ``HASH_SELECT1`` sets ``HASH_STATUS[0]`` and
-starts this sequence:
+A write to ``HASH_SELECT0`` or ``HASH_SELECT1`` with at least one ``wstrb``
+bit set sets ``HASH_STATUS[0]`` and starts this sequence (a write with
+``wstrb`` 0 changes nothing and starts no change):
 
 1. Every port stops accepting AW. Lines already accepted still take their
    W beats and are sent as usual.
@@ -401,21 +405,39 @@ starts this sequence:
 4. The core loads the new masks and the ports accept AW again.
    ``HASH_STATUS[0]`` clears.
 
-A hash-select write while a change is pending is held, and its write
-response waits, until the earlier change ends. A channel that has no credit
-holds the sequence at step 2 until it gets credit.
+Every AW accepted after the write response is hashed with the new masks. A
+channel that has no credit holds the sequence at step 2 until it gets
+credit.
+
+A hash-select write that finds a change pending is held, and its write
+response waits, until the earlier change ends, as long as every channel has
+had a credit limit other than 0 written since the last register reset and
+since the block saw the end of the last channel reset. A held write then
+waits only for credit that the controller owes. Otherwise the write is
+answered at once and the select reads back its new value. ``HASH_STATUS[0]``
+stays 1, the change that the write asks for follows the earlier one, and no
+port accepts an AW until it has ended, so software can go on to write the
+credit limits that the earlier change needs. Several such writes give one
+further change, with the last values.
+
+A select write that a core reset meets before its change has begun takes
+effect once the reset's mask reload has ended, as a change of its own if the
+write was still held. Lines taken after the release and before the response
+of such a held write use the old masks.
 
 A reset that cuts into a change ends it with the old masks or with the new
-ones, never with a mix of the two, and software may rely on no more than
-that. A core or channel reset alone lets the change go on from step 2, and
-it ends with the written masks. In release 1.2 a register reset that comes
-after the edge that takes a select write, while the change is still at step
-1 or 2, ends it with the old masks in use. ``HASH_STATUS[0]`` stays 1 until
-that change has ended, both selects read 0, and a new select write is held
-until then. A register reset that finds the change at step 3 or 4 lets it
-end with the new masks, and one at the very edge that takes the write cuts
-the write off before the core sees it, so the old masks stay and no change
-is pending. Release 1.1 ended a change cut at step 1 or 2 with the new
+ones, never with a mix of the two, with one exception: a core reset before a
+change that a register reset cut has ended leaves masks of 0 in every copy,
+as reads show. Software may rely on no more than that. A core or channel
+reset alone lets the change go on from step 2, and it ends with the written
+masks. A register reset after the edge that does a select write, while the
+change is still at step 1 or 2, ends it with the old masks in use.
+``HASH_STATUS[0]`` stays 1 until that change has ended, and both selects
+read 0. A register reset that finds the change at step 3 or 4 lets it end
+with the new masks. One that is asserted after the edge that takes the
+write's address and data but before the next ``reg_clk`` edge, which does
+the write, drops it: the old masks stay, no change is pending and no
+response comes. Release 1.1 ended a change cut at step 1 or 2 with the new
 masks.
 
 Resets
@@ -429,15 +451,17 @@ Resets
    * - ``core_rst_n``
      - Clears windows, B queues, allocator, crossbar and the write side of
        every buffer. Lines that were in the windows are lost without a B
-       response. During reset ``awready``, ``wready`` and ``bvalid`` are 0.
+       response. From the assertion on, ``awready``, ``wready`` and
+       ``bvalid`` are 0.
        Egress stops reading the buffers, sends the beats it had already read,
        and clears the read side. After release the core reloads its own copy
        of the masks and every egress copy from ``HASH_SELECTn`` as in a hash
        change, and then accepts AW.
    * - ``chan_rst_n``
      - Clears egress pipelines, outstanding counts, limits in use (to 0),
-       stall counters, ``ERROR`` and the egress copies of the masks. The
-       ``pcN_valid`` outputs are 0 and ``pcN_credit`` is ignored. The core
+       stall counters, ``ERROR`` and the egress copies of the masks. From the
+       assertion on, the ``pcN_valid`` outputs are 0, and ``pcN_credit`` is
+       ignored. The core
        stops granting and accepting AW, lets the crossbar drain, and clears
        the write side of every buffer, so beats in the buffers are lost.
        Lines in the windows are kept. After release the core loads its masks
@@ -448,11 +472,13 @@ Resets
        wait for ``HASH_STATUS[0]`` to clear first: a hash change that was
        pending drains the buffers, which needs credit.
    * - ``reg_rst_n``
-     - Clears the register file and the AXI4-Lite slave. ``csr_awready``,
-       ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid``
-       are 0. Masks and limits in use are not changed, and traffic goes on.
-       ``HASH_SELECT0`` and ``HASH_SELECT1`` read 0 afterwards, so software
-       writes both again.
+     - Clears the register file and the AXI4-Lite slave. From the assertion
+       on, ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``
+       and ``csr_rvalid`` are 0. Masks and limits in use are not changed,
+       and traffic goes on. ``HASH_SELECT0`` and ``HASH_SELECT1`` read 0
+       afterwards, so software writes both again. ``STALL_COUNTn`` and
+       ``ERROR`` copy the channel domain, which only ``chan_rst_n`` clears,
+       so right after the release they show its counts and bits.
 
 Beats that were in flight when a datapath reset struck are undefined in
 memory: they may or may not have been sent. Every beat that is sent carries
@@ -473,7 +499,7 @@ reset's mask reload has ended.
 Hash masks after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives release 1.2. "Selects" are the ``HASH_SELECTn`` registers
+"Selects" are the ``HASH_SELECTn`` registers
 that a change loads from, and "reads" is what software sees in them.
 
 .. list-table::
@@ -503,6 +529,14 @@ that a change loads from, and "reads" is what software sees in them.
      - 0
      - 0
      - 0, as reads show
+   * - ``chan_rst_n`` and ``reg_rst_n`` overlapping, ``core_rst_n`` not
+     - 0
+     - 0
+     - kept (every egress copy reloaded from the core copy)
+   * - ``core_rst_n`` and ``chan_rst_n`` overlapping, ``reg_rst_n`` not
+     - kept
+     - kept
+     - both copies reloaded from the selects
 
 Releases 1.0 and 1.1 differ in the first row. There the masks in use took the
 power-up contents of the selects, which have no reset, while reads showed 0,

@@ -93,8 +93,8 @@ Data flow and pipeline
 The line address ``L`` is ``awaddr[38:6]`` and a beat's address is
 ``{L, beat}``. A window entry holds a whole line: both beats with their
 strobes, ``L`` and the pseudo-channel. ``LOOKASIDE_DEPTH`` entries per port
-is the one sizing parameter. It is 2 by default from release 1.1 (3 in
-release 1.0, see Lookaside depth below). The hash fold and the line-shape
+is the one sizing parameter. It is 3 by default (see Lookaside depth
+below). The hash fold and the line-shape
 check sit on the AW inputs, ahead of the AW register, so an entry knows its
 channel at the edge that takes the AW. An entry is freed as soon as its
 beat 1 is granted. The AXI ID and the line's written flags wait in a
@@ -322,8 +322,10 @@ asynchronous edge must not reach its logic.
    * - ``reg_rst_n``
      - register file and AXI4-Lite slave
      - ``csr_`` ready and valid outputs low. Traffic goes on.
-     - Registers read their reset values, the selects 0. Masks and limits
-       in use are unchanged, so software writes both selects again.
+     - Registers read their reset values, the selects 0, except
+       ``STALL_COUNTn`` and ``ERROR``, which show the channel domain's counts
+       and bits until ``chan_rst_n`` clears them. Masks and limits in use
+       are unchanged, so software writes both selects again.
 
 A register reset can strike while a credit-limit write is on its way to the
 channel domain, and it must not leave that channel with a limit of 0. The
@@ -478,7 +480,8 @@ channel clocks in which a beat waits with no credit.
 A channel sends every cycle only if its limit covers the credit loop. As
 built, a credit is held for six channel clocks inside the block (issue, macro
 read, read-data register, output register, credit input register and the
-count) plus the controller's return time.
+count) plus the controller's return time, counted in ``chan_clk`` cycles from
+the edge that takes a beat to the edge that samples its credit pulse.
 The controller must return a credit for each beat. If it stops doing so,
 each port stops once its window holds only lines for that channel, and the stall
 counter shows which channel is stuck. ``chan_rst_n`` must also reset the
@@ -512,9 +515,13 @@ Throughput and the workload
 
 The sustained workload has each port stream sequential lines from a separate
 base, a beat offered every core cycle, with non-zero hash masks. The fold
-sends each run of four lines to four channels, the allocator then matches
-four beats per core cycle, and since that exceeds the 3.2 beats per ns that
-the channels drain, the buffers fill. The controller model returns all
+sends each run of four lines to four channels. At the default depth of 3
+each port takes a beat every core cycle, so the allocator matches four
+beats per core cycle, and since that exceeds the 3.2 beats per ns that the
+channels drain, the buffers fill (the bench's full window starts 1,081 ns
+into the run). At depth 2 a port takes only about 0.8 beat per core cycle
+on these streams, the drain still measures 1000, and for some bases a
+buffer holds only 12 beats after 3.5 us. The controller model returns all
 credits, and its limits are written high enough to cover the credit loop.
 One run of the testbench measures all phases in turn and prints each figure
 as a ``FIGURE`` line. Each figure is beats per clock times 1000 on the
@@ -544,8 +551,9 @@ clocks named, taken as the least over the ports or channels listed.
      - 900, through ``isolation_milli``
    * - ``isolation_empty_milli``
      - Channel 2's buffer full and without credit, the others nearly empty,
-       one line per port waiting for channel 2, then lines for the other
-       three only
+       one line per port waiting for channel 2, then each port streams
+       sequential lines from its own base, skipping the lines that hash to
+       channel 2
      - the 100 clocks of the stall, least of the other three
      - 900, through ``isolation_milli``
    * - ``isolation_milli``
@@ -588,40 +596,39 @@ idle-to-full power ratio.
 Lookaside depth
 ~~~~~~~~~~~~~~~
 
-``LOOKASIDE_DEPTH`` is 2 by default from release 1.1, and 3 still builds.
-The requirements allow 1 to 3. With one entry a new line can enter only after
-the old line's beat 1 is granted. Because ``awready`` and ``wready`` are
-registered, the entry then turns over every four cycles at best, and a port
-takes half a beat per cycle.
+``LOOKASIDE_DEPTH`` is 3 by default, and 2 still builds (releases 1.1 to
+2.1 used 2). The requirements allow 1 to 3. With one entry a new line can
+enter only after the old line's beat 1 is granted. Because ``awready`` and
+``wready`` are registered, the entry then turns over every four cycles at
+best, and a port takes half a beat per cycle.
 
-Release 1.0 built depth 3, because the throughput model of that time gave
-depth 2 a sustained drain of 733 to 888 over its hash settings. That model
-did not follow the RTL edge by edge. The present cycle model does, and it
-reproduces the locked bench's figures for release 1.0's RTL at depth 2 (drain
-922, isolation 910 with full buffers and 470 near empty) and at depth 3
-(Throughput model, section Model). The depth-2 losses have two causes. The
-hash was registered after the AW, so a line could not request until the
-cycle after its AW had been registered, and an allocator that let another
-channel take the port between beat 0 and beat 1 held the entry a cycle
-longer. With one entry per port pinned by a stalled channel, as in the
-bench's near-empty case, the other entry alone must turn over in three
-cycles for a beat every cycle, and four cycles give at most about 833.
-
-Release 1.1 moves the hash fold and the line-shape check onto the AW inputs
+Release 1.1 moved the hash fold and the line-shape check onto the AW inputs
 and keeps a channel's turn at a port from beat 0 to beat 1 (the line turn,
-Data flow and pipeline above). An entry then turns over in three cycles, and
-depth 2 gives ingress 1000, drain 1000 and isolation 1000 with full buffers
-and near empty, on the locked bench and in the model. The schemes that were
-tried and rejected, with their figures, are in the Throughput model document
-(section Results). Two losses remain at depth 2. Random lines drain at 847
-and isolate at 640, against release 1.0's 902 and 880, and with W beat 0 one
-or two cycles behind its AW the near-empty isolation falls to 830 and 650
-(the interface specification asks the master for beat 0 with its AW).
+Data flow and pipeline above). An entry then turns over in three cycles
+when nothing else asks for its channel, and at depth 2 the bench's ingress,
+drain and full-buffer isolation are 1000. Release 1.0, at depth 3 without
+either change, is reproduced by the cycle model too (Throughput model,
+section Model).
+
+The near-empty stall sets the depth. One entry of every port holds a line
+for the stalled channel, so at depth 2 a single entry carries each port's
+stream of sequential lines to the other three channels. The four streams
+collide at the allocator, the free entry then turns over in four core
+cycles instead of three, and four cycles give at most about 833. The locked
+bench measures 860 (850 at 0.8 ns) against the limit of 900, and the
+function bench's ``near_empty`` run, with other bases, 770 to 890. With
+three entries two stay free, and the bench measures 990 at both grades. At
+depth 3 random lines drain at 970 and isolate at 1000 (847 and 640 at depth
+2), and with W beat 0 one or two cycles behind its AW the near-empty
+isolation stays at 1000 (750 and 620 at depth 2). The schemes that were
+tried, with their figures, are in the Throughput model document (section
+Results).
 
 The trial syntheses ran the project's synthesis script at the slow corner
 with the functional constraints. Cells include the 20 register-file macros
 and registers are flip-flops. The baseline rows are release 1.0's RTL (run
-034), and the last row is release 1.1's.
+034), the third release 1.1's, and the last the RTL of releases 1.5 and 2.2
+(commit be837d8, standard grade).
 
 .. list-table::
    :header-rows: 1
@@ -646,6 +653,11 @@ and registers are flip-flops. The baseline rows are release 1.0's RTL (run
      - 14,234
      - 13,008
      - +1
+   * - 1.5, 3 (releases 1.5 and 2.2)
+     - 61,263
+     - 16,877
+     - 14,467
+     - -46, on ``test_mode`` into a clock gate, which layout buffers
 
 The line turn and the hash on the inputs remove 284 registers from release
 1.0's depth-2 netlist, because the hash result no longer waits in a register
