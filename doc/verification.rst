@@ -65,7 +65,9 @@ Resets are scored from the pins:
 * From the second clock edge after a reset is asserted until it is released,
   ``awready``, ``wready`` and ``bvalid`` (core), ``pcN_valid`` (channel) or
   every register-port ready and valid (register) must be 0. ``awready`` must
-  also be 0 from six core clocks into a channel reset.
+  also be 0 from six core clocks into a channel reset. The project's reset
+  bench checks the same outputs from the first edge (run reset_edge, under
+  Directed reset runs).
 * A core reset drops the lines in the windows and the B queues. Beats that
   were already taken may still leave for 40 ns after the assertion, and any
   of them seen later is an error, since it can only come from a stale read.
@@ -113,11 +115,12 @@ run, about 5.5 s (both measured at a machine load of about 15).
        port then streams sequential lines from its own base until the
        buffers fill (drain over 400 channel clocks). Channel 2 gets no
        credit for 100 clocks with full buffers, and again with the other
-       buffers nearly empty, each port holding one line for channel 2 and
-       the rest for the others (isolation, the smaller of the two). Then an
-       idle window with clocks running.
+       buffers nearly empty. There each port holds one line for channel 2
+       and streams sequential lines from its own base, skipping those that
+       hash to channel 2 (isolation, the smaller of the two). Then an idle
+       window with clocks running.
      - R1, R2, R3, R5, S3
-     - 3.1
+     - 2.8
    * - random
      - Uniformly random lines and strobes on all ports, with the same three
        figures. Then repeated addresses from one port and from several, and
@@ -140,7 +143,7 @@ run, about 5.5 s (both measured at a machine load of about 15).
        its B, nothing is sent before the limits are written again, and the
        depth check follows.
      - R7, S1, S2, S5, S6
-     - 2.9
+     - 2.8
    * - reg_reset
      - A 32 ns and a 200 ns register reset in mid-traffic with a 16-entry
        controller queue and limit 16, a write and a read in the first cycle
@@ -231,7 +234,7 @@ run, about 5.5 s (both measured at a machine load of about 15).
        change is still pending, as documented, and fails if the change ends
        with no limit written. Once the limits are written it must end.
      - C3, C4
-     - 5.4
+     - 5.3
 
 Workload figures
 ----------------
@@ -250,25 +253,23 @@ Workload figures
      - 1000
    * - ``isolation_milli``
      - 900 or more
-     - 1000
+     - 990
    * - ``random_ingress_milli``
      - reported
-     - 690
+     - 710
    * - ``random_drain_milli``
      - reported
-     - 847
+     - 970
    * - ``random_isolation_milli``
      - reported
-     - 640
+     - 1000
 
 A figure is beats per clock times 1000, the smallest over the ports or
 channels measured, so one beat in a 100-clock window moves it by 10.
 ``isolation_milli`` is the smaller of ``isolation_full_milli`` (1000) and
-``isolation_empty_milli`` (1000). The figures are those of release 1.1 at
-``LOOKASIDE_DEPTH`` 2 (sign-off run 036). Release 1.0 at depth 3 gave 950
-near empty and 700, 902 and 880 on random lines (run 033), so the random
-figures are lower at depth 2, which is a listed weakness (Throughput model,
-section Random traffic). The random run draws from the bench's own
+``isolation_empty_milli`` (990). The figures are those that ``make bench``
+prints at commit be837d8 with ``LOOKASIDE_DEPTH`` 3, and ``make bench-hs``
+prints the same at 0.8 ns. The random run draws from the bench's own
 generator, so it sees the same traffic in every simulator and netlist, and
 ``+seed=N`` draws another. The workload also prints ``full_start_ns``,
 ``full_end_ns``, ``idle_start_ns`` and ``idle_end_ns`` for the power script,
@@ -332,7 +333,8 @@ takes under 0.5 s.
 Results
 ~~~~~~~
 
-The bench's figures with W beat 0 held back. Lag 0 is the locked bench's own
+The bench's figures with W beat 0 held back, from ``make directed`` at
+commit be837d8 with ``LOOKASIDE_DEPTH`` 3. Lag 0 is the locked bench's own
 timing.
 
 .. list-table::
@@ -347,45 +349,46 @@ timing.
      - 1000
      - 1000
      - 1000
-     - 800
+     - 1000
    * - ``drain_milli``
      - 1000
      - 1000
      - 1000
-     - 920
+     - 1000
    * - ``isolation_full_milli``
      - 900 or more
      - 1000
      - 1000
-     - 890
+     - 1000
    * - ``isolation_empty_milli``
      - 900 or more
+     - 990
      - 1000
-     - 830
-     - 650
+     - 1000
    * - ``random_ingress_milli``
      - reported
-     - 690
-     - 645
-     - 600
+     - 710
+     - 715
+     - 700
    * - ``random_drain_milli``
      - reported
-     - 847
-     - 822
-     - 742
+     - 970
+     - 960
+     - 887
    * - ``random_isolation_milli``
      - reported
-     - 640
-     - 660
-     - 730
+     - 1000
+     - 930
+     - 800
 
-Every target holds at lag 0. At lag 1 ingress, drain and isolation with full
-buffers still reach 1000, but isolation with the buffers nearly empty falls
-to 830. At lag 2 none of the four targets is met. Each figure equals the one
-that the cycle model predicted for the same lag. The hold was as set. In the
-workload run at lag 1, 1,930 of port 0's 1,933 lines took beat 0 one cycle
-after the AW and the other three two cycles after, and at lag 2, 1,739 of
-1,742 took it two cycles after.
+Every target holds at all three lags, and random drain and isolation fall
+as the lag grows. Each figure equals the one that the cycle model gives for
+the same lag. No beat 0 was taken sooner than the lag, but some were taken
+later. In the workload run at lag 1, 870 of port 0's 1,063 lines took beat 0
+one cycle after the AW, 32 two cycles after and 161 three cycles after. At
+lag 2, 1,426 of 2,061 took it two cycles after, 631 three and 4 four. At
+lag 2 the drain phase of the workload run ends without full buffers, and the
+bench notes this and measures drain anyway.
 All 16 runs passed, so the beat checker found no handshake, routing or
 response error in any locked run.
 
@@ -422,8 +425,8 @@ AW and W handshakes to the buffer write:
      - 6
 
 All 128 beats took exactly 4 cycles. Under the contention of the workload run
-beats wait far longer (up to 177 cycles with the buffers full), and the limit
-is not applied there.
+beats wait far longer (up to 172 cycles at lag 0 with the buffers full), and
+the limit is not applied there.
 
 Negative runs
 ^^^^^^~~~~~~~
@@ -436,10 +439,10 @@ Negative runs
      - Outcome
    * - ``hold1_lag2``
      - workload, ``+w_lag=2 +w_hold=1``
-     - ``LAG FAIL``, beat 0 taken 1 cycle after its AW on 7,718 lines
+     - ``LAG FAIL``, beat 0 taken 1 cycle after its AW on 3,480 lines
    * - ``hold0_lag1``
      - random, ``+w_lag=1 +w_hold=0``
-     - ``LAG FAIL`` on 2,501 lines
+     - ``LAG FAIL`` on 2,602 lines
    * - ``latency_limit3``
      - latency bench, ``+latency_limit=3``
      - ``LATENCY FAIL``, all 128 beats written 4 cycles after, limit 3
@@ -510,10 +513,12 @@ held at 1.
 Status
 ------
 
-Against the RTL as committed, all twelve runs pass in Verilator and in the
-four-state simulator, which print the same lines. A port may take the first
-W beat of a line ahead of its AW, as the specification allows, and each run
-ends with a note of how many beats came early. The figures above are
+At commit be837d8 all twelve runs pass in Verilator at 1.0 and 0.8 ns and
+in the four-state simulator at 1.0 ns. Both simulators print the same
+figures, and four runs (hash_change, credit, registers and counterexamples)
+end one or two core cycles later in the four-state one. A port may take the
+first W beat of a line ahead of its AW, as the specification allows, and
+each run ends with a note of how many beats came early. The figures above are
 measured in these runs.
 
 In reg_reset, a register reset in the cycle after a ``CREDIT_LIMIT0`` write
@@ -539,7 +544,9 @@ gave 98.8% of lines and 97.6% of branches). Four survive:
      - With two window entries the first pass already offers each port's
        oldest eligible line and marks that channel matched, so at most one
        candidate per port is left for the second pass and the filter there
-       never removes one. This is a reading of the RTL, not a proof.
+       never removes one. This is a reading of the RTL, not a proof. At
+       ``LOOKASIDE_DEPTH`` 3 the function bench's near_empty run catches the
+       hand-made copy (Extra benches).
    * - Egress of channel 0 issues reads before it has loaded its masks
      - After a core or channel reset the core accepts no AW and grants no
        beat until every egress has acknowledged its mask load, so no buffer
@@ -576,34 +583,63 @@ Extra benches
 
 Both benches drive the pins of ``wdd`` alone and are listed in the sign-off
 configuration as extra benches, so sign-off counts them for coverage and
-mutants and not at a release. Each writes both hash selects to 0 after reset
-(design review, row V1). ``make extra-function`` and ``make extra-control``
-run them, and ``make extra-function-mutants`` and ``make
-extra-control-mutants`` build each on a hand-made mutated copy of the RTL
-file and fail while a mutant survives, which two of the four function
-mutants and one of the three control mutants still do. The hand-made copies
-approximate sign-off's mutants, so sign-off's own count above is the one
-that stands.
+mutants and not at a release. Each writes both hash selects after reset
+(design review, row V1), to 0 in every run but near_empty. ``make
+extra-function`` and ``make extra-control`` run them, and ``make
+extra-function-mutants`` and ``make extra-control-mutants`` build each on a
+hand-made mutated copy of the RTL file and fail while a mutant survives. One
+of the four function mutants and one of the seven control mutants survive,
+so both targets fail. The hand-made copies approximate sign-off's mutants,
+so sign-off's own count above is the one that stands.
 
 Function bench
 ~~~~~~~~~~~~~~
 
-The extra bench (``wdd_function_tb``) drives the pins alone and has three runs. The ``early`` run offers beat 0 ahead of its AW on each idle port in turn and then on all four ports together. It requires the beat to be taken within 32 core cycles and every beat and B response to come out in order. The ``order`` run has port 0 alternate lines to channels 0 and 1 while ports 1 to 3 load channel 0, and it checks the address, mask and data of all 192 beats against the AW order of each port. The ``scan`` run sets ``test_mode`` and ``scan_en`` and holds ``core_rst_n`` low. ``awready`` must stay high while ``scan_clk`` is low and fall after three ``scan_clk`` pulses.
+The extra bench (``wdd_function_tb``) drives the pins alone and has four runs. The ``early`` run offers beat 0 ahead of its AW on each idle port in turn and then on all four ports together. It requires the beat to be taken within 32 core cycles and every beat and B response to come out in order. The ``order`` run has port 0 alternate lines to channels 0 and 1 while ports 1 to 3 load channel 0, and it checks the address, mask and data of all 192 beats against the AW order of each port. The ``scan`` run sets ``test_mode`` and ``scan_en`` and holds ``core_rst_n`` low. ``awready`` must stay high while ``scan_clk`` is low and fall after three ``scan_clk`` pulses.
 
-Every run passes in the two-state build and in the four-state simulator, in under 0.1 s each. Of the four mutants that survived the locked bench, ``early`` catches the inverted ``ENTRY_EARLY`` constant in the ingress and ``scan`` catches the core clock mux with ``B2`` stuck at 0. The other two still survive. With a lookaside depth of 2, the allocator's first pass already offers a port's oldest eligible line and marks that channel matched, so at most one candidate per port is left for the second pass and the age filter there has no effect. ``masks_valid`` of egress 0 only gates reads, and after a channel reset the buffer's read side runs again only once its write side has been cleared, while the core grants nothing until every egress has loaded its masks. We found no way to make the two differ without stopping ``core_clk`` during a channel reset, which the interface does not allow.
+The ``near_empty`` run holds the requirement on near-empty stall isolation to the sustained workload. It writes ``HASH_SELECT0`` = 1, ``HASH_SELECT1`` = 2 and every limit 64, and the controller returns each credit one channel clock after its beat. Channel 2 gets no credit, so it sends 64 beats and then holds 128 in its buffer, and each port parks one more line for it in its window. Each port then streams sequential lines from its own base, one W beat a cycle with beat 0 beside its AW, and skips the lines that hash to channel 2. Over 100 channel clocks the least of channels 0, 1 and 3 must reach 900 milli-beats per channel clock. This is done with three sets of bases (``(p+1)<<20 + p``, ``(p+1)<<20`` and four scattered ones), every beat is checked at egress, and the run prints the least as ``near_empty_milli``. At commit be837d8 it prints 990 at 1.0 ns and at 0.8 ns (990, 990 and 1000 for the three sets). A copy of the RTL with ``LOOKASIDE_DEPTH`` 2 gives 770 and fails.
+
+Every run passes in the two-state build and in the four-state simulator, in under 0.2 s each. Of the four mutants that survived the locked bench, ``early`` catches the inverted ``ENTRY_EARLY`` constant in the ingress, ``scan`` catches the core clock mux with ``B2`` stuck at 0, and ``near_empty`` catches the allocator's second pass without its age filter, since beats then leave channel 0 out of order. The egress 0 mutant survives. ``masks_valid`` of egress 0 only gates reads, and after a channel reset the buffer's read side runs again only once its write side has been cleared, while the core grants nothing until every egress has loaded its masks. We found no way to make the two differ without stopping ``core_clk`` during a channel reset, which the interface does not allow.
 
 Control-logic bench
 ~~~~~~~~~~~~~~~~~~~
 
-``tests/extra/wdd_control_tb.sv`` drives port 0 and returns each credit 3 channel clocks after its beat unless a run withholds it. The hash selects are written to 0 after reset, every beat is checked against its line, and ``pcN_addr``, ``_mask`` and ``_data`` must hold while ``pcN_valid`` is low, except at the first edge of a channel reset.
+``tests/extra/wdd_control_tb.sv`` drives port 0 and returns each credit 3 channel clocks after its beat unless a run withholds it. The hash selects are written to 0 after reset. A line's channel comes from the masks in use at its AW handshake, which take a select write's value at that write's response, and every beat is checked against its line. ``pcN_addr``, ``_mask`` and ``_data`` must hold while ``pcN_valid`` is low, except at the first two edges of a channel reset. The register master offers the next write as soon as the last one has been taken, so several writes can wait for their responses and a slave that holds one is offered the next. Reads go on beside the writes.
 
 ``+test=limit`` withholds channel 1's credits and requires exactly 5, 9 and then 10 beats as its limit is set to 5, to 9 and to 3 (with 7 credits returned). Channel 2 must stop at 7 beats after two back-to-back limit writes (4, then 7). The run catches the ``u_egress1`` mutant whose limit load request is stuck at 0.
 
 ``+test=chan_reset`` holds ``chan_rst_n`` low for 20 channel clocks while channel 1 streams out of a full buffer. Nothing may leave until new lines are posted, and then exactly their 12 beats must leave. The run catches the lost read-pipeline reset in ``u_buffer1`` because ``pc1_data`` and ``pc1_addr`` change during the reset.
 
-Both runs pass in the two-state build and in the four-state simulator, and each takes under 0.1 s.
+``+test=select_hold`` starts with no limit written. One line for channel 1 is answered and waits in the buffer, and a ``HASH_SELECT0`` write starts a change that waits for it. A ``HASH_SELECT1`` write must then be answered OKAY within 16 register clocks of being taken and read back its new value at once, with ``HASH_STATUS`` at 1, and no AW may be taken while either change is pending. A ``CREDIT_LIMIT1`` write of 8 must be answered and both changes must end. With channel 1 starved and limits written on channels 1 and 3 only, three more select writes that find a change pending, two of them with partial strobes, must each be answered at once, as must a limit write and an ``ERROR`` write after them. With every limit written, a select write must be held until the change before it has drained channel 1. With channel 0's limit set to 0 it must again be answered at once. The lines after each step are chosen so that every wrong set of masks would send them to another channel.
 
-The ``u_egress2`` mutant, which reloads the limit while the request is held, survives. It shows only if a register reset cuts a handshake short and the next limit write fires before the channel has seen the request fall. That cannot happen within the specified clocks and 16-cycle resets.
+``+test=select_hold_reset`` writes every limit to 16 and withholds channel 2's credit until port 0 stops with lines for channel 2 in its window (3 lines in the run). A ``HASH_SELECT0`` write starts a change that waits for them and a ``HASH_SELECT1`` write is held. A channel reset of 20 channel clocks follows, with the controller reset with it, and the limits are written again at once after the release. Every limit write and the held select write must be answered, both changes must end, and later lines must leave on the new masks. Beats of lines answered before the reset may be lost, but the lines still in the window must leave. The held write is answered 7 ns after the reset is asserted.
+
+In both runs a write still unanswered, or ``HASH_STATUS`` still 1, after 20,000 core cycles counts as a hang. All four runs pass in the two-state build and in the four-state simulator, and each takes under 0.1 s in the two-state build.
+
+``make extra-control-mutants`` runs all four runs on mutants 1 to 3 and counts one as caught when a run fails. Mutant 1 fails every run and mutant 2 fails chan_reset. The faults from 4 on are planted for the hash-select runs, and each is caught only if every run named for it ends in ``BENCH FAIL`` with its error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 40
+
+   * - Planted fault
+     - Runs
+     - Fails with
+   * - 4, a select write is held whenever a change is pending
+     - select_hold, select_hold_reset
+     - hang, the ``CREDIT_LIMIT1`` and ``CREDIT_LIMIT0`` writes not answered
+   * - 5, a channel reset leaves the limits counted as written
+     - select_hold_reset
+     - hang, the ``CREDIT_LIMIT0`` write not answered
+   * - 6, ports take AW while a select write waits for its change
+     - select_hold
+     - ``HASH_STATUS`` still 1 after 20,000 core cycles
+   * - 7, a select write is never held
+     - select_hold
+     - the ``HASH_SELECT1`` write answered while the change before it waits
+       for credit, with every limit written
+
+Mutant 3, in ``u_egress2``, which reloads the limit while the request is held, survives. It shows only if a register reset cuts a handshake short and the next limit write fires before the channel has seen the request fall. That cannot happen within the specified clocks and 16-cycle resets.
 
 Hash masks and resets
 ---------------------
@@ -725,27 +761,40 @@ leave.
    * - chan_reset
      - Two channel resets of 20 and 120 ``chan_clk`` cycles, the second
        with the buffers full. The limits are written again at once.
-     - 4,330 lines and 4,330 B responses, 8,041 beats checked, 36 beats in
-       flight sent and 619 lost as allowed
+     - 4,548 lines and 4,548 B responses, 8,258 beats checked, 42 beats in
+       flight sent and 838 lost as allowed
    * - core_reset
      - Two core resets of 20 and 200 ``core_clk`` cycles
-     - 4,153 lines and 4,125 B responses (28 lines lost without a B, as the
-       interface specification says), 7,729 beats checked, 56 beats in
-       flight sent and 573 lost
+     - 4,363 lines and 4,331 B responses (32 lines lost without a B, as the
+       interface specification says), 7,919 beats checked, 56 beats in
+       flight sent and 807 lost
    * - reg_reset
      - Nine cases, a register reset 0 to 8 ``reg_clk`` edges after the edge
        that takes a select write, with full buffers draining
-     - 16,730 lines, 33,460 beats checked, the old set in use in all nine
+     - 17,771 lines, 35,542 beats checked, the old set in use in all nine
        cases
+   * - reset_edge
+     - Each reset alone, held for at least 16 cycles of its clock and
+       20 ns, and asserted 0.3 ns after a rising edge of that clock. The
+       core reset comes while port 0 holds AW and W with ``awready`` and
+       ``wready`` high, the channel reset while every channel sends, and the
+       register reset while a write and a read are offered with every ready
+       high.
+     - 52 edges checked, every ready and valid of the domain 0 from the
+       first edge, the register write cut by the reset left without a
+       response, 5,233 lines and 5,220 B responses, 9,643 beats checked, 49
+       beats in flight sent and 823 lost
 
 In reg_reset each case starts with a register reset alone, after which the
 selects must read 0 while the masks in use stay. One select is then written
 and the second reset cuts into its change. ``HASH_STATUS`` must read 1 while
 the cut change drains (0 when the reset comes at the edge of the write),
-then fall, and both selects must read 0. Both selects are written again, the
-second write must be held until the first change has drained, and the lines
+then fall, and both selects must read 0. Both selects are written again.
+No limit has been written since the register reset, so the second write must
+be answered within two register clocks of being taken while the first change
+still drains, and ``HASH_STATUS`` must read 1 after its response. The lines
 after it are checked against the new masks. The old and new sets differ in
-both selects, and in each case 772 to 924 beats told them apart.
+both selects, and in each case 908 to 986 beats told them apart.
 
 .. list-table::
    :header-rows: 1
@@ -772,26 +821,29 @@ both selects, and in each case 772 to 924 beats told them apart.
      - old
    * - Beats that told the sets apart
      - 924
-     - 784
-     - 808
-     - 812
-     - 788
-     - 772
-     - 798
-     - 868
-     - 794
+     - 920
+     - 952
+     - 918
+     - 908
+     - 920
+     - 922
+     - 986
+     - 986
 
 ``make directed-reset`` builds the bench in the two-state simulator (rules in
-``tests/directed/reset.mk``) and runs all three, and each passes. Outside the
-target, all three also pass at five ``chan_clk`` phases (``+chan_phase_ps``)
-and with ``+period_ns`` of 1.1 and 1.6. The runs were not made in the
-four-state simulator or on a netlist.
+``tests/directed/reset.mk``) and runs all four, and each passes. The figures
+above are from that target at commit be837d8. Outside the target, all four
+also pass at five ``chan_clk`` phases from 110 to 1,100 ps
+(``+chan_phase_ps``), with ``+period_ns`` of 0.8, 1.1 and 1.6, and in the
+four-state simulator, whose counts differ slightly. The runs were not made
+on a netlist.
 
 ``make directed-reset-negative`` plants one fault at a time by a ``sed`` edit
 on a copy of the RTL, and passes only if the named run ends in ``BENCH FAIL``
-with the error that the fault provokes. An edit that no longer applies, a
-failed build, a crash, a time-out or a pass fails the target. Each fault
-fails for its own reason.
+with the error that the fault provokes. Each edit must change exactly the
+number of lines given with it in the rules. An edit that no longer applies as
+written, a failed build, a crash, a time-out or a pass fails the target.
+Each fault fails for its own reason.
 
 .. list-table::
    :header-rows: 1
@@ -814,15 +866,30 @@ fails for its own reason.
    * - Only select 0 keeps the masks in use
      - reg_reset
      - beats that match neither set, in 8 of 9 cases
-   * - A select write is taken while a change is pending
+   * - A select write is held while a change is pending, also with no
+       limit written
      - reg_reset
-     - the second select write answered while the first change drains
+     - the second select write held, in 9 of 9 cases
    * - ``HASH_STATUS`` reads 0
      - reg_reset
-     - ``HASH_STATUS`` 0 while the change drains
+     - ``HASH_STATUS`` 0 while the cut change drains, in 8 of 9 cases, and
+       after the second select write's response
    * - The pending bit never falls after a register reset
      - reg_reset
      - ``HASH_STATUS`` still 1
+   * - The ingress handshake outputs follow their registers into a core
+       reset
+     - reset_edge
+     - ``awready`` and ``wready`` 1 on every port at the first
+       ``core_clk`` edge
+   * - ``pcN_valid`` follows its register into a channel reset
+     - reset_edge
+     - ``pcN_valid`` 1 on every channel at the first ``chan_clk`` edge
+   * - The register port's handshake outputs follow their registers into a
+       register reset
+     - reset_edge
+     - ``csr_awready``, ``csr_wready`` and ``csr_arready`` 1 at the first
+       ``reg_clk`` edge
 
 A core reset that clears the egress copy was not planted. Egress has no core
 reset, so that fault would need a port change.
