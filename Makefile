@@ -85,14 +85,14 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --start $(PNR_DIR)/1_3_scan.def $(PNR_DIR)/2_place.def
 
-# The floorplan check on a start with release 1.0's die
+# The floorplan check on a start with release 1.1's die
 check-floorplan-negative: place
 	mkdir -p build/checks/negative
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 213408 144720 ) ;/' $(PNR_DIR)/1_3_scan.def > build/checks/negative/old_start.def
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 203040 136080 ) ;/' $(PNR_DIR)/1_3_scan.def > build/checks/negative/old_start.def
 	! python3 scripts/check_floorplan.py --start build/checks/negative/old_start.def $(PNR_DIR)/2_place.def \
 	  > build/checks/negative/floorplan.txt
 	grep -q "^FAIL  frozen outline, start" build/checks/negative/floorplan.txt
-	@echo "the floorplan check failed on release 1.0's die"
+	@echo "the floorplan check failed on release 1.1's die"
 
 # the placed netlist, with its scan flops, against the RTL
 $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.def

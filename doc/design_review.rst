@@ -840,3 +840,67 @@ Synchronizer reliability (releases 2.1 and 1.4)
        each mode, shift included, is a reset synchronizer's first stage
        into its second: +2.6 ps at HS (``chan_clk``) and +4.2 ps in the
        standard grade (``core_clk``).
+
+Register writes, reset handshakes and isolation (releases 1.5 and 2.2)
+-----------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - U1
+     - A select write that finds a change pending holds the register
+       slave's only write slot, and the change waits for credit that only a
+       limit write can give: at power-up with no limit written, and in the
+       recovery after a channel reset. The write channel hangs until a
+       register reset.
+     - critical
+     - The slave holds such a write only while every channel has had a
+       limit other than 0 written since the last register reset and since
+       the core saw the end of the last channel reset. Otherwise it answers
+       at once, the select reads back, and the change follows the earlier
+       one with AW held off until it ends.
+     - control bench ``select_hold`` and ``select_hold_reset`` (planted
+       faults 4 to 7); locked bench ``hash_change``
+     - Pass. Both hangs end on the fixed RTL and both runs fail on the
+       released one (a limit write not answered after 20,000 core cycles).
+       The locked bench's hold with credit withheld and limits of 16 is
+       kept.
+   * - U2
+     - The handshake outputs come from registers with a synchronous reset,
+       so after an asynchronous assertion between edges ``awready``,
+       ``wready``, ``pcN_valid`` and the ``csr_`` readies are still 1 at
+       the next edge, and a master completes a handshake that the logic,
+       already in reset, drops.
+     - major
+     - Each of those outputs and ``bvalid``, ``csr_bvalid`` and
+       ``csr_rvalid`` is ANDed with its domain's reset pin, open in test
+       mode, so it is 0 from the assertion on.
+     - reset bench ``reset_edge`` (each reset asserted 0.3 ns after an
+       edge; three planted faults); sign-off timing of the reset pins
+     - Pass. Every output is 0 at the first edge in the fixed RTL, and the
+       run fails on the released one (11 outputs at 1 at edge 1).
+   * - U3
+     - The locked bench's near-empty phase gave every port a fixed
+       rotation of channels, the best case. Sequential streams collide at
+       the allocator, and at depth 2 the one free entry of each port turns
+       over in four core cycles: 770 to 890 against 900.
+     - major
+     - ``LOOKASIDE_DEPTH`` 3 by default, which the requirements allow.
+     - locked bench ``workload``; function bench ``near_empty``
+     - Pass. 990 at both grades on the locked bench; ``near_empty`` gives
+       770 at depth 2 (fails) and 990 at depth 3.
+   * - U4
+     - Depth 3 adds about 10,000 cells, and release 1.1's outline then
+       starts at 60.3% against the required 54%.
+     - major
+     - The outline is derived again from the depth-3 netlist at 54% and
+       1.5:1 and frozen for releases 1.5 and 2.2.
+     - ``make check-floorplan`` (in CI), sign-off goal ``die_area_um2``
+     - Pass. Core 209.088 x 139.860 um, die 213.408 x 144.180 um (30,769
+       um2, cap 30,900); 54.00% standard and 54.34% HS.

@@ -93,14 +93,14 @@ if {$channel_rows < 14.0} {
 
 # Outline
 #
-# The outline is frozen at the core that the depth-2 netlist of release 1.1
+# The outline is frozen at the core that the depth-3 netlist of release 1.5
 # gave at 54% starting utilization and 1.5:1, so that a later netlist cannot
 # move the block's footprint at the top level. The derivation still runs,
 # and its core is reported beside the frozen one. The core width is a
 # multiple of four times 0.432 um, so that every slice starts on the site
 # grid and on the M5 track step.
-set frozen_core_width 198.720
-set frozen_core_height 131.760
+set frozen_core_width 209.088
+set frozen_core_height 139.860
 set macro_area [expr {20 * $macro_width * $macro_height}]
 set derived_area [expr {($cell_area + $macro_area) / $utilization}]
 set derived_width [snap [expr {sqrt($derived_area * $aspect)}] 1.728]
