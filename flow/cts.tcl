@@ -256,6 +256,39 @@ close $report
 detailed_placement
 estimate_parasitics -placement
 
+# Reset synchronizers at HS
+#
+# The HS die's synchronizer MTBF is set by the core reset synchronizer,
+# whose SLVT first stage has about 35 ps of settling time to spare. With its
+# two stages on two leaves, the skew between them came off the settling time
+# at SS and off the hold margin at FF, and the hold repair then put two hold
+# cells (80 ps at SS) between the stages. At HS the second stage of each
+# reset synchronizer with an SLVT first stage therefore hangs on the first
+# stage's leaf, and the net between them takes no hold cell: an SLVT
+# clock-to-QN on one leaf meets hold by itself. The standard grade keeps its
+# layout, whose margin is far larger.
+if {[env_or WDD_GRADE standard] eq "hs"} {
+  foreach domain {core chan} {
+    set first [$block findInst u_${domain}_reset_sync.u_stage1]
+    set second [$block findInst u_${domain}_reset_sync.u_stage2]
+    if {$first eq "NULL" || $second eq "NULL"} {
+      error "no reset synchronizer u_${domain}_reset_sync"
+    }
+    set leaf [[$first findITerm CLK] getNet]
+    set clock_pin [$second findITerm CLK]
+    set touch [$second isDoNotTouch]
+    $second setDoNotTouch 0
+    if {[$clock_pin getNet] ne $leaf} {
+      puts "u_${domain}_reset_sync.u_stage2: [[$clock_pin getNet] getName] -> [$leaf getName]"
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+    }
+    $second setDoNotTouch $touch
+    [[$first findITerm QN] getNet] setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+}
+
 # Scan chains by clock leaf
 #
 # A QN drives the next SI with no logic between, so two neighbours in a
