@@ -8,18 +8,52 @@ writes from the NoC on four AXI4 write ports along its north edge and sends
 edge. Registers, clocks and test sit on the west edge. The block is one flat
 hard macro in the ASAP7 kit with signals up to M7 and its supply pins on M9.
 
-These notes describe release 1.3, the standard grade, and the section on
-the HS grade gives what differs in release 2.0. Release 1.3 is a new layout of release 1.2's RTL
-by the main flow, with 1,345 spare cells for later metal-only fixes and the
-clock nets on M5 to M7. Its record run 040 ended in ``SIGNOFF PASS`` in the
-func, shift and capture modes at SS, TT and FF, and the release build 045
-reproduced the layout exactly (``tapeout/``). Unless another run is named,
-the figures below come from run 040. Figures marked run 036 are release
-1.1's layout and were not measured again on release 1.3: the drop map, the
-power grid's pitches, the worst port paths and the chain lengths' load
-times hold for the same grid and chains, and the drop itself went from
-2.33% to 2.31% on ``VDD``. The ports and registers themselves are
-specified in the interface specification.
+These notes describe release 1.5, the standard grade, and the section on
+the HS grade gives what differs in release 2.2. Releases 1.5 and 2.2 are
+new layouts by the main flow of an RTL that changes the register slave's
+hold of select writes, gates the handshake outputs with the reset pins and
+sets ``LOOKASIDE_DEPTH`` to 3, on a new outline, with 1,370 spare cells for
+later metal-only fixes and the clock nets on M5 to M7. Its record run 053
+ended in ``SIGNOFF PASS`` in the func, shift and capture modes at SS, TT and
+FF, and the release build 054 reproduced the layout exactly
+(``tapeout-1.5/``). Figures below name their run; those of runs 036 to 049
+describe earlier releases and are kept where a section says so. The ports
+and registers themselves are specified in the interface specification.
+
+Changes for the top level in releases 1.5 and 2.2
+-------------------------------------------------
+
+- New outline: die 213.408 x 144.180 um (30,769 um2), core 209.088 x
+  139.860 um, against release 1.1's 203.040 x 136.080 um. Use the new
+  abstract and place the block again. Every interface keeps its edge,
+  layers and order, but the slices are 52.272 um wide again, so every north
+  and south pin has moved.
+- New GDS, netlist, SPEF, six Liberty models and six block SDCs. Replace
+  them together, merge the new GDS, and run the top level's LVS, flat timing
+  and scan patterns again.
+- Function: a hash-select write is answered at once when a change is
+  pending and a channel has no limit other than 0 written since the last
+  register or channel reset, and a select write issued while the limits are
+  being written after a channel reset no longer keeps them out (interface
+  specification, section Hash change). ``awready``, ``wready``, ``bvalid``,
+  ``pcN_valid`` and the ``csr_`` readies and valids are 0 from a reset's
+  assertion on. Each reset pin reaches these outputs through one AND gate,
+  timed to one period of its domain less the output budget.
+- Throughput: three window entries per port give near-empty isolation 990
+  on sequential streams and keep every bench figure at 1000 with W beat 0
+  one or two cycles behind its AW.
+- The chains keep their ports and domains with new lengths: one channel
+  chain of 3,416 flops (chain 0), six core chains of 2,129 or 2,130 (chains
+  1 to 6) and the register chain of 407. The longest loads in 34.2 us at 10
+  ns. Patterns must be generated again from the new netlist.
+- Mean clock arrivals at the port registers, release 1.5 (sign-off, run
+  053), in ps at SS / TT / FF: ``core_clk`` 241.5 / 185.9 / 156.8,
+  ``chan_clk`` 247.1 / 187.6 / 156.0, ``reg_clk`` 232.7 / 177.2 / 146.9.
+  The top balances its trees to them again.
+- Worst slacks, release 1.5: setup +48.7 ps (SS), hold +3.8 ps (FF), shift
+  hold at FF +5.7 ps. Power on the workload 187.0 mW, idle 11.4% of full,
+  static drop 1.87% (VSS). Instance MTBF of the synchronizers at SS 1.26 x
+  10^16 years.
 
 Speed grade HS (release 2.0)
 ----------------------------

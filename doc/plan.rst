@@ -681,11 +681,12 @@ and at a starting utilization of 54% the core was (7,000 + 5,618) / 0.54 =
 23,367 um2, or 187.2 x 124.8 um at 1.5:1. Counting registers already
 suggested it was small.
 
-The planned size is now the measured one of release 1.1, about 51,800 cells
-and 13,000 um2 at synthesis (51,827 with the macros, 14,234 registers).
-Release 1.0 at depth 3 was about 62,000 cells and 14,500 um2, as the rest of
-this paragraph derives. At the default depth of 3, synthesis gives 61,956 cells, 17,098
-of them registers, in 14,547 um2. That area includes the macros at their
+The planned size is now the measured one of releases 1.5 and 2.2, about
+61,200 cells and 14,500 um2 at synthesis (61,243 with the macros at the
+standard grade, 62,007 at HS, 16,877 registers). Release 1.0 at depth 3 was
+about 62,000 cells and 14,500 um2, as the rest of this paragraph derives. At
+the default depth of 3, synthesis gave release 1.0 61,956 cells, 17,098 of
+them registers, in 14,547 um2. That area includes the macros at their
 Liberty area (5,504 um2), which leaves about 9,000 um2 of standard cells
 before scan. The registers are 28% more than the 13,400 we first counted,
 and the windows take most of the difference, with twelve entries of 611 bits
@@ -711,12 +712,20 @@ than release 1.0's. The macro rows, the data flow from the north ports
 through the crossbar to the buffers and the south edge, and the order of
 every interface along its side are as before, with the slices narrower.
 
-The outline of release 1.1 is frozen, and the specification's goal holds
-the die to 30,900 um2. The floorplan stage no longer derives the core from each
-netlist. It still runs the derivation above and reports that core beside
-the frozen one, so that a netlist that has grown shows at once. The
-floorplan check fails on any other die or core and still holds the
-starting utilization to 54 +- 1%.
+Releases 1.5 and 2.2 derive the outline again from the depth-3 netlist
+(commit dfa7216), since release 1.1's core started at 60.3%. The standard
+cells come to 10,173 um2 with the scan twins and the SLVT first stages, so
+at 54% the core is (10,173 + 5,618) / 0.54 = 29,243 um2. Rounded as above,
+that is 209.088 x 139.860 um (3,872 sites by 518 rows, 1.495:1), and with
+2.16 um around it the die is 213.408 x 144.180 um (30,769 um2), under the
+specification's goal of 30,900 um2. The HS netlist (10,274 um2) starts at
+54.34% in the same core, so both grades share the outline. The slices are
+52.272 um wide again.
+
+That outline is frozen. The floorplan stage still runs the derivation above
+and reports that core beside the frozen one, so that a netlist that has
+grown shows at once. The floorplan check fails on any other die or core and
+holds the starting utilization to 54 +- 1%.
 
 Floorplan
 ~~~~~~~~~

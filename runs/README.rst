@@ -248,13 +248,49 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 9,579
-
+   * - 052 depth-3 trials and layouts on release 1.1's outline (d3m HS,
+       d3m standard)
+     - final layout, own extraction; sign-off slack and electrical on the
+       be837d8 layouts
+     - +29.6 (HS), +34.0; sign-off +39.9 (HS), +54.3
+     - 0
+     - +0.9 (HS), +7.7; sign-off +9.8 (HS), +4.4
+     - 102 (HS), 138 / 0
+     - 0 (router)
+     - 11,062 (HS), 10,986 at placement
+   * - 053 record runs of ``wdd`` and ``wdd_hs`` on the new outline
+     - whole sign-off with ``--record``; the HS MTBF check failed (6.63e7
+       years)
+     - +48.7, +33.7 (HS)
+     - 0
+     - +3.8, +10.0 (HS)
+     - 190, 56 (HS) / 0
+     - 0 (router and deck)
+     - 11,350, 11,562 (HS)
+   * - 054 release build of release 1.5, clean clone of 0f1b3da
+     - whole sign-off of ``wdd`` with the release bars, taped-out record,
+       project checks, MTBF check, hand-off set; the model check failed
+     - +48.7
+     - 0
+     - +3.8
+     - -
+     - 0 (router and deck)
+     - 11,350
+   * - 055 record run of ``wdd_hs``, clean clone of 0f1b3da
+     - whole sign-off with ``--record``, project checks, MTBF check
+     - +33.3
+     - 0
+     - +7.7
+     - -
+     - 0 (router and deck)
+     - 11,591
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run CONFIG --record`` and holds the
 figures of the last recorded whole run of each configuration: ``wdd`` rows
-from 040 on release 1.3's layout (before it 038 on release 1.2's patched
-layout, and 035, repeated as 036 with the same file), and ``wdd_hs`` rows
-from 047 on the HS layout, against which later runs are compared. A release run compares with it and may not write it.
+from 053 on release 1.5's layout (before it 040 on release 1.3's, 038 on
+release 1.2's patched layout, and 035, repeated as 036 with the same file),
+and ``wdd_hs`` rows from 055 on release 2.2's layout (before it 047 on
+release 2.0's), against which later runs are compared. A release run compares with it and may not write it.
 
 RTL freeze
 ----------

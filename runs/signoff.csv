@@ -64,19 +64,19 @@ wdd_hs,bench_isolation_milli,990
 wdd_hs,bench_random_drain_milli,970
 wdd_hs,bench_random_ingress_milli,710
 wdd_hs,bench_random_isolation_milli,1000
-wdd_hs,cell_area_um2,11561.9
+wdd_hs,cell_area_um2,11590.9
 wdd_hs,core_area_um2,29243
 wdd_hs,die_area_um2,30769.2
 wdd_hs,excepted_endpoints,74079
 wdd_hs,exceptions,27
-wdd_hs,hold_slack_ns,0.009955
+wdd_hs,hold_slack_ns,0.007669
 wdd_hs,max_delays_ns,18.6
 wdd_hs,period_ns,0.8
-wdd_hs,power_mw,234.308
-wdd_hs,setup_slack_ns,0.033738
+wdd_hs,power_mw,234.49
+wdd_hs,setup_slack_ns,0.033311
 wdd_hs,synth_cells,62007
 wdd_hs,timed_endpoints,126225
-wdd_hs,wire_length_um,660815
+wdd_hs,wire_length_um,660715
 wdd_hs_2_1,bench_cycles,6662
 wdd_hs_2_1,bench_drain_milli,1000
 wdd_hs_2_1,bench_full_end_ns,4379

@@ -3,29 +3,120 @@
 Longyan-WDD is the HBM3 write data distributor of the training accelerator, one
 instance per four pseudo-channels. It takes 64-byte line writes on four AXI4
 write ports (`in0_` to `in3_`, 256-bit data, two-beat bursts), hashes each
-line to a pseudo-channel with a programmable XOR fold, holds it in a two-line
-lookaside window per port (three lines in release 1.0), and moves one 32-byte
-beat per channel and cycle through a 4x4 crossbar into four 128-beat buffers,
-each built from five two-clock 128x64 register-file macros. The buffers are
-read on the channel clock and sent over credit links (`pc0_` to `pc3_`). An
-AXI4-Lite slave on the register clock (half the core clock) sets the hash
-masks and credit limits and reads stall counters. Each of the three domains
-has an on-chip clock controller for scan shift and at-speed capture. The
-block is one flat level, `wdd`, in the ASAP7 kit.
+line to a pseudo-channel with a programmable XOR fold, holds it in a
+three-line lookaside window per port (`LOOKASIDE_DEPTH` 3; two lines in
+releases 1.1 to 2.1), and moves one 32-byte beat per channel and cycle
+through a 4x4 crossbar into four 128-beat buffers, each built from five
+two-clock 128x64 register-file macros. The buffers are read on the channel
+clock and sent over credit links (`pc0_` to `pc3_`). An AXI4-Lite slave on
+the register clock (half the core clock) sets the hash masks and credit
+limits and reads stall counters. Each of the three domains has an on-chip
+clock controller for scan shift and at-speed capture. The block is one flat
+level, `wdd`, in the ASAP7 kit.
 
 The block comes in two speed grades of the same RTL, each with its own
-layout and sign-off configuration. The standard grade (release 1.3,
+layout and sign-off configuration. The standard grade (release 1.5,
 `signoff/wdd.toml`) runs the core at 1.0 GHz, the channel at 800 MHz and the
-registers at 500 MHz. The HS grade (release 2.0, `signoff/wdd_hs.toml`) runs
+registers at 500 MHz. The HS grade (release 2.2, `signoff/wdd_hs.toml`) runs
 them at 1.25 GHz, 1.0 GHz (an 8.0 Gb/s channel) and 625 MHz. `make ...
 GRADE=hs` builds the HS grade in folders of its own (`build/synth-hs`,
 `build/pnr-hs` and so on); without `GRADE` every target builds the standard
-grade as before. Releases 1.4 and 2.1 are those layouts with the first
-stages of their synchronizers swapped to SLVT for the synchronizer
-reliability that the specification now requires; `make ... ECO=swap`
-builds, checks and releases them (`signoff/wdd_1_4.toml`,
-`signoff/wdd_hs_2_1.toml`).
+grade. Earlier releases are rebuilt from their own commits, as their
+sections below say.
 
+## Releases 1.5 (standard) and 2.2 (HS): register writes, reset handshakes and near-empty isolation
+
+![Release 1.5 layout, run 053](doc/images/wdd_1_5_layout.png)
+
+![Release 2.2 (HS) layout, run 055](doc/images/wdd_hs_2_2_layout.png)
+
+**Release 1.5 is commit 0f1b3da, and release 2.2 the commit that records it;
+both pass sign-off, and neither is yet declared released.** The release
+build of 1.5 (run 054, `make release` on a clean clone of 0f1b3da with an
+empty `build/` link and `HOME`) ended in `SIGNOFF PASS wdd: 29 passed`,
+the record check against run 053 included, with the rebuilt layout equal
+to `tapeout-1.5/` in all 359,414 instances and 47 layers, every project
+check, the hand-off set, the SDC check (88 rows) and the MTBF check
+passing. Its model check failed: the new paths from the reset pins through
+the AND gates to the handshake outputs (24 ingress, 8 egress and 10
+register `through` arcs) are in flat timing and not matched in the timing
+models, so the hand-off views are open until the view script writes those
+arcs. The HS record run 055 (`make signoff GRADE=hs` on a clean clone of
+0f1b3da) ended in `SIGNOFF PASS wdd_hs: 28 passed`, its layout equal to
+`tapeout-hs-2.2/`; its release build was not run.
+
+Releases 1.5 and 2.2 are new layouts of a changed RTL by the main flow, on a
+new outline. The changes:
+
+- **Register writes never wait for a hash change that needs a limit
+  write.** A hash-select write that finds a change pending is held, with its
+  response, only while every channel has had a credit limit other than 0
+  written since the last register reset and since the block saw the end of
+  the last channel reset. Otherwise it is answered at once, the select reads
+  back its new value, and its change follows the pending one with AW held
+  off until it has ended. At power-up with no limit written, and in the
+  recovery after a channel reset, the earlier RTL held the write slave's only
+  slot and the limit write that the change needed was never taken
+  (interface specification, section Hash change; design review, row U1).
+- **Handshake outputs fall at a reset's assertion.** `awready`, `wready`,
+  `bvalid`, `pcN_valid` and the `csr_` readies and valids are each ANDed with
+  their domain's reset pin (open in test mode), so they are 0 from the
+  assertion on, not from the next edge (interface specification, section
+  Resets; row U2).
+- **`LOOKASIDE_DEPTH` 3.** The locked testbench's near-empty isolation now
+  streams sequential lines from each port's own base, and depth 2 gives 860
+  (850 at HS) against 900. Three entries give 990 at both grades (plan,
+  section Lookaside depth; row U3).
+- **Outline.** Depth 3 adds about 10,000 cells, so the outline is derived
+  again at 54% and 1.5:1: core 209.088 x 139.860 um, die 213.408 x 144.180
+  um (30,769 um2, cap 30,900; row U4). Pins keep their edges, layers and
+  order, with the slices wider.
+- **Synchronizers.** The flow places the SLVT first stages of the 24
+  synchronizers into `core_clk` and `chan_clk` from the scan stage on (the
+  list of releases 1.4 and 2.1), so no threshold-swap ECO is needed. At HS
+  the second stage of each reset synchronizer with an SLVT first stage
+  shares the first stage's clock leaf and takes no hold cell (run 053).
+
+New tests, each failing on the earlier RTL: `select_hold` and
+`select_hold_reset` in the control bench, `reset_edge` in the reset bench
+and `near_empty` in the function bench, with planted faults for each
+(`doc/verification.rst`). The interface specification, plan, integration
+notes, Throughput model and verification document give what is true of
+this RTL, and the plan, interface and integration notes take fourteen
+further rules that were left open.
+
+| Figure | Release 1.5 (runs 053, 054) | Release 2.2, HS (run 055) |
+|---|---|---|
+| Sign-off | PASS, 28 (record) ; 29 (release build) | PASS, 28 (record, clean clone) |
+| Setup func and capture, SS / TT / FF | +48.7 / +188.7 / +249.9 ps | +33.3 / +138.6 / +188.2 ps |
+| Hold func and capture, SS / TT / FF | +20.0 / +13.9 / +3.8 ps | +20.9 / +14.2 / +7.7 ps |
+| Setup / hold shift, FF | +657.7 / +5.7 ps | +451.3 (SS) / +7.7 ps |
+| Synthesized cells | 61,243 | 62,007 |
+| Placed standard cells, RVT / LVT / SLVT | 75,105: 69,300 / 3,059 / 2,746 (3.7% SLVT) | 77,994 (8.2% SLVT, 6,431) |
+| Utilization at the start / final without and with spares | 54.00% / 57.43% / 58.02% | 54.34% / 58.20% / 58.85% |
+| Cell area, wire | 11,350 um2, 636,659 um | 11,591 um2, 660,710 um |
+| Insertion SS, core / chan / reg | 276.1 / 277.0 / 251.6 ps | 274.6 / 330.1 / 261.2 ps |
+| Skew SS, core / chan / reg | 63.5 / 50.3 / 20.9 ps | 61.9 / 67.3 / 23.3 ps |
+| Power on the workload, TT; idle to full | 187.04 mW; 11.4% | 234.49 mW; 11.3% |
+| Static drop, worst rail | 1.87% (VSS) | 2.00% (VSS) |
+| Instance MTBF at SS | 1.26 x 10^16 years | 2.29 x 10^10 years (reset synchronizers, 708.4 ps settling) |
+| Spares | 1,370 in 67 clusters, 0 faults | 1,549, 0 faults |
+
+Open in releases 1.5 and 2.2, each with its reason:
+
+- The model check of the hand-off views fails on the reset pins' new
+  through paths (above); the views' script was not changed in this session.
+- The HS release build was not run (time); run 055 is a clean-clone record
+  run, not a release build.
+- Sign-off's whole run now takes about 100 minutes, most of it the
+  exceptions check's audit of the capture mode; CI on a clean clone of
+  c0b1ab4 took 1,430 s beside two sign-off runs, over the 20-minute target.
+- Sign-off's mutants 18 and 94 survived the record runs; the benches now
+  kill both (commit after the records: `select_hold`'s last step and
+  `reg_then_core`), which no sign-off run has counted yet. Control mutant 3
+  and function mutant 2 still survive, as before.
+- The reset bench's `core_reset` pulse is 20 core cycles, 16 ns at HS,
+  under the specified 20 ns minimum.
 ## Releases 2.1 (HS) and 1.4 (standard): synchronizer reliability
 
 ![Release 2.1 (HS): the 107 swapped first stages in red over the routed die, run 049](doc/images/wdd_hs_2_1_swap.png)
@@ -55,7 +146,7 @@ SLVT 11.1 and 9.3 ps), and releases 2.0 and 1.3 reach only 0.0047 and 65.2
 years an instance. Each die therefore gets a threshold swap of the first
 stage of the 24 synchronizers into `core_clk` and `chan_clk` (107 flops to
 SLVT, same footprint and pins, every wire kept) as an ECO on its taped-out
-layout: `make swap ECO=swap` (with `GRADE=hs` for 2.1). No RTL, port, pin,
+layout: `make swap ECO=swap` at that commit (with `GRADE=hs` for 2.1). No RTL, port, pin,
 latency or reset sequence changed, and no stage was added. LVT was tried on
 trial dies too: it misses at HS (1.65 x 10^7 years) and would meet the
 standard grade (5.08 x 10^13 years), which keeps SLVT for the reasons in
@@ -144,11 +235,11 @@ every tau up to 5% higher than measured and misses it at 7% higher (4.99 x
 reliability: releases 2.1 and 1.4), the integration notes (section
 Synchronizer reliability) and the design review (rows T1 to T4).
 
-Releases 2.0 and 1.3 are rebuilt at this commit by `make release GRADE=hs`
-and `make release` (no `ECO`): the release builds of 2.1 and 1.4 built the
-main flow's layout of each grade first and found it equal to `tapeout-hs/`
-and `tapeout/`; a whole release build without `ECO` was not run at this
-commit. Older releases are rebuilt as the sections below say.
+Releases 2.0 and 1.3 are rebuilt at commit 8a0e3d9 by `make release
+GRADE=hs` and `make release` (no `ECO`): the release builds of 2.1 and 1.4
+built the main flow's layout of each grade first and found it equal to
+`tapeout-hs/` and `tapeout/`; a whole release build without `ECO` was not
+run at that commit. Older releases are rebuilt as the sections below say.
 
 ## Release 2.0, speed grade HS
 
@@ -384,8 +475,8 @@ sign-off timing of the block is already flat.
 
 ## Targets and results
 
-Figures come from release 1.3's record run 040 and the project's checks of
-its release build 045, at SS (0.63 V, 100 C) with 5% OCV unless stated.
+Figures come from release 1.5's record run 053 and the project's checks
+beside it, at SS (0.63 V, 100 C) with 5% OCV unless stated.
 Figures that rest on the macro's typical-only model carry its 10% derate
 and are estimates. Release 1.0's figures are in
 `runs/033-release-build.rst`.
@@ -394,37 +485,40 @@ and are estimates. Release 1.0's figures are in
 |---|---|---|---|
 | Ingress acceptance (`ingress_milli`) | 1000 | 1000 | bench, workload run |
 | Sustained drain (`drain_milli`) | 1000 | 1000 | bench, workload run |
-| Stall isolation (`isolation_milli`) | at least 900 | 1000 (full buffers 1000, near-empty 1000) | bench, workload run |
-| Random-address drain and isolation | reported | 847 and 640 (release 1.0: 902 and 880) | bench, random run |
-| Cells (estimate) | about 48,000 | 51,805 synthesized at `LOOKASIDE_DEPTH` 2, 64,598 after layout with 1,475 spares and ties; planned size corrected to about 51,800 | sign-off, run 040; `doc/plan.rst` |
-| Starting utilization | 54% | 54.0% (final 57.4% without spares, 58.0% with) | `make check-floorplan`, `scripts/area_report.py`, run 040 |
-| Outline | 1.5:1, long edges north and south; die at most 30,900 um2 | frozen core 198.7 x 131.8 um (1.51:1), die 203.0 x 136.1 um (27,630 um2) | sign-off goals, run 040 |
-| Setup and hold, three modes, SS, TT and FF | no negative slack | 63 of 63 items pass; worst setup +46.5 ps (SS), hold +5.6 ps (FF) | sign-off, run 040 |
-| Clock insertion delay | 350 ps | 275.9 (core), 264.4 (chan), 262.0 (reg) ps | `make checks`, run 040 |
-| Clock skew per domain | 80 ps | 58.1 (core), 46.7 (chan), 23.0 (reg) ps | `make checks`, run 040 |
-| SLVT share of cells | at most 25% | 2.7% (1,731 of 64,598) | `make checks`, run 040 |
-| Idle to full standard-cell power, TT | at most 15% | 12.2% | `make checks`, run 040 |
-| Static IR drop per rail | 3% | 2.31% VDD (worst rail) | sign-off, run 040 |
+| Stall isolation (`isolation_milli`) | at least 900 | 990 (full buffers 1000, near-empty 990; 860 at `LOOKASIDE_DEPTH` 2) | bench, workload run |
+| Random-address drain and isolation | reported | 970 and 1000 | bench, random run |
+| Cells (estimate) | about 48,000 | 61,243 synthesized at `LOOKASIDE_DEPTH` 3, 75,105 after layout with 1,504 spares and ties; planned size corrected to about 61,200 | sign-off, run 053; `doc/plan.rst` |
+| Starting utilization | 54% | 54.00% (final 57.43% without spares, 58.02% with) | `make check-floorplan`, `scripts/area_report.py`, run 053 |
+| Outline | 1.5:1, long edges north and south; die at most 30,900 um2 | frozen core 209.088 x 139.860 um (1.495:1), die 213.408 x 144.180 um (30,769 um2) | sign-off goals, run 053 |
+| Setup and hold, three modes, SS, TT and FF | no negative slack | 63 of 63 items pass; worst setup +48.7 ps (SS), hold +3.8 ps (FF) | sign-off, run 053 |
+| Clock insertion delay | 350 ps | 276.1 (core), 277.0 (chan), 251.6 (reg) ps | `make checks`, run 053 |
+| Clock skew per domain | 80 ps | 63.5 (core), 50.3 (chan), 20.9 (reg) ps | `make checks`, run 053 |
+| SLVT share of cells | at most 25% | 3.7% (2,746 of 75,105) | `make checks`, run 053 |
+| Idle to full standard-cell power, TT | at most 15% | 11.4% | `make checks`, run 053 |
+| Static IR drop per rail | 3% | 1.87% VSS, 1.51% VDD | sign-off, run 053 |
 | Capture pulses per controller | exactly two | two, in each of the three domains | `make test-occ` |
 | Capture through the stitched chains | two at-speed edges at every scan flop and macro | 3 of 3 domains | `make checks`, run 040 |
 | Control outputs known after reset | none unknown | none, RTL and netlist | `make checks`, run 040 |
 | Masks and reads at 0 after a functional reset, no select write | every beat on the channel and address of masks 0 | 7,168 of 7,168 beats, RTL and routed netlist, from unknown and scan-loaded state | `make checks` (power-up), run 040 |
-| Resets alone under traffic | beats on the channel and address of the masks in use, never a mix | 8,041, 7,729 and 33,460 beats checked (channel, core, register reset), none wrong | `make directed-reset` |
-| Taped-out record | a clean-clone rebuild equals it | 328,433 instances and 47 GDS layers equal | `make tapeout-check`, run 045 |
-| Spare cells tied and open | every unused spare | 0 faults over 1,345 spares | `make checks` (spares), run 040 |
+| Resets alone under traffic | beats on the channel and address of the masks in use, never a mix | 8,258, 7,919 and 35,542 beats checked (channel, core, register reset), none wrong | `make directed-reset` |
+| Handshake outputs at a reset's assertion | 0 from the first edge after it | 52 edges checked, none at 1 (each reset asserted 0.3 ns after an edge) | `make directed-reset` (run `reset_edge`) |
+| Register writes during a hash change | no order of legal writes leaves the write channel waiting on a later write | both reported hangs end; the hold with every limit written is kept | `make extra-control` (`select_hold`, `select_hold_reset`) |
+| Taped-out record | a clean-clone rebuild equals it | 359,414 instances and 47 GDS layers equal | `make tapeout-check`, run 054 |
+| Spare cells tied and open | every unused spare | 0 faults over 1,370 spares | `make checks` (spares), run 053 |
 | Metal-only patches held to their base | base layers, ports, pins, pin order, outline and clock tree frozen; M8 and M9 unchanged | pass on three patches, 11 to 13 masks changed | sign-off frozen check, runs 041 to 043 |
-| Scan shift through every chain | 8 chains | 8 of 8, lengths 340 to 2,041 | `make checks`, run 040 |
+| Scan shift through every chain | 8 chains | 8 of 8, lengths 407 to 3,416 | `make checks`, run 053 |
 | Block SDC against the project's constraints | at most 1 ps | within tolerance on 88 rows | `make check-sdc`, run 045 |
 | Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | pass | `make check-model`, run 045 |
-| Synchronizer MTBF of one instance at SS (interface specification) | at least 10^9 years | release 1.3: 65.2 years, missed; release 1.4: 1.88 x 10^17 years | `make mtbf-check`, runs 049 and 051 |
-| W beat 0 behind its AW | reported | lag 1: near-empty isolation 830; lag 2: ingress 800, drain 920 | `make directed` |
+| Synchronizer MTBF of one instance at SS (interface specification) | at least 10^9 years | 1.26 x 10^16 years (release 1.3: 65.2 years, missed; 1.4: 1.88 x 10^17) | `make mtbf-check`, run 053 |
+| W beat 0 behind its AW | reported | lag 1 and 2: every figure 1000 but random (715/960/930 and 700/887/800) | `make directed` |
 | Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
-| CI time on a clean clone | about 20 minutes | 16.5 minutes (992 s, 12 of 12 steps, commit bd18a07, alone on the machine; its early sign-off took 924 s); 11.9 minutes (713 s, commit eb49006); 12.5 minutes (747 s, 10 of 10 steps, commit 2cce4bc, beside run 048's sign-off); release 1.3: 648 s, 7 steps; release 1.0: 37.7 minutes on another machine | `bash .ci/run`; `runs/031-ci-time.rst` |
+| CI time on a clean clone | about 20 minutes | 23.8 minutes (1,430 s, 12 of 12 steps, commit c0b1ab4, beside two whole sign-off runs; its early sign-off took 1,335 s), missed; 16.5 minutes (992 s, commit bd18a07, alone on the machine; its early sign-off took 924 s); 11.9 minutes (713 s, commit eb49006); 12.5 minutes (747 s, 10 of 10 steps, commit 2cce4bc, beside run 048's sign-off); release 1.3: 648 s, 7 steps; release 1.0: 37.7 minutes on another machine | `bash .ci/run`; `runs/031-ci-time.rst` |
 
 ### At the HS grade
 
-Figures from the record run 047 and the project's checks beside it, at the
-grade's clocks, unless stated. The limits are those of the HS limits file,
+Figures from release 2.0's record run 047 and the project's checks beside
+it, at the grade's clocks, unless stated; release 2.2's are in its section
+above (run 055). The limits are those of the HS limits file,
 the same as the standard grade's but for the clocks, budgets and macro
 power.
 
@@ -457,7 +551,7 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make test-occ` | the clock controller testbench |
 | `make model` | the protocol model check (not in CI, about eleven minutes; needs Debian's `rumur` package); `make model-v1` runs release 1.1's behaviour, which must fail on the power-up property |
 | `make directed` | directed runs with W behind its AW and the latency test (`directed-negative` must fail) |
-| `make directed-reset` | channel, core and register resets under traffic at the grade's core period (design review rows E1, E2; `directed-reset-negative` on planted faults) |
+| `make directed-reset` | channel, core and register resets under traffic, and each reset asserted between edges, at the grade's core period (design review rows E1, E2, U2; `directed-reset-negative` on planted faults) |
 | `make extra-function`, `make extra-control` | the extra benches for mutant survivors (`-mutants` on hand-made mutants) |
 | `make model-test` | self-test of the Python reference model |
 | `make synth` | synthesis at the slow corner |
@@ -467,29 +561,29 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make start-check` | release 1.2's step: sign-off's figures of that start against release 1.1's record (`-negative` on changed figures), which holds only at release 1.2's commit |
 | `make functional-eco` | release 1.2's step: the functional patch on that start, in `build/eco` (release 1.2's layout only at its commit) |
 | `make eco-clocks` | insertion delay and skew of every domain before and after the patch |
-| `make checks` | the project's own checks of the layout (`LAYOUT_DIR=...` for another), the power-up and spare checks among them (`check-powerup-negative` on release 1.1's RTL as the rehearsal base lays it out, `check-spares-negative` on a spare flop clocked from a leaf) |
+| `make checks` | the project's own checks of the layout (`LAYOUT_DIR=...` for another), the power-up and spare checks among them (`check-powerup-negative` on release 1.1's RTL as the rehearsal base lays it out, at commit 8a0e3d9; `check-spares-negative` on a spare flop clocked from a leaf) |
 | `make checks-negative` | each project check on a faulty input, which must fail |
 | `make check-floorplan` | the frozen outline, starting utilization, keep-outs, pins and chains (`-negative` on a wider die) |
 | `make handoff` | the hand-off set in `build/handoff` with its manifest |
 | `make check-sdc` | each handed SDC against the project's constraints in fresh timing sessions (`-negative` with a budget left out) |
 | `make check-model` | each Liberty model against flat timing at its ports (`-negative` at the wrong corner) |
 | `make signoff` | from a clean checkout: synthesis, the layout, the whole sign-off run with `--record`, and beside it the project's checks, each step timed in `build/steps.tsv` |
-| `make tapeout-record`, `make tapeout-check` | write the taped-out record of `build/pnr` into `tapeout/`, or compare a rebuild with it (`record-negative` with a spare moved by a site) |
+| `make tapeout-record`, `make tapeout-check` | write the taped-out record of `build/pnr` into `tapeout-1.5/` (`tapeout-hs-2.2/` with `GRADE=hs`), or compare a rebuild with it (`record-negative` with a spare moved by a site) |
 | `make hold-cells` | hold delay cells of a layout by class (`-negative` on a cut layout) |
-| `make meco-base` | the metal-only ECO's rehearsal base: release 1.1's RTL laid out by this flow, in `build/meco/base` (`meco-base-check` against `flow/meco/base-record`, `meco-base-negative` with a spare moved) |
-| `make meco MECO_PATCH=FILE` | the metal-only ECO of one patch in `build/meco/NAME`, then `meco-synth`, `meco-leaves`, `meco-signoff`, `meco-checks`, `meco-chains` |
-| `make meco-rehearsals` | the four rehearsals of runs 041 to 044 |
+| `make meco-base` | at commit 8a0e3d9 (its base patch reverses that commit's RTL): the metal-only ECO's rehearsal base, release 1.1's RTL laid out by that flow, in `build/meco/base` (`meco-base-check` against `flow/meco/base-record`, `meco-base-negative` with a spare moved) |
+| `make meco MECO_PATCH=FILE` | at commit 8a0e3d9: the metal-only ECO of one patch in `build/meco/NAME`, then `meco-synth`, `meco-leaves`, `meco-signoff`, `meco-checks`, `meco-chains` |
+| `make meco-rehearsals` | at commit 8a0e3d9: the four rehearsals of runs 041 to 044 |
 | `make spare-test` | unit tests of the spare check |
-| `make release RUN=NAME` | the same with sign-off's release bars, the comparison with `tapeout/`, and the hand-off set with its SDC and model checks |
-| `make ... GRADE=hs` | any of the above at the HS grade, in its own folders (`build/synth-hs`, `build/pnr-hs`, `build/checks-hs`, `build/handoff-hs`), signed off by `signoff/wdd_hs.toml` and recorded in `tapeout-hs/` |
+| `make release RUN=NAME` | the same with sign-off's release bars, the comparison with `tapeout-1.5/`, and the hand-off set with its SDC and model checks |
+| `make ... GRADE=hs` | any of the above at the HS grade, in its own folders (`build/synth-hs`, `build/pnr-hs`, `build/checks-hs`, `build/handoff-hs`), signed off by `signoff/wdd_hs.toml` and recorded in `tapeout-hs-2.2/` |
 | `make bench-hs` | the locked bench's twelve runs at 0.8 ns |
 | `make test-capture-window` | the project's controller bench at both grades with one capture at the stated minimum window (`-negative` with the window one `reg_clk` period shorter and on a controller that waits seven cycles) |
-| `make release GRADE=hs RUN=NAME` | release 2.0's build: sign-off of `wdd_hs` with the release bars, the comparison with `tapeout-hs/`, the project's checks, and the HS hand-off set with its SDC and model checks |
-| `make swap ECO=swap [GRADE=hs]` | the first-stage threshold swap of release 1.4 (2.1 with `GRADE=hs`) on the grade's taped-out layout, into `build/pnr-1.4` (`build/pnr-hs-2.1`) |
-| `make mtbf-timing mtbf-check [GRADE=hs] [ECO=swap] MTBF_SIGNOFF_DIR=DIR` | settling of every synchronizer stage pair on a sign-off run's parasitics, and the instance MTBF against the specification |
+| `make release GRADE=hs RUN=NAME` | release 2.2's build: sign-off of `wdd_hs` with the release bars, the comparison with `tapeout-hs-2.2/`, the project's checks, and the HS hand-off set with its SDC and model checks |
+| `make swap ECO=swap [GRADE=hs]` | at commit 8a0e3d9 (the head's Makefile stops on `ECO`): the first-stage threshold swap of release 1.4 (2.1 with `GRADE=hs`) on the grade's taped-out layout, into `build/pnr-1.4` (`build/pnr-hs-2.1`) |
+| `make mtbf-timing mtbf-check [GRADE=hs] MTBF_SIGNOFF_DIR=DIR` | settling of every synchronizer stage pair on a sign-off run's parasitics, and the instance MTBF against the specification |
 | `make char` | the synchronizer flops' tau and T0 in the circuit simulator (outside CI) |
 | `make char-calibration [CHAR_NETLIST=schematic]` | the characterization's calibration decks alone, on the extracted netlists or the kit's schematics |
-| `make mtbf-sensitivity [GRADE=hs] [ECO=swap]` | the instance MTBF with every tau of the table scaled (0.93 to 1.07) |
+| `make mtbf-sensitivity [GRADE=hs]` | the instance MTBF with every tau of the table scaled (0.93 to 1.07) |
 | `make char-test` | unit tests of the characterization's fit on committed small inputs (in CI) |
 | `make mtbf-test` | unit tests of the MTBF check on committed small inputs (in CI) |
 | `bash .ci/run` | the CI test: the steps of `make ci`, side by side |
