@@ -610,7 +610,7 @@ Control-logic bench
 
 ``+test=chan_reset`` holds ``chan_rst_n`` low for 20 channel clocks while channel 1 streams out of a full buffer. Nothing may leave until new lines are posted, and then exactly their 12 beats must leave. The run catches the lost read-pipeline reset in ``u_buffer1`` because ``pc1_data`` and ``pc1_addr`` change during the reset.
 
-``+test=select_hold`` starts with no limit written. One line for channel 1 is answered and waits in the buffer, and a ``HASH_SELECT0`` write starts a change that waits for it. A ``HASH_SELECT1`` write must then be answered OKAY within 16 register clocks of being taken and read back its new value at once, with ``HASH_STATUS`` at 1, and no AW may be taken while either change is pending. A ``CREDIT_LIMIT1`` write of 8 must be answered and both changes must end. With channel 1 starved and limits written on channels 1 and 3 only, three more select writes that find a change pending, two of them with partial strobes, must each be answered at once, as must a limit write and an ``ERROR`` write after them. With every limit written, a select write must be held until the change before it has drained channel 1. With channel 0's limit set to 0 it must again be answered at once. The lines after each step are chosen so that every wrong set of masks would send them to another channel.
+``+test=select_hold`` starts with no limit written. One line for channel 1 is answered and waits in the buffer, and a ``HASH_SELECT0`` write starts a change that waits for it. A ``HASH_SELECT1`` write must then be answered OKAY within 16 register clocks of being taken and read back its new value at once, with ``HASH_STATUS`` at 1, and no AW may be taken while either change is pending. A ``CREDIT_LIMIT1`` write of 8 must be answered and both changes must end. With channel 1 starved and limits written on channels 1 and 3 only, three more select writes that find a change pending, two of them with partial strobes, must each be answered at once, as must a limit write and an ``ERROR`` write after them. With every limit written, a select write must be held until the change before it has drained channel 1. With channel 0's limit set to 0 it must again be answered at once. Last, with limits of 8 on channel 0 and of 0 on channel 3 and two lines for channel 3 waiting in the buffer, a select write that finds a change pending must be answered at once, and the ``CREDIT_LIMIT3`` write after it must be answered and end both changes. The lines after each step are chosen so that every wrong set of masks would send them to another channel.
 
 ``+test=select_hold_reset`` writes every limit to 16 and withholds channel 2's credit until port 0 stops with lines for channel 2 in its window (3 lines in the run). A ``HASH_SELECT0`` write starts a change that waits for them and a ``HASH_SELECT1`` write is held. A channel reset of 20 channel clocks follows, with the controller reset with it, and the limits are written again at once after the release. Every limit write and the held select write must be answered, both changes must end, and later lines must leave on the new masks. Beats of lines answered before the reset may be lost, but the lines still in the window must leave. The held write is answered 7 ns after the reset is asserted.
 
@@ -638,6 +638,11 @@ In both runs a write still unanswered, or ``HASH_STATUS`` still 1, after 20,000 
      - select_hold
      - the ``HASH_SELECT1`` write answered while the change before it waits
        for credit, with every limit written
+   * - 8, channel 3 counts as having a limit from the first edge after any
+       reset (sign-off's mutant 18, which the synthesis unrolled to channel
+       3 alone)
+     - select_hold
+     - hang, the ``CREDIT_LIMIT3`` write not answered
 
 Mutant 3, in ``u_egress2``, which reloads the limit while the request is held, survives. It shows only if a register reset cuts a handshake short and the next limit write fires before the channel has seen the request fall. That cannot happen within the specified clocks and 16-cycle resets.
 
@@ -784,6 +789,12 @@ leave.
        first edge, the register write cut by the reset left without a
        response, 5,233 lines and 5,220 B responses, 9,643 beats checked, 49
        beats in flight sent and 823 lost
+   * - reg_then_core
+     - A register reset alone with no change pending, 400 core cycles, then
+       a core reset alone
+     - the selects read 0 after both, every line after the core reset on
+       the channel and address of masks of 0 (1,148 lines told them apart
+       from the selects written before), 5,794 beats checked
 
 In reg_reset each case starts with a register reset alone, after which the
 selects must read 0 while the masks in use stay. One select is then written
@@ -890,6 +901,10 @@ Each fault fails for its own reason.
      - reset_edge
      - ``csr_awready``, ``csr_wready`` and ``csr_arready`` 1 at the first
        ``reg_clk`` edge
+   * - The core's copy of the selects is cleared only while a change is
+       pending (sign-off's mutant 94)
+     - reg_then_core
+     - wrong channel, from the first lines after the core reset
 
 A core reset that clears the egress copy was not planted. Egress has no core
 reset, so that fault would need a port change.

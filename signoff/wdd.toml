@@ -43,7 +43,7 @@ plusargs = ["+test=early", "+test=order", "+test=scan", "+test=near_empty"]
 [[extra_bench]]
 top = "wdd_reset_tb"
 files = ["tests/directed/wdd_reset_tb.sv"]
-plusargs = ["+test=chan_reset", "+test=core_reset", "+test=reg_reset", "+test=reset_edge"]
+plusargs = ["+test=chan_reset", "+test=core_reset", "+test=reg_reset", "+test=reset_edge", "+test=reg_then_core"]
 
 [[extra_bench]]
 top = "wdd_control_tb"

@@ -3,7 +3,7 @@
 RESET_DIR ?= build/directed/reset$(GRADE_SUFFIX)
 RESET_PERIOD_NS ?= $(or $(GRADE_CORE_NS),1.0)
 RESET_TIMEOUT ?= 120
-RESET_RUNS ?= chan_reset core_reset reg_reset reset_edge
+RESET_RUNS ?= chan_reset core_reset reg_reset reset_edge reg_then_core
 RESET_BENCH := tests/directed/wdd_reset_tb.sv
 # Three build jobs, one fewer than the locked bench, to share the machine
 RESET_FLAGS := $(subst -j 4,-j 3,$(BENCH_VERILATOR_FLAGS))
@@ -32,7 +32,7 @@ directed-reset: $(RESET_DIR)/rtl/verilator/wdd_reset_tb
 	  timeout $(RESET_TIMEOUT) $< +verilator+quiet +test=$$run +period_ns=$(RESET_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	  printf '%-12s %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$last"; \
+	  printf '%-14s %4d.%d s  %s\n' $$run $$((tenths / 10)) $$((tenths % 10)) "$$last"; \
 	  grep -E '^(FIGURE|CASE) ' $$log | sed 's/^/    /'; \
 	  [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
@@ -52,8 +52,10 @@ directed-reset: $(RESET_DIR)/rtl/verilator/wdd_reset_tb
 #   core_ready_late    the ingress handshake outputs follow their registers into a core reset
 #   chan_valid_late    pcN_valid follows its register into a channel reset
 #   reg_ready_late     the register port's handshake outputs follow their registers into a reset
+#   select_copy_kept   the core's copy of the selects is cleared after a register reset only while a
+#                      change is pending, so a later core reset reloads the old masks
 RESET_FAULTS := chan_reload_zero core_reload_zero clear_due_ignored select1_mixed select_held status_low \
-  status_stuck core_ready_late chan_valid_late reg_ready_late
+  status_stuck core_ready_late chan_valid_late reg_ready_late select_copy_kept
 
 directed-reset-negative:
 	@failed=""; \
@@ -81,6 +83,8 @@ directed-reset-negative:
 	      edit="s/ \&\& chan_ports_on;/;/" ;; \
 	    reg_ready_late) file=$(RESET_TOP); run=reset_edge; error='csr_awready 1 at reg_clk edge 1'; lines=5; \
 	      edit="s/ \&\& reg_ports_on;/;/" ;; \
+	    select_copy_kept) file=$(RESET_CSR); run=reg_then_core; error='wrong channel'; lines=1; \
+	      edit="s/end else if (hash_clear_due \&\& !hash_pending) begin/end else if (hash_clear_due \&\& hash_pending) begin/" ;; \
 	  esac; \
 	  copy=$$dir/$$(basename $$file); \
 	  sed -e "$$edit" $$file > $$copy; \
@@ -100,6 +104,6 @@ directed-reset-negative:
 	  else \
 	    result="did not fail (exit $$status, last line: $$(grep -v '^- ' $$log | tail -n 1))"; failed="$$failed $$fault"; \
 	  fi; \
-	  printf '%-18s %-10s %s\n' $$fault $$run "$$result"; \
+	  printf '%-18s %-13s %s\n' $$fault $$run "$$result"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "planted faults not caught:$$failed (logs in $(RESET_DIR))"; exit 1; fi

@@ -1203,6 +1203,59 @@ module wdd_reset_tb;
     figure("beats_in_flight_lost", count_state(BEAT_OPTIONAL));
   endtask
 
+  // A register reset alone with no change pending, then a core reset alone. The first keeps the
+  // written masks in use and clears the selects, including the copy that the core reloads from, so
+  // the core reset's reload leaves masks of 0 and every line accepted after it is hashed with them.
+  task automatic run_register_then_core();
+    int told;
+    power_up(E1_SELECT0, E1_SELECT1);
+    step = "traffic";
+    streams_on = 1'b1;
+    wait_core(400);
+
+    step = "register reset alone";
+    reg_reset_pulse(REG_RESET_CYCLES);
+    registers = '{31'd0, 31'd0};
+    expect_register(REG_HASH_STATUS, 32'd0);
+    expect_register(REG_HASH_SELECT0, 32'd0);
+    expect_register(REG_HASH_SELECT1, 32'd0);
+    phase_since = $realtime;
+    phase_sent = 0;
+    wait_core(400);
+    expect_traffic("after the register reset");
+
+    step = "core reset alone";
+    core_reset_pulse(CORE_RESET_CYCLES);
+    in_use = registers;
+    add_epoch($realtime, 31'd0, 31'd0, 1'b0, 31'd0, 31'd0, -1, PREDICT_NONE);
+    phase_since = $realtime;
+    phase_sent = 0;
+    wait_core(800);
+    expect_traffic("after the core reset");
+    expect_register(REG_HASH_STATUS, 32'd0);
+    expect_register(REG_HASH_SELECT0, 32'd0);
+    expect_register(REG_HASH_SELECT1, 32'd0);
+
+    step = "drain";
+    drain("register then core reset");
+
+    // Lines after the core reset that the written masks would send elsewhere
+    told = 0;
+    foreach (aw_time[id])
+      if (aw_time[id] > epoch_start[epoch_count - 1] &&
+          channel_of(line_of(id >> 24, id & 24'hFF_FFFF), E1_SELECT0, E1_SELECT1) !=
+          channel_of(line_of(id >> 24, id & 24'hFF_FFFF), 31'd0, 31'd0))
+        told++;
+    if (told == 0)
+      fail("no line after the core reset tells masks of 0 from the written ones");
+    figure("lines_told_apart", told);
+    figure("lines_accepted", lines_accepted);
+    figure("b_responses", b_total);
+    figure("beats_checked", beats_sent);
+    figure("beats_in_flight_sent", optional_sent);
+    figure("beats_in_flight_lost", count_state(BEAT_OPTIONAL));
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -1210,6 +1263,7 @@ module wdd_reset_tb;
       "core_reset": run_datapath_reset(1'b0);
       "reg_reset": run_register_reset();
       "reset_edge": run_reset_edge();
+      "reg_then_core": run_register_then_core();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     end_run();

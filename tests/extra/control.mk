@@ -57,9 +57,11 @@ CONTROL_EDIT = python3 -c 'import sys; \
 #   6  ports take AW between a change and the one that a select write asked for while it ran, so
 #      lines are hashed for a channel with no limit and the second change never drains
 #   7  a select write is never held, also with every limit written
+#   8  channel 3 counts as having a limit whenever no channel reset is seen, so a select write is held
+#      while only channel 3 has none, and the CREDIT_LIMIT3 write behind it is never taken
 extra-control-mutants:
 	@survived=""; \
-	for n in 1 2 3 4 5 6 7; do \
+	for n in 1 2 3 4 5 6 7 8; do \
 	  dir=$(CONTROL_DIR)/mutant_$$n; \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  runs="$(CONTROL_RUNS)"; error=""; \
@@ -100,6 +102,12 @@ extra-control-mutants:
 	       runs="select_hold"; error="HASH_SELECT1 write answered while the change before it"; \
 	       $(CONTROL_EDIT) $$file $$dir/wdd_csr.sv \
 	         "(write_hash && hash_status && (&limit_open))" "(write_hash && 1\x27b0)" \
+	         || exit 1 ;; \
+	    8) file=rtl/wdd_csr.sv; what="channel 3 counted as having a limit"; \
+	       runs="select_hold"; error="hang: CREDIT_LIMIT3 write not answered"; \
+	       $(CONTROL_EDIT) $$file $$dir/wdd_csr.sv \
+	         "          limit_open[channel] <= 1\x27b0;\n        end else if (write_fire" \
+	         "          limit_open[channel] <= 1\x27b0;\n        end else if (channel == NUM_CHANNELS - 1) begin\n          limit_open[channel] <= 1\x27b1;\n        end else if (write_fire" \
 	         || exit 1 ;; \
 	  esac; \
 	  cmp -s $$file $$dir/$$(basename $$file) && { echo "mutant $$n: copy equals $$file"; exit 1; }; \

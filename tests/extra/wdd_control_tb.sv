@@ -899,7 +899,7 @@ module wdd_control_tb;
   // write starts a change that waits for that line, and a HASH_SELECT1 write and the limit write
   // follow. Then several select writes while a change waits on a starved channel, with other
   // register writes among them, a held select write once every channel has a limit, and one
-  // that is not held once a channel has a limit of 0.
+  // that is not held once a channel has a limit of 0, first channel 0 and then channel 3 alone.
   task automatic run_select_hold();
     int select_write;
     int limit_write;
@@ -1023,6 +1023,36 @@ module wdd_control_tb;
     wait_drained(3);
     expect_beats(1, 82);
     expect_beats(3, 16);
+
+    // Only channel 3 lacks a limit, and its lines hold the change. A slave that held the
+    // HASH_SELECT1 write here would keep out the CREDIT_LIMIT3 write that the change waits for.
+    step = "select write with a limit of 0 on channel 3";
+    write_limit(0, 8);
+    write_limit(3, 0);
+    wait_chan(20);
+    for (int i = 0; i < 2; i++)
+      post_line(3);
+    wait_b(55);
+    wait_chan(40);
+    expect_beats(3, 16);
+    first = written;
+    write_select(0, 31'h2E5B_0C71);
+    expect_register(REG_HASH_STATUS, 32'd1);
+    write_select_pending(1, {1'b0, 31'h4793_DA26}, 4'hF, number);
+    line_masks = written;
+    wrong = '{mask_set(first[0], first[1]), mask_set(31'h2E5B_0C71, first[1])};
+    for (int i = 0; i < 4; i++)
+      post_telling_line(0, wrong);
+    expect_no_aw(55, "after the HASH_SELECT1 response");
+    post_write(REG_CREDIT_LIMIT0 + 8'd12, 32'd8, 4'hF, limit_write);
+    expect_answer(limit_write, "CREDIT_LIMIT3 write");
+    wait_status_clear();
+    expect_selects();
+    wait_b(59);
+    wait_drained(3);
+    wait_drained(0);
+    expect_beats(3, 20);
+    expect_beats(0, 16);
   endtask
 
   // Input B of the hang: the recovery after a channel reset. With every limit written, channel 2
