@@ -63,4 +63,17 @@ check-model-negative:
 	@cat build/model-check-neg/model_check.txt
 	@grep -q '^func slow: FAIL$$' build/model-check-neg/func_slow.txt \
 	  || { echo "check-model-negative: FAIL (no verdict from the judge)"; exit 1; }
-	@echo "check-model-negative: pass (the fast model fails against slow timing)"
+	@echo "check-model-negative: the fast model fails against slow timing"
+	@# Flat timing without its false-path arcs: the model's arcs from
+	@# test_mode to the reset gates must then fail as having no flat path
+	@grep -v 'false_path$$' build/model-check-neg/flat_func_slow.tsv > build/model-check-neg/flat_no_false.tsv
+	@test $$(grep -c 'false_path$$' build/model-check-neg/flat_func_slow.tsv) -gt 0 \
+	  || { echo "check-model-negative: FAIL (flat timing found no false-path arcs)"; exit 1; }
+	@if python3 scripts/model_check.py --liberty $(MODEL_CHECK_VIEWS)/wdd_func_slow.lib \
+	    --flat build/model-check-neg/flat_no_false.tsv --sdc-dir $(MODEL_CHECK_VIEWS)/sdc \
+	    --mode func --corner slow > build/model-check-neg/no_false.txt 2>&1; then \
+	  echo "check-model-negative: FAIL (model arcs without flat paths passed)"; exit 1; \
+	fi
+	@grep -E '^(in|pc|csr) +through_max .* FAIL$$' build/model-check-neg/no_false.txt \
+	  || { echo "check-model-negative: FAIL (no through-arc verdict from the judge)"; exit 1; }
+	@echo "check-model-negative: pass (the fast model fails against slow timing, and arcs without flat paths fail)"

@@ -27,6 +27,15 @@ PESSIMISTIC_ALLOWANCE_PS = 1.0
 # clocked arc in the model, which cannot carry such a bound. These arcs are
 # reported, not judged, and the top level applies the block SDC's bound.
 
+# A through arc that the mode's SDC makes a false path (test_mode to the
+# reset gates of the handshake outputs) is still written into the model,
+# which carries no exceptions. Flat timing finds it only with the exception
+# taken off. Such an arc is reported with its difference, not judged: the
+# block SDC that goes with the model holds the same false path, so the top
+# level never times it. Its min arc has no flat partner, since test_mode has
+# no hold check. An arc that flat timing cannot find even without the
+# exceptions still fails as having no flat path.
+
 GROUPS = [
     ("in", re.compile(r"^in[0-9]_")),
     ("pc", re.compile(r"^pc[0-9]_")),
@@ -224,8 +233,9 @@ def compare(liberty, flat_path, sdc_dir, slew):
             # A min arc goes with every max arc in Liberty, but flat timing
             # has none where the mode drops the hold check under a max delay.
             partner = (kind.replace("_min", "_max"), port, related, edge)
-            dropped = kind.endswith("_min") and flat.get(partner, (0, ""))[1] == "max_delay"
-            rows.append((group, kind, key, model[key][0], None, None, "no_hold" if dropped else ""))
+            partner_bound = flat.get(partner, (0, ""))[1] if kind.endswith("_min") else ""
+            dropped = {"max_delay": "no_hold", "false_path": "false_path"}.get(partner_bound, "")
+            rows.append((group, kind, key, model[key][0], None, None, dropped))
         else:
             tolerance = BASE_TOLERANCE_PS + model[key][1]
             rows.append((group, kind, key, model[key][0], flat[key][0], tolerance, flat[key][1]))
@@ -236,21 +246,30 @@ def summarize(rows, mode, corner, model_corner, slew, load, derate):
     lines = [f"{mode} {corner}: {model_corner} model at input slew {slew:g} ps and load {load:g} fF "
              f"plus pin capacitance, delay arcs x{derate['late']:g} late and x{derate['early']:g} early"]
     header = f"{'group':6} {'kind':13} {'arcs':>5} {'worst':>8} {'limit':>6} {'by max delay':>12} " \
-             f"{'no hold':>7} {'no flat':>7} {'no model':>8}  worst at"
+             f"{'false path':>12} {'no hold':>7} {'no flat':>7} {'no model':>8}  worst at"
     lines.append(header)
     failed = False
     table = {}
     for group, kind, key, model, flat, tolerance, bound in rows:
         entry = table.setdefault((group, kind), {"arcs": 0, "worst": None, "limit": 0.0, "at": "",
-                                                "bound": 0, "worst_bound": None, "no_hold": 0, "no_flat": 0,
+                                                "bound": 0, "worst_bound": None, "false": 0, "worst_false": None,
+                                                "no_hold": 0, "no_flat": 0,
                                                 "no_model": 0, "over": 0})
         if model is None:
             entry["no_model"] += 1
             continue
         if flat is None:
-            entry["no_hold" if bound == "no_hold" else "no_flat"] += 1
+            if bound == "false_path":
+                entry["false"] += 1
+            else:
+                entry["no_hold" if bound == "no_hold" else "no_flat"] += 1
             continue
         difference = model - flat
+        if bound == "false_path":
+            entry["false"] += 1
+            if entry["worst_false"] is None or abs(difference) > abs(entry["worst_false"]):
+                entry["worst_false"] = difference
+            continue
         if bound == "max_delay":
             entry["bound"] += 1
             if entry["worst_bound"] is None or abs(difference) > abs(entry["worst_bound"]):
@@ -276,8 +295,11 @@ def summarize(rows, mode, corner, model_corner, slew, load, derate):
         worst = "-" if entry["worst"] is None else f"{entry['worst']:+.2f}"
         bounded = f"{entry['bound']}" if entry["worst_bound"] is None else \
             f"{entry['bound']} ({entry['worst_bound']:+.1f})"
+        false = f"{entry['false']}" if entry["worst_false"] is None else \
+            f"{entry['false']} ({entry['worst_false']:+.1f})"
         lines.append(f"{group:6} {kind:13} {entry['arcs']:5d} {worst:>8} {entry['limit']:6.2f} "
-                     f"{bounded:>12} {entry['no_hold']:7d} {entry['no_flat']:7d} {entry['no_model']:8d}  "
+                     f"{bounded:>12} {false:>12} {entry['no_hold']:7d} {entry['no_flat']:7d} "
+                     f"{entry['no_model']:8d}  "
                      f"{entry['at']}{'  FAIL' if bad else ''}")
     lines.append(f"{mode} {corner}: {'FAIL' if failed else 'pass'}")
     return lines, failed

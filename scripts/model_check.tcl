@@ -177,22 +177,53 @@ foreach clock $clock_names {
 }
 
 # Paths through the block from an input to an output
+#
+# Each input in an output's fan-in is searched on its own, since the model
+# has an arc for every such pair and an output may have several (a reset pin
+# and test_mode at the reset gates of the handshake outputs).
+proc through_arcs {pairs bound_of} {
+  set missed {}
+  foreach pair $pairs {
+    lassign $pair input port edge min_max
+    set ends [find_timing_paths -from $input -${edge}_to $port -path_delay $min_max \
+                -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      lappend missed $pair
+      continue
+    }
+    set end [lindex $ends 0]
+    set bound [expr {$bound_of ne "" ? $bound_of : [$end is_path_delay] ? "max_delay" : "clock"}]
+    record [expr {$min_max eq "max" ? "through_max" : "through_min"}] [get_name $port] [get_name $input] $edge \
+      [ps [$end data_arrival_time]] $bound
+  }
+  return $missed
+}
+
 set clock [lindex $clock_names 0]
 set_input_delay 0 -clock $clock $data_inputs
 set_output_delay 0 -clock $clock $data_outputs
+set input_names [lmap port $data_inputs {get_name $port}]
+set pairs {}
 foreach port $data_outputs {
-  foreach edge {rise fall} {
-    foreach min_max {max min} {
-      set ends [find_timing_paths -from $data_inputs -${edge}_to $port -path_delay $min_max \
-                  -group_path_count 1 -endpoint_path_count 1]
-      foreach end $ends {
-        set start [get_full_name [$end startpoint]]
-        record [expr {$min_max eq "max" ? "through_max" : "through_min"}] [get_name $port] $start $edge \
-          [ps [$end data_arrival_time]] [expr {[$end is_path_delay] ? "max_delay" : "clock"}]
+  foreach start [get_fanin -to $port -flat -startpoints_only -trace_arcs all] {
+    set name [get_full_name $start]
+    if {$name ni $input_names} continue
+    foreach edge {rise fall} {
+      foreach min_max {max min} {
+        lappend pairs [list [get_ports $name] $port $edge $min_max]
       }
     }
   }
 }
+set missed [through_arcs $pairs ""]
+
+# A pair that the mode's exceptions drop from input to output is searched
+# again with those exceptions taken off and recorded as a false path. Only
+# exceptions that name both an input and an output go; bounds from an input
+# alone, such as test_mode's, stay. A pair that is still not found is not
+# recorded, so a model arc for it is judged as having no flat path.
+unset_path_exceptions -from $data_inputs -to $data_outputs
+through_arcs $missed false_path
 
 puts $out "# end"
 close $out
