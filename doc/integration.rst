@@ -15,8 +15,8 @@ hold of select writes, gates the handshake outputs with the reset pins and
 sets ``LOOKASIDE_DEPTH`` to 3, on a new outline, with 1,370 spare cells for
 later metal-only fixes and the clock nets on M5 to M7. Its record run 053
 ended in ``SIGNOFF PASS`` in the func, shift and capture modes at SS, TT and
-FF, and the release build 054 reproduced the layout exactly
-(``tapeout-1.5/``). Figures below name their run; those of runs 036 to 049
+FF, and the release build 056 reproduced the layout exactly
+(``tapeout-1.5/``) and passed every hand-off check. Figures below name their run; those of runs 036 to 049
 describe earlier releases and are kept where a section says so. The ports
 and registers themselves are specified in the interface specification.
 
@@ -55,16 +55,16 @@ Changes for the top level in releases 1.5 and 2.2
   static drop 1.87% (VSS). Instance MTBF of the synchronizers at SS 1.26 x
   10^16 years.
 
-Speed grade HS (release 2.0)
+Speed grade HS (release 2.2)
 ----------------------------
 
-Release 2.0 is the HS grade of the same RTL for the part's faster product,
-a layout of its own with the clocks below. Its record run 047 ended in
-``SIGNOFF PASS wdd_hs`` in the func, shift and capture modes at SS, TT and
-FF, and ``tapeout-hs/`` records what it tapes out. Everything in the rest of
-these notes holds for HS too, except what this section gives. The hand-off
-set is built by ``make handoff GRADE=hs`` into ``build/handoff-hs``, with
-the same file names as the standard grade's.
+Release 2.2 is the HS grade of the same RTL for the part's faster product,
+a layout of its own by the same flow with the clocks below. Its record run
+055 ended in ``SIGNOFF PASS wdd_hs`` in the func, shift and capture modes at
+SS, TT and FF, and ``tapeout-hs-2.2/`` records what it tapes out. Everything
+in the rest of these notes holds for HS too, except what this section gives.
+The hand-off set is built by ``make handoff GRADE=hs`` into
+``build/handoff-hs``, with the same file names as the standard grade's.
 
 ============  =======  ========  ===========  ===========
 Clock         HS       Standard  Setup        Hold
@@ -93,47 +93,48 @@ Registers ``csr_``               ``reg_clk``   func, capture   800        800
 
 As in the standard grade, each delay counts from the block's mean clock
 arrival, minimum delays are 0, inputs are driven by ``BUFx4_ASAP7_75t_R``
-and outputs drive 10 fF. The mean arrivals at the port registers (sign-off,
-run 047) and the project's clock check at SS are these:
+and outputs drive 10 fF. The arrivals at the reference registers that
+sign-off picked at the mean (run 055) and the project's clock check at SS
+(run 055) are these:
 
 =============  =====  =====  =====  ======  ========  =====
 Clock          Mean   Mean   Mean   Latest  Earliest  Skew
                SS     TT     FF     SS      SS        SS
 =============  =====  =====  =====  ======  ========  =====
-``core_clk``   230.3  176.4  148.1  258.7   198.9     50.5
-``chan_clk``   264.2  201.3  167.9  291.0   237.7     37.9
-``reg_clk``    232.7  178.4  148.9  251.3   215.3     19.9
-``scan_clk``   221.0  169.6  142.3
+``core_clk``   240.2  185.2  156.3  274.6   203.1     61.9
+``chan_clk``   292.9  222.9  186.1  330.1   257.3     67.3
+``reg_clk``    240.4  184.0  153.2  261.2   222.6     23.3
+``scan_clk``   235.0  181.1  152.6
 =============  =====  =====  =====  ======  ========  =====
 
-Times are in ps, ``scan_clk`` in shift. The port registers sit within 13.1
-ps of the mean, and the ``core_clk`` and ``reg_clk`` means differ by 2.4
-ps. A NoC register on ``core_clk`` should therefore see its edge about 230
-ps after the edge at the block's ``core_clk`` pin at SS and 148 ps at FF.
+Times are in ps, ``scan_clk`` in shift. The latest and earliest arrivals
+include the macros' clock pins, and the ``core_clk`` and ``reg_clk`` means
+over their registers differ by 0.8 ps at SS. A NoC register on ``core_clk``
+should therefore see its edge about 240 ps after the edge at the block's
+``core_clk`` pin at SS and 156 ps at FF.
 
-The outline, the pins and their order are release 1.3's exactly: the HS
-abstract has the same size (203.040 x 136.080 um) and the same 2,881 pin
-shapes on the same layers, so the grade drops into the same place in the
-part. The HS netlist fills the core to 54.23% at the start (54.01% for
-release 1.3). The eight chains have release 1.3's lengths and domains, but
-their flops are stitched in the HS layout's own order:
+The outline, the pins and their order are release 1.5's exactly, so the
+grade drops into the same place in the part. The HS netlist fills the core
+to 54.34% at the start (54.00% for release 1.5). The eight chains have
+release 1.5's lengths and domains, but their flops are stitched in the HS
+layout's own order:
 
 =====  ======  ======  ===========================================================
 Chain  Domain  Flops   First and last flop
 =====  ======  ======  ===========================================================
-0      chan    1,708   ``u_egress0.pc_data[4]``, ``u_egress3.pc_data[113]``
-1      chan    1,708   ``u_buffer2.rd_word[317]``,
-                       ``u_egress1.u_request_sync.sync_stage2[0]``
-2      core    2,041   ``u_crossbar.gen_slice[2].transit_word[199]``,
-                       ``u_crossbar.gen_slice[0].transit_word[43]``
-3      core    2,040   ``u_crossbar.gen_slice[0].transit_word[110]``,
-                       ``u_ingress3.entry_data[1][0][168]``
-4      core    2,041   ``u_ingress3.entry_data[1][0][7]``, ``u_ingress0.bq_id[8][3]``
-5      core    2,040   ``u_ingress0.bq_id[8][2]``, ``u_ingress0.entry_data[0][1][58]``
-6      core    2,041   ``u_ingress0.entry_data[0][1][102]``,
-                       ``u_ingress0.bq_id[35][5]``
-7      reg     340     ``u_csr.u_stall_count_sync.sync_stage2[34]``,
-                       ``u_csr.w_data[3]``
+0      chan    3,416   ``u_egress0.pc_data[8]``, ``u_buffer0.read_gray[2]``
+1      core    2,130   ``u_crossbar.gen_slice[3].transit_word[200]``,
+                       ``u_crossbar.gen_slice[0].slice_word[272]``
+2      core    2,130   ``u_crossbar.gen_slice[1].slice_word[178]``,
+                       ``u_ingress3.entry_data[0][0][231]``
+3      core    2,130   ``u_ingress3.entry_data[1][1][174]``,
+                       ``u_ingress0.entry_data[2][0][250]``
+4      core    2,129   ``u_ingress0.entry_strb[2][0][3]``,
+                       ``u_ingress0.entry_data[0][1][88]``
+5      core    2,130   ``u_ingress0.entry_data[1][1][119]``, ``u_ingress1.bq_id[18][2]``
+6      core    2,130   ``u_ingress1.bq_id[18][3]``, ``u_ingress2.bvalid``
+7      reg     407     ``u_csr.u_stall_count_sync.sync_stage2[81]``,
+                       ``u_csr.hash_select0[15]``
 =====  ======  ======  ===========================================================
 
 The tester's capture window at HS is 13 ``reg_clk`` periods, 20.8 ns, and
@@ -141,10 +142,16 @@ The tester's capture window at HS is 13 ``reg_clk`` periods, 20.8 ns, and
 periods). Scan shift stays at 10 ns.
 
 The HS layout has 67 spare clusters with 1,549 spares and 134 tie cells
-(188.0 um2, 1.98% of the standard cells). Beside release 1.3's types, each
-cluster holds SLVT copies of ``INV`` and ``NAND2`` (control clusters also
-``BUF`` and ``NOR2``), since the grade's critical paths run partly in SLVT
-and a metal-only fix cannot change a cell's threshold.
+(run 055's spare check), 179 more than the standard grade's 1,370. The
+extra cells are SLVT copies of ``INV`` (81, in every cluster), ``NAND2`` (70,
+in 56 clusters), ``BUF`` and ``NOR2`` (14 each, in the control clusters),
+since the grade's critical paths run partly in SLVT and a metal-only fix
+cannot change a cell's threshold.
+
+At HS the flow puts the second stage of each reset synchronizer of
+``core_clk`` and ``chan_clk`` on the first stage's clock leaf and keeps
+hold cells off the net between them, which gives the core reset
+synchronizer 708.4 ps to settle at SS (run 055).
 
 Changes for the top level in release 1.3
 ----------------------------------------
@@ -772,6 +779,11 @@ that the model does not relate, and have no place in it.
    * - From ``test_mode``
      - 1,000 ps, and 5,000 ps to ``scan_out``, no hold
      - Static, bounded so that its wide net is buffered.
+   * - From ``test_mode`` to ``awready``, ``wready``, ``bvalid``,
+       ``pcN_valid`` and the ``csr_`` readies and valids
+     - False path
+     - Static. The reset pins time the same gates. The models do carry
+       these arcs, since a model holds no exceptions.
    * - From ``scan_en``
      - 8,000 ps in capture, no hold
      - The controllers' shortest wait after the fall.
@@ -799,7 +811,10 @@ and its parasitics. ``make check-sdc`` holds the block SDC of each mode
 against the timing that the project's constraints give, and
 ``make check-model`` holds each Liberty model against flat timing of the
 block at the same mode and corner. Each check writes a report with the
-tolerances it applies. Both passed on the release 1.1 layout (run 036).
+tolerances it applies. Both passed on the release 1.1 layout (run 036),
+whose figures the first three items give, and on release 1.5 (run 056). On
+release 2.2 (run 057) the SDC check passed and the model check failed on
+one arc, as the last item says.
 
 * ``make check-sdc`` read each handed SDC and the project's mode file into
   fresh timing sessions of the handed netlist and SPEF, one corner a
@@ -818,6 +833,17 @@ tolerances it applies. Both passed on the release 1.1 layout (run 036).
   reported and not judged. They differ by up to 10.1 ps, and none is
   optimistic beyond the report's 0.1 ps rounding. The top level applies
   the block SDC's bound to them as described above.
+* The arcs from ``test_mode`` to the reset gates of the handshake outputs
+  are a false path in every mode SDC, so flat timing finds them only with
+  that exception taken off. They are reported apart and not judged, since
+  the block SDC keeps the false path at the top. In runs 056 and 057 they
+  differ by up to 0.4 ps.
+* Release 2.2's model asks 158.30 ps of hold at ``in0_awvalid`` (falling,
+  SS, func and capture) where flat timing gives 155.17 ps at
+  ``u_ingress0.entry_older[0][1]``. The arc is pessimistic by 3.13 ps,
+  beyond the check's 1.5 ps on that side, and costs the top level that much
+  hold margin at this input at SS. The cause inside the model writer is
+  open.
 
 Estimates and weak points
 -------------------------

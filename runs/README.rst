@@ -284,6 +284,23 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 11,591
+   * - 056 release build of release 1.5, clean clone of 173857a
+     - whole sign-off with ``--release``, tapeout, checks, hand-off, SDC, model and MTBF checks
+     - +48.7
+     - 0
+     - +3.8
+     - -
+     - 0 (router and deck)
+     - 11,350
+   * - 057 release build of release 2.2, clean clone of 173857a
+     - whole sign-off with ``--release``, tapeout, checks, hand-off, SDC, model (one arc fails) and MTBF checks
+     - +33.3
+     - 0
+     - +7.7
+     - -
+     - 0 (router and deck)
+     - 11,591
+
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run CONFIG --record`` and holds the
 figures of the last recorded whole run of each configuration: ``wdd`` rows

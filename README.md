@@ -30,20 +30,23 @@ sections below say.
 
 ![Release 2.2 (HS) layout, run 055](doc/images/wdd_hs_2_2_layout.png)
 
-**Release 1.5 is commit 0f1b3da, and release 2.2 the commit that records it;
-both pass sign-off, and neither is yet declared released.** The release
-build of 1.5 (run 054, `make release` on a clean clone of 0f1b3da with an
-empty `build/` link and `HOME`) ended in `SIGNOFF PASS wdd: 29 passed`,
-the record check against run 053 included, with the rebuilt layout equal
-to `tapeout-1.5/` in all 359,414 instances and 47 layers, every project
-check, the hand-off set, the SDC check (88 rows) and the MTBF check
-passing. Its model check failed: the new paths from the reset pins through
-the AND gates to the handshake outputs (24 ingress, 8 egress and 10
-register `through` arcs) are in flat timing and not matched in the timing
-models, so the hand-off views are open until the view script writes those
-arcs. The HS record run 055 (`make signoff GRADE=hs` on a clean clone of
-0f1b3da) ended in `SIGNOFF PASS wdd_hs: 28 passed`, its layout equal to
-`tapeout-hs-2.2/`; its release build was not run.
+**Release 1.5 is commit 173857a, and it is signed
+off. Release 2.2 is the same commit and passes sign-off at the release
+bars; its hand-off model check fails on one pessimistic hold arc, so its
+hand-off set is not declared complete.** The release builds ran `make
+release` (run 056, `runs/056-release-1.5.rst`) and `make release GRADE=hs`
+(run 057, `runs/057-release-2.2.rst`), each on a clean clone of 173857a
+with an empty `build/` link and an empty `HOME`, and ended in `SIGNOFF PASS
+wdd: 29 passed` and `SIGNOFF PASS wdd_hs: 29 passed` in all three modes at
+SS, TT and FF, the record checks against runs 053 and 055 included. In the
+same builds the rebuilt layouts equal `tapeout-1.5/` (359,414 instances)
+and `tapeout-hs-2.2/` (354,080) in every instance and all 47 layers, and
+every project check, the hand-off sets, the SDC checks (88 rows each) and
+the MTBF checks pass. The model check passes all six pairs of release 1.5.
+For release 2.2 it fails one arc: the model asks 158.30 ps of hold at
+`in0_awvalid` (falling, SS) where flat timing gives 155.17 ps, 3.13 ps
+pessimistic against the check's 1.5 ps (integration notes, section Model
+and constraint checks).
 
 Releases 1.5 and 2.2 are new layouts of a changed RTL by the main flow, on a
 new outline. The changes:
@@ -85,9 +88,9 @@ notes, Throughput model and verification document give what is true of
 this RTL, and the plan, interface and integration notes take fourteen
 further rules that were left open.
 
-| Figure | Release 1.5 (runs 053, 054) | Release 2.2, HS (run 055) |
+| Figure | Release 1.5 (runs 053, 056) | Release 2.2, HS (runs 055, 057) |
 |---|---|---|
-| Sign-off | PASS, 28 (record) ; 29 (release build) | PASS, 28 (record, clean clone) |
+| Sign-off | PASS, 28 (record 053); 29 (release builds 054, 056) | PASS, 28 (record 055); 29 (release build 057) |
 | Setup func and capture, SS / TT / FF | +48.7 / +188.7 / +249.9 ps | +33.3 / +138.6 / +188.2 ps |
 | Hold func and capture, SS / TT / FF | +20.0 / +13.9 / +3.8 ps | +20.9 / +14.2 / +7.7 ps |
 | Setup / hold shift, FF | +657.7 / +5.7 ps | +451.3 (SS) / +7.7 ps |
@@ -104,19 +107,22 @@ further rules that were left open.
 
 Open in releases 1.5 and 2.2, each with its reason:
 
-- The model check of the hand-off views fails on the reset pins' new
-  through paths (above); the views' script was not changed in this session.
-- The HS release build was not run (time); run 055 is a clean-clone record
-  run, not a release build.
-- Sign-off's whole run now takes about 100 minutes, most of it the
+- Release 2.2's model check fails on the one hold arc above. The model
+  writer gives the same value from the handed netlist and SPEF, with the
+  derates at 1.0 and with clock-gate enable propagation, CRPR, gating
+  checks or the port's input delay off; the cause was not found.
+- Sign-off's whole run takes about 100 minutes a grade, most of it the
   exceptions check's audit of the capture mode; CI on a clean clone of
   c0b1ab4 took 1,430 s beside two sign-off runs, over the 20-minute target.
-- Sign-off's mutants 18 and 94 survived the record runs; the benches now
-  kill both (commit after the records: `select_hold`'s last step and
-  `reg_then_core`), which no sign-off run has counted yet. Control mutant 3
-  and function mutant 2 still survive, as before.
+- At the release bars sign-off counts only the locked bench for mutants, so
+  its mutants 18 and 94 of the register slave survive in runs 056 and 057
+  (the bars still pass). The project benches kill both (`select_hold`'s
+  last step and `reg_then_core`); no whole sign-off run outside a release
+  has counted that yet. Control mutant 3 and function mutant 2 of the
+  project's own mutant runs still survive, as before.
 - The reset bench's `core_reset` pulse is 20 core cycles, 16 ns at HS,
   under the specified 20 ns minimum.
+
 ## Releases 2.1 (HS) and 1.4 (standard): synchronizer reliability
 
 ![Release 2.1 (HS): the 107 swapped first stages in red over the routed die, run 049](doc/images/wdd_hs_2_1_swap.png)
@@ -503,12 +509,12 @@ and are estimates. Release 1.0's figures are in
 | Resets alone under traffic | beats on the channel and address of the masks in use, never a mix | 8,258, 7,919 and 35,542 beats checked (channel, core, register reset), none wrong | `make directed-reset` |
 | Handshake outputs at a reset's assertion | 0 from the first edge after it | 52 edges checked, none at 1 (each reset asserted 0.3 ns after an edge) | `make directed-reset` (run `reset_edge`) |
 | Register writes during a hash change | no order of legal writes leaves the write channel waiting on a later write | both reported hangs end; the hold with every limit written is kept | `make extra-control` (`select_hold`, `select_hold_reset`) |
-| Taped-out record | a clean-clone rebuild equals it | 359,414 instances and 47 GDS layers equal | `make tapeout-check`, run 054 |
+| Taped-out record | a clean-clone rebuild equals it | 359,414 instances and 47 GDS layers equal | `make tapeout-check`, runs 054 and 056 |
 | Spare cells tied and open | every unused spare | 0 faults over 1,370 spares | `make checks` (spares), run 053 |
 | Metal-only patches held to their base | base layers, ports, pins, pin order, outline and clock tree frozen; M8 and M9 unchanged | pass on three patches, 11 to 13 masks changed | sign-off frozen check, runs 041 to 043 |
 | Scan shift through every chain | 8 chains | 8 of 8, lengths 407 to 3,416 | `make checks`, run 053 |
-| Block SDC against the project's constraints | at most 1 ps | within tolerance on 88 rows | `make check-sdc`, run 045 |
-| Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | pass | `make check-model`, run 045 |
+| Block SDC against the project's constraints | at most 1 ps | within tolerance on 88 rows (release 1.5 and 2.2) | `make check-sdc`, runs 056 and 057 |
+| Timing models against flat timing | 0.5 ps plus interpolation, 1 ps more if pessimistic | release 1.5 pass (six pairs); release 2.2 fails one hold arc, 3.13 ps pessimistic at `in0_awvalid` (SS) | `make check-model`, runs 056 and 057 |
 | Synchronizer MTBF of one instance at SS (interface specification) | at least 10^9 years | 1.26 x 10^16 years (release 1.3: 65.2 years, missed; 1.4: 1.88 x 10^17) | `make mtbf-check`, run 053 |
 | W beat 0 behind its AW | reported | lag 1 and 2: every figure 1000 but random (715/960/930 and 700/887/800) | `make directed` |
 | Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
@@ -566,7 +572,7 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make check-floorplan` | the frozen outline, starting utilization, keep-outs, pins and chains (`-negative` on a wider die) |
 | `make handoff` | the hand-off set in `build/handoff` with its manifest |
 | `make check-sdc` | each handed SDC against the project's constraints in fresh timing sessions (`-negative` with a budget left out) |
-| `make check-model` | each Liberty model against flat timing at its ports (`-negative` at the wrong corner) |
+| `make check-model` | each Liberty model against flat timing at its ports (`-negative` at the wrong corner and without the false-path arcs) |
 | `make signoff` | from a clean checkout: synthesis, the layout, the whole sign-off run with `--record`, and beside it the project's checks, each step timed in `build/steps.tsv` |
 | `make tapeout-record`, `make tapeout-check` | write the taped-out record of `build/pnr` into `tapeout-1.5/` (`tapeout-hs-2.2/` with `GRADE=hs`), or compare a rebuild with it (`record-negative` with a spare moved by a site) |
 | `make hold-cells` | hold delay cells of a layout by class (`-negative` on a cut layout) |
