@@ -842,8 +842,15 @@ one arc, as the last item says.
   SS, func and capture) where flat timing gives 155.17 ps at
   ``u_ingress0.entry_older[0][1]``. The arc is pessimistic by 3.13 ps,
   beyond the check's 1.5 ps on that side, and costs the top level that much
-  hold margin at this input at SS. The cause inside the model writer is
-  open.
+  hold margin at this input at SS. The arc comes from ``u_ingress0.entry_older[2][1]``, where flat timing
+  gives 153.40 ps: the model writer treats inputs A2 and B1 of the AO221
+  gate ``_092653_``, both reached from ``in0_awvalid``, as switching together
+  and shortens the early A2 delay by about 5 ps, although the two edges
+  arrive 40 ps apart and in opposite directions. Turning that off in the
+  writer would also remove the real joint switching at
+  ``entry_older[0][1]``, whose AO32 has two inputs on one net, and make that
+  model optimistic, so the views are written as before and the arc stays a
+  listed miss of the check.
 
 Estimates and weak points
 -------------------------

@@ -19,14 +19,23 @@ The model check failed on one hold arc at SS, in modes func and capture::
   in     hold           2808    +3.13   1.50  ...  in0_awvalid fall (core_clk) model 158.30 flat 155.17  FAIL
 
 Every other arc of the six pairs is within its bound, and the false-path
-arcs from ``test_mode`` are reported apart as in run 056. The model asks
-3.13 ps more hold than flat timing gives, so it is pessimistic, beyond the
-check's 1.5 ps on that side. Flat timing's worst endpoint from a falling
-``in0_awvalid`` is ``u_ingress0.entry_older[0][1]`` (arrival 99.28 ps,
-clock 248.19 ps, library hold 6.26 ps) over all 644 endpoints. The same
-158.30 comes from the timing-model writer in a session of the handed
-netlist and SPEF, with the derates at 1.0 (142.48 against 139.28), and
-with clock-gate enable propagation, CRPR, gating checks or the port's
-input delay off, and the offset is constant over both slew axes. The cause
-inside the writer was not found in this session, so the HS hand-off set
-stays open on this arc.
+arcs from ``test_mode`` are reported apart as in run 056. The model asks 3.13 ps more hold than flat timing gives, so it is
+pessimistic, beyond the check's 1.5 ps on that side. Flat timing's worst
+endpoint from a falling ``in0_awvalid`` is ``u_ingress0.entry_older[0][1]``
+(155.17 ps). A probe after the run wrote the model again with the hold
+checks of chosen flops disabled: with only ``entry_older[2][1]`` disabled
+the arc fell to 155.17 ps, and that flop alone gives 158.30 in the model
+against 153.40 in flat timing (hold rise 148.76 against 143.66). The gap
+scales with the early cell derate alone, and fixing the early delay of the
+AO221 ``_092653_`` (A2 to Y) makes model and flat agree (163.55 ps both).
+The model writer treats inputs A2 and B1 of the AO221
+gate ``_092653_``, both reached from ``in0_awvalid``, as switching together
+and shortens the early A2 delay by about 5 ps, although the two edges
+arrive 40 ps apart and in opposite directions. Turning that off in the
+writer would also remove the real joint switching at
+``entry_older[0][1]``, whose AO32 has two inputs on one net, and make that
+model optimistic, so the views are written as before and the arc stays a
+listed miss of the check.
+
+The HS hand-off set therefore stays open on this arc. The check's
+tolerance was not changed.

@@ -108,9 +108,12 @@ further rules that were left open.
 Open in releases 1.5 and 2.2, each with its reason:
 
 - Release 2.2's model check fails on the one hold arc above. The model
-  writer gives the same value from the handed netlist and SPEF, with the
-  derates at 1.0 and with clock-gate enable propagation, CRPR, gating
-  checks or the port's input delay off; the cause was not found.
+  writer treats two inputs of one AO221 (`_092653_`), reached from
+  `in0_awvalid` 40 ps apart and in opposite directions, as switching
+  together and shortens the early delay by about 5 ps at
+  `u_ingress0.entry_older[2][1]`. Turning that off in the writer makes
+  another arc optimistic, so the arc stays a listed miss (integration
+  notes, section Model and constraint checks; `tools/README.rst`).
 - Sign-off's whole run takes about 100 minutes a grade, most of it the
   exceptions check's audit of the capture mode; CI on a clean clone of
   c0b1ab4 took 1,430 s beside two sign-off runs, over the 20-minute target.
