@@ -300,6 +300,14 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 11,591
+   * - 058 sign-off's mutants only, working tree at ba56b09
+     - ``--only mutants`` with the project benches: mutants 18 and 94 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run CONFIG --record`` and holds the

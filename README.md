@@ -119,10 +119,10 @@ Open in releases 1.5 and 2.2, each with its reason:
   c0b1ab4 took 1,430 s beside two sign-off runs, over the 20-minute target.
 - At the release bars sign-off counts only the locked bench for mutants, so
   its mutants 18 and 94 of the register slave survive in runs 056 and 057
-  (the bars still pass). The project benches kill both (`select_hold`'s
-  last step and `reg_then_core`); no whole sign-off run outside a release
-  has counted that yet. Control mutant 3 and function mutant 2 of the
-  project's own mutant runs still survive, as before.
+  (the bars still pass). With the project benches both are caught
+  (`select_hold` and `reg_then_core`, run 058); 24, 90 and 105 still
+  survive there. Control mutant 3 and function mutant 2 of the project's
+  own mutant runs still survive, as before.
 - The reset bench's `core_reset` pulse is 20 core cycles, 16 ns at HS,
   under the specified 20 ns minimum.
 
