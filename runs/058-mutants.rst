@@ -2,7 +2,8 @@
 ===============================================
 
 ``signoff run signoff/wdd.toml --only mutants --out /var/cache/wdd-mutants``
-ran on the working tree at commit ba56b09 at 14:20 UTC on 2026-12-24
+ran on the working tree at commit 173857a (documents being edited, RTL and
+benches as committed) at 14:20 UTC on 2026-12-24
 (179 s). Outside a release sign-off counts the extra benches, and both
 register-slave mutants that survived runs 053 to 057 are now caught::
 

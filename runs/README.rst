@@ -300,7 +300,7 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - 0 (router and deck)
      - 11,591
-   * - 058 sign-off's mutants only, working tree at ba56b09
+   * - 058 sign-off's mutants only, working tree at 173857a
      - ``--only mutants`` with the project benches: mutants 18 and 94 caught
      - -
      - -
