@@ -860,9 +860,9 @@ Register writes, reset handshakes and isolation (releases 1.5 and 2.2)
        recovery after a channel reset. The write channel hangs until a
        register reset.
      - critical
-     - The slave holds such a write only while every channel has had a
-       limit other than 0 written since the last register reset and since
-       the core saw the end of the last channel reset. Otherwise it answers
+     - The slave holds such a write only while the last limit written to
+       each channel since the last register reset, and since the core saw
+       the end of the last channel reset, is other than 0. Otherwise it answers
        at once, the select reads back, and the change follows the earlier
        one with AW held off until it ends.
      - control bench ``select_hold`` and ``select_hold_reset`` (planted

@@ -32,8 +32,8 @@ Changes for the top level in releases 1.5 and 2.2
   them together, merge the new GDS, and run the top level's LVS, flat timing
   and scan patterns again.
 - Function: a hash-select write is answered at once when a change is
-  pending and a channel has no limit other than 0 written since the last
-  register or channel reset, and a select write issued while the limits are
+  pending and the last limit written to a channel since the last register
+  or channel reset is 0 or none has been written, and a select write issued while the limits are
   being written after a channel reset no longer keeps them out (interface
   specification, section Hash change). ``awready``, ``wready``, ``bvalid``,
   ``pcN_valid`` and the ``csr_`` readies and valids are 0 from a reset's

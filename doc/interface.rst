@@ -405,14 +405,15 @@ bit set sets ``HASH_STATUS[0]`` and starts this sequence (a write with
 4. The core loads the new masks and the ports accept AW again.
    ``HASH_STATUS[0]`` clears.
 
-Every AW accepted after the write response is hashed with the new masks. A
-channel that has no credit holds the sequence at step 2 until it gets
+Every AW accepted after the write response is hashed with the new masks,
+unless a reset cuts the change (below). A channel that has no credit holds the sequence at step 2 until it gets
 credit.
 
 A hash-select write that finds a change pending is held, and its write
-response waits, until the earlier change ends, as long as every channel has
-had a credit limit other than 0 written since the last register reset and
-since the block saw the end of the last channel reset. A held write then
+response waits, until the earlier change ends, as long as the last credit
+limit written to each channel since the last register reset, and since the
+block saw the end of the last channel reset, is other than 0. A held write
+then
 waits only for credit that the controller owes. Otherwise the write is
 answered at once and the select reads back its new value. ``HASH_STATUS[0]``
 stays 1, the change that the write asks for follows the earlier one, and no
@@ -433,7 +434,8 @@ reset alone lets the change go on from step 2, and it ends with the written
 masks. A register reset after the edge that does a select write, while the
 change is still at step 1 or 2, ends it with the old masks in use.
 ``HASH_STATUS[0]`` stays 1 until that change has ended, and both selects
-read 0. A register reset that finds the change at step 3 or 4 lets it end
+read 0. A register reset also drops a change that waits behind a pending
+one, and the old masks stay in use. A register reset that finds the change at step 3 or 4 lets it end
 with the new masks. One that is asserted after the edge that takes the
 write's address and data but before the next ``reg_clk`` edge, which does
 the write, drops it: the old masks stay, no change is pending and no

@@ -516,10 +516,11 @@ Throughput and the workload
 The sustained workload has each port stream sequential lines from a separate
 base, a beat offered every core cycle, with non-zero hash masks. The fold
 sends each run of four lines to four channels. At the default depth of 3
-each port takes a beat every core cycle, so the allocator matches four
-beats per core cycle, and since that exceeds the 3.2 beats per ns that the
-channels drain, the buffers fill (the bench's full window starts 1,081 ns
-into the run). At depth 2 a port takes only about 0.8 beat per core cycle
+a port takes 0.8 to 1 beat per core cycle on these streams, depending on
+the bases and masks. The buffers fill when the four ports together take
+more than the 3.2 beats per ns that the channels drain, as on the
+testbench's bases and masks (full window from 1,081 ns), and otherwise the
+drain still measures 1000. At depth 2 a port takes only about 0.8 beat per core cycle
 on these streams, the drain still measures 1000, and for some bases a
 buffer holds only 12 beats after 3.5 us. The controller model returns all
 credits, and its limits are written high enough to cover the credit loop.

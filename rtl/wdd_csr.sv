@@ -2,11 +2,11 @@
 // transfer at a time: the address and data are held in registers, the access
 // is done from them, and the response comes from a register. A write whose
 // target still has a change in progress is held, with no response, until that
-// change has finished. A hash-select write is held so only while every
-// channel has a credit limit other than 0 written since the last register or
-// channel reset, since without one the change may wait for a limit write that
-// the held write keeps out. Otherwise it is answered at once, reads back at
-// once, and its change starts when the earlier one has ended.
+// change has finished. A hash-select write is held so only while the last
+// credit limit written to each channel since the last register or channel
+// reset is other than 0, since otherwise the change may wait for a limit
+// write that the held write keeps out. Otherwise it is answered at once,
+// reads back at once, and its change starts when the earlier one has ended.
 //
 // Core interface (core_clk, synchronous to reg_clk): hash_select0/1 change
 // only while hash_req, hash_ack and hash_busy are all low. hash_req rises when

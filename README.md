@@ -53,9 +53,9 @@ new outline. The changes:
 
 - **Register writes never wait for a hash change that needs a limit
   write.** A hash-select write that finds a change pending is held, with its
-  response, only while every channel has had a credit limit other than 0
-  written since the last register reset and since the block saw the end of
-  the last channel reset. Otherwise it is answered at once, the select reads
+  response, only while the last credit limit written to each channel since
+  the last register reset, and since the block saw the end of the last
+  channel reset, is other than 0. Otherwise it is answered at once, the select reads
   back its new value, and its change follows the pending one with AW held
   off until it has ended. At power-up with no limit written, and in the
   recovery after a channel reset, the earlier RTL held the write slave's only
