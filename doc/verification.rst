@@ -769,7 +769,8 @@ leave.
      - 4,548 lines and 4,548 B responses, 8,258 beats checked, 42 beats in
        flight sent and 838 lost as allowed
    * - core_reset
-     - Two core resets of 20 and 200 ``core_clk`` cycles
+     - Two core resets, one of the shortest legal pulse (20 ``core_clk``
+       cycles, 25 at HS, so at least 20 ns) and one of 200 cycles
      - 4,363 lines and 4,331 B responses (32 lines lost without a B, as the
        interface specification says), 7,919 beats checked, 56 beats in
        flight sent and 807 lost

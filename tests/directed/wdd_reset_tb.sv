@@ -16,7 +16,6 @@ module wdd_reset_tb;
   real reg_period = 2.0;
 
   // Shortest legal pulses: 16 cycles of the domain's clock and at least 20 ns
-  localparam int CORE_RESET_CYCLES = 20;
   localparam int CHAN_RESET_CYCLES = 20;
   localparam int REG_RESET_CYCLES = 16;
 
@@ -815,7 +814,7 @@ module wdd_reset_tb;
       if (pulse == 1)
         fill_buffers();
       note($sformatf("%s of %0d cycles with %0d beats owed", name,
-                     channel ? (pulse == 0 ? CHAN_RESET_CYCLES : 120) : (pulse == 0 ? CORE_RESET_CYCLES : 200),
+                     channel ? (pulse == 0 ? CHAN_RESET_CYCLES : 120) : (pulse == 0 ? pulse_cycles(core_period) : 200),
                      count_state(BEAT_OWED)));
       if (channel) begin
         chan_reset_pulse(pulse == 0 ? CHAN_RESET_CYCLES : 120);
@@ -824,7 +823,7 @@ module wdd_reset_tb;
         // Limits in use are cleared by the reset, and software writes them again at once
         write_limits();
       end else begin
-        core_reset_pulse(pulse == 0 ? CORE_RESET_CYCLES : 200);
+        core_reset_pulse(pulse == 0 ? pulse_cycles(core_period) : 200);
         phase_since = $realtime;
         phase_sent = 0;
       end
@@ -1225,7 +1224,7 @@ module wdd_reset_tb;
     expect_traffic("after the register reset");
 
     step = "core reset alone";
-    core_reset_pulse(CORE_RESET_CYCLES);
+    core_reset_pulse(pulse_cycles(core_period));
     in_use = registers;
     add_epoch($realtime, 31'd0, 31'd0, 1'b0, 31'd0, 31'd0, -1, PREDICT_NONE);
     phase_since = $realtime;

@@ -124,8 +124,6 @@ Open in releases 1.5 and 2.2, each with its reason:
   (`select_hold` and `reg_then_core`, run 058); 24, 90 and 105 still
   survive there. Control mutant 3 and function mutant 2 of the project's
   own mutant runs still survive, as before.
-- The reset bench's `core_reset` pulse is 20 core cycles, 16 ns at HS,
-  under the specified 20 ns minimum.
 
 ## Releases 2.1 (HS) and 1.4 (standard): synchronizer reliability
 
