@@ -112,8 +112,9 @@ Open in releases 1.5 and 2.2, each with its reason:
   `in0_awvalid` 40 ps apart and in opposite directions, as switching
   together and shortens the early delay by about 5 ps at
   `u_ingress0.entry_older[2][1]`. Turning that off in the writer makes
-  another arc optimistic, so the arc stays a listed miss (integration
-  notes, section Model and constraint checks; `tools/README.rst`).
+  another arc optimistic, so the arc stays a listed miss, in
+  `signoff/pending` as `model_check_hs` (integration notes, section Model
+  and constraint checks; `tools/README.rst`).
 - Sign-off's whole run takes about 100 minutes a grade, most of it the
   exceptions check's audit of the capture mode; CI on a clean clone of
   377b700 took 1,237 s (12 of 12 steps, its early sign-off 1,162 s), over
