@@ -308,6 +308,22 @@ real capacity after the slash. Area is standard-cell area without macros.
      - -
      - -
      - -
+   * - 059 release build of release 1.5, clean clone of 832cba0
+     - whole sign-off with ``--release`` and a project row in ``signoff/pending``, tapeout, checks, hand-off, SDC, model and MTBF checks
+     - +48.7
+     - 0
+     - +3.8
+     - -
+     - 0 (router and deck)
+     - 11,350
+   * - 060 release build of release 2.2, clean clone of 832cba0
+     - as 059: sign-off passes, model check fails the one arc of 057
+     - +33.3
+     - 0
+     - +7.7
+     - -
+     - 0 (router and deck)
+     - 11,591
 
 The records in this folder give the cause and fix behind each run.
 ``signoff.csv`` is written by ``signoff run CONFIG --record`` and holds the

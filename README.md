@@ -46,7 +46,9 @@ the MTBF checks pass. The model check passes all six pairs of release 1.5.
 For release 2.2 it fails one arc: the model asks 158.30 ps of hold at
 `in0_awvalid` (falling, SS) where flat timing gives 155.17 ps, 3.13 ps
 pessimistic against the check's 1.5 ps (integration notes, section Model
-and constraint checks).
+and constraint checks). Runs 059 and 060 repeated both release builds on a
+clean clone of 832cba0, which changes documents, a comment and the reset
+bench and lists that miss in `signoff/pending`, with the same results.
 
 Releases 1.5 and 2.2 are new layouts of a changed RTL by the main flow, on a
 new outline. The changes:
