@@ -124,7 +124,10 @@ Open in releases 1.5 and 2.2, each with its reason:
   clean clone of 235c83d here, alone on the machine (12 of 12 steps). The
   early sign-off is the long step (1,242 s of the 1,340), and 1,037 s of it
   are the audit of the shift mode, against 260 and 276 s for func and
-  capture.
+  capture. Trial run 061 clocked the functional ports by `scan_clk` in
+  shift in place of their four exceptions, which cut that audit to about
+  4 minutes, but the model check then failed a shift setup arc at
+  `csr_rready` (3.42 ps pessimistic), so the constraints stay as released.
 - At the release bars sign-off counts only the locked bench for mutants, so
   its mutants 18 and 94 of the register slave survive in runs 056 and 057
   (the bars still pass). With the project benches both are caught
