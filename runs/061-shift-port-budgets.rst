@@ -39,13 +39,20 @@ failed one setup arc in each shift pair of the standard grade::
   csr    setup  104  +3.42  1.50  ...  csr_rready fall (scan_clk) model -13.76 flat -17.18  FAIL
   csr    setup  104  +2.53  1.50  ...  csr_rready fall (scan_clk) model -38.22 flat -40.75  FAIL
 
-Both are pessimistic, like release 2.2's open hold arc, and their cause
-was not looked into. Every other arc of the six pairs stayed within its
-bound. A change that turns release 1.5's passing hand-off check into a
+Both are pessimistic, like release 2.2's open hold arc. Every other arc
+of the six pairs stayed within its bound. Flat timing's worst path from a
+falling ``csr_rready`` ends at ``u_csr.csr_arready`` through the AO32
+``_082491_`` and the OA331 ``_082493_``, which the port reaches on more
+than one input. A probe wrote the shift model at SS again with the model
+writer's joint switching turned off and judged it against the same flat
+timing: ``csr_rready`` setup then came out 4.58 ps optimistic (model
+-21.76, flat -17.18), and the ``inN_awvalid`` arcs 9.22 ps (setup) and
+16.61 ps (hold) optimistic. So the writer's joint switching is needed on
+these ports, and at ``csr_rready`` it overshoots by 3.42 ps, the same
+behaviour as at release 2.2's ``in0_awvalid`` (tools README). A change that turns release 1.5's passing hand-off check into a
 miss is not taken, so the SDC stays as released, and CI stays over its
-20-minute aim. The next step is to find why the model's setup at
-``csr_rready`` in shift differs from flat timing, before the trial is
-tried again.
+20-minute aim. The trial can be taken once the model writer's joint switching is
+answered, for release 2.2's arc too.
 
 Whole sign-off runs of both grades on the trial constraints were started
 at 19:08 on the release clones of runs 059 and 060; their results are in
