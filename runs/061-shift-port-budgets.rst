@@ -50,10 +50,20 @@ timing: ``csr_rready`` setup then came out 4.58 ps optimistic (model
 16.61 ps (hold) optimistic. So the writer's joint switching is needed on
 these ports, and at ``csr_rready`` it overshoots by 3.42 ps, the same
 behaviour as at release 2.2's ``in0_awvalid`` (tools README). A change that turns release 1.5's passing hand-off check into a
-miss is not taken, so the SDC stays as released, and CI stays over its
-20-minute aim. The trial can be taken once the model writer's joint switching is
+miss, and fails its sign-off (below), is not taken. The SDC stays as
+released, and CI stays over its 20-minute aim. The trial can be taken once the model writer's joint switching is
 answered, for release 2.2's arc too.
 
-Whole sign-off runs of both grades on the trial constraints were started
-at 19:08 on the release clones of runs 059 and 060; their results are in
-the runs table if they ended before the session closed.
+A whole sign-off of the standard grade on the trial constraints (release
+1.5's layout, 19:08 to 20:45) failed where the early run cannot look::
+
+  FAIL  slack  60 of 63 items passed
+        fail output_setup/shift/SS: -3.3362 ns (at least 0), core_rst_n to in3_bvalid; 21 of 1393 endpoints miss, by 63.13 ns in all
+  FAIL  record 25 of 28 items passed (exceptions 23 against 27, excepted endpoints, setup slack)
+
+With the outputs clocked in shift, the reset pins' 1 ns max delay now ends
+at outputs that carry the 4 ns output delay on ``scan_clk``, so the paths
+through the reset gates of the handshake outputs miss by about 3.3 ns. The
+4 ns max delay to every output had covered them before. A second try would
+have to bound those reset-to-output paths in shift as well. The HS run was
+stopped unfinished once the standard grade had failed.

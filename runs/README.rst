@@ -325,8 +325,8 @@ real capacity after the slash. Area is standard-cell area without macros.
      - 0 (router and deck)
      - 11,591
    * - 061 trial, functional ports clocked by ``scan_clk`` in shift (not taken)
-     - early sign-off passes, shift audit 1,037 to about 230 s; model check fails ``csr_rready`` setup in shift
-     - -
+     - early sign-off passes, shift audit 1,037 to about 230 s; model check fails ``csr_rready`` setup in shift; whole sign-off fails shift output setup from the reset pins
+     - -3,336
      - -
      - -
      - -

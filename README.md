@@ -127,7 +127,9 @@ Open in releases 1.5 and 2.2, each with its reason:
   capture. Trial run 061 clocked the functional ports by `scan_clk` in
   shift in place of their four exceptions, which cut that audit to about
   4 minutes, but the model check then failed a shift setup arc at
-  `csr_rready` (3.42 ps pessimistic), so the constraints stay as released.
+  `csr_rready` (3.42 ps pessimistic) and sign-off failed shift output
+  setup from the reset pins (-3.34 ns to `in3_bvalid`), so the
+  constraints stay as released.
 - At the release bars sign-off counts only the locked bench for mutants, so
   its mutants 18 and 94 of the register slave survive in runs 056 and 057
   (the bars still pass). With the project benches both are caught
