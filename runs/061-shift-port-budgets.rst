@@ -49,10 +49,13 @@ timing: ``csr_rready`` setup then came out 4.58 ps optimistic (model
 -21.76, flat -17.18), and the ``inN_awvalid`` arcs 9.22 ps (setup) and
 16.61 ps (hold) optimistic. So the writer's joint switching is needed on
 these ports, and at ``csr_rready`` it overshoots by 3.42 ps, the same
-behaviour as at release 2.2's ``in0_awvalid`` (tools README). A change that turns release 1.5's passing hand-off check into a
-miss, and fails its sign-off (below), is not taken. The SDC stays as
-released, and CI stays over its 20-minute aim. The trial can be taken once the model writer's joint switching is
-answered, for release 2.2's arc too.
+behaviour as at release 2.2's ``in0_awvalid`` (tools README).
+
+A change that turns release 1.5's passing hand-off check into a miss, and
+fails its sign-off (below), is not taken. The SDC stays as released, and CI
+stays over its 20-minute aim. The trial can be tried again once the model
+writer's joint switching is answered, for release 2.2's arc too, and with
+bounds for the reset-to-output paths in shift.
 
 A whole sign-off of the standard grade on the trial constraints (release
 1.5's layout, 19:08 to 20:45) failed where the early run cannot look::
