@@ -588,7 +588,7 @@ mutants and not at a release. Each writes both hash selects after reset
 extra-function`` and ``make extra-control`` run them, and ``make
 extra-function-mutants`` and ``make extra-control-mutants`` build each on a
 hand-made mutated copy of the RTL file and fail while a mutant survives. One
-of the four function mutants and one of the seven control mutants survive,
+of the four function mutants and one of the nine control mutants survive,
 so both targets fail. The hand-made copies approximate sign-off's mutants,
 so sign-off's own count above is the one that stands.
 
@@ -610,13 +610,15 @@ Control-logic bench
 
 ``+test=chan_reset`` holds ``chan_rst_n`` low for 20 channel clocks while channel 1 streams out of a full buffer. Nothing may leave until new lines are posted, and then exactly their 12 beats must leave. The run catches the lost read-pipeline reset in ``u_buffer1`` because ``pc1_data`` and ``pc1_addr`` change during the reset.
 
+``+test=limit_reset`` holds the interface specification to its section Credit limits: a limit write answered while ``chan_rst_n`` is low is in use after the release, and a second write to the same limit while the first is still being passed is held. Channel 1's credits are withheld while beats are counted. A ``CREDIT_LIMIT1`` write of 6 is answered 8 channel clocks into a channel reset, the reset is held 40 channel clocks more, and after the release exactly 6 of 10 beats must leave and the register must read 6. In a second channel reset a write of 3 is answered, and a write of 9 behind it must not be answered within 30 register clocks of being taken, while the reset is still held. It must be answered OKAY within 100 register clocks of the release (18.0 ns after it at 1.0 ns and 14.4 ns at 0.8 ns in ``make extra-control`` on the commit that added the run), and then exactly 9 beats must leave and the register must read 9. The run catches planted fault 9, whose limit request falls in the cycle after its write whatever the acknowledge: the channel, held in reset, misses the one-cycle request, so no beat leaves after the first release. A probe copy of the bench without the first reset fails the same fault at the second: the write of 9 is answered in the reset and no beat leaves after the release.
+
 ``+test=select_hold`` starts with no limit written. One line for channel 1 is answered and waits in the buffer, and a ``HASH_SELECT0`` write starts a change that waits for it. A ``HASH_SELECT1`` write must then be answered OKAY within 16 register clocks of being taken and read back its new value at once, with ``HASH_STATUS`` at 1, and no AW may be taken while either change is pending. A ``CREDIT_LIMIT1`` write of 8 must be answered and both changes must end. With channel 1 starved and limits written on channels 1 and 3 only, three more select writes that find a change pending, two of them with partial strobes, must each be answered at once, as must a limit write and an ``ERROR`` write after them. With every limit written, a select write must be held until the change before it has drained channel 1. With channel 0's limit set to 0 it must again be answered at once. Last, with limits of 8 on channel 0 and of 0 on channel 3 and two lines for channel 3 waiting in the buffer, a select write that finds a change pending must be answered at once, and the ``CREDIT_LIMIT3`` write after it must be answered and end both changes. The lines after each step are chosen so that every wrong set of masks would send them to another channel.
 
 ``+test=select_hold_reset`` writes every limit to 16 and withholds channel 2's credit until port 0 stops with lines for channel 2 in its window (3 lines in the run). A ``HASH_SELECT0`` write starts a change that waits for them and a ``HASH_SELECT1`` write is held. A channel reset of 20 channel clocks follows, with the controller reset with it, and the limits are written again at once after the release. Every limit write and the held select write must be answered, both changes must end, and later lines must leave on the new masks. Beats of lines answered before the reset may be lost, but the lines still in the window must leave. The held write is answered 7 ns after the reset is asserted.
 
-In both runs a write still unanswered, or ``HASH_STATUS`` still 1, after 20,000 core cycles counts as a hang. All four runs pass in the two-state build and in the four-state simulator, and each takes under 0.1 s in the two-state build.
+In both runs a write still unanswered, or ``HASH_STATUS`` still 1, after 20,000 core cycles counts as a hang. All five runs pass in the two-state build and in the four-state simulator at 1.0 and 0.8 ns, and each takes under 0.1 s in the two-state build.
 
-``make extra-control-mutants`` runs all four runs on mutants 1 to 3 and counts one as caught when a run fails. Mutant 1 fails every run and mutant 2 fails chan_reset. The faults from 4 on are planted for the hash-select runs, and each is caught only if every run named for it ends in ``BENCH FAIL`` with its error.
+``make extra-control-mutants`` runs all five runs on mutants 1 to 3 and counts one as caught when a run fails. Mutant 1 fails every run and mutant 2 fails chan_reset. The faults from 4 on are planted for named runs, and each is caught only if every run named for it ends in ``BENCH FAIL`` with its error.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +645,12 @@ In both runs a write still unanswered, or ``HASH_STATUS`` still 1, after 20,000 
        3 alone)
      - select_hold
      - hang, the ``CREDIT_LIMIT3`` write not answered
+   * - 9, a limit request falls in the cycle after its write whatever the
+       acknowledge (``rtl/wdd_csr.sv``, the request's clear condition
+       inverted)
+     - limit_reset
+     - channel 1 sends 0 beats where 6 are expected after the first channel
+       reset
 
 Mutant 3, in ``u_egress2``, which reloads the limit while the request is held, survives. It shows only if a register reset cuts a handshake short and the next limit write fires before the channel has seen the request fall. That cannot happen within the specified clocks and 16-cycle resets.
 

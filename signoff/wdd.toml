@@ -48,7 +48,7 @@ plusargs = ["+test=chan_reset", "+test=core_reset", "+test=reg_reset", "+test=re
 [[extra_bench]]
 top = "wdd_control_tb"
 files = ["tests/extra/wdd_control_tb.sv"]
-plusargs = ["+test=limit", "+test=chan_reset", "+test=select_hold", "+test=select_hold_reset"]
+plusargs = ["+test=limit", "+test=chan_reset", "+test=limit_reset", "+test=select_hold", "+test=select_hold_reset"]
 
 # the kit's model of the register file has other ports
 [[macro]]

@@ -3,7 +3,7 @@
 
 CONTROL_DIR := build/extra/control
 CONTROL_BENCH := tests/extra/wdd_control_tb.sv
-CONTROL_RUNS ?= limit chan_reset select_hold select_hold_reset
+CONTROL_RUNS ?= limit chan_reset limit_reset select_hold select_hold_reset
 CONTROL_PERIOD_NS ?= 1
 CONTROL_TIMEOUT ?= 60
 CONTROL_VERILATOR_FLAGS := --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps
@@ -59,9 +59,11 @@ CONTROL_EDIT = python3 -c 'import sys; \
 #   7  a select write is never held, also with every limit written
 #   8  channel 3 counts as having a limit whenever no channel reset is seen, so a select write is held
 #      while only channel 3 has none, and the CREDIT_LIMIT3 write behind it is never taken
+#   9  a limit request falls in the cycle after its write whatever the acknowledge, so a limit
+#      written in a channel reset is lost and a second write to it is answered in the reset
 extra-control-mutants:
 	@survived=""; \
-	for n in 1 2 3 4 5 6 7 8; do \
+	for n in 1 2 3 4 5 6 7 8 9; do \
 	  dir=$(CONTROL_DIR)/mutant_$$n; \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  runs="$(CONTROL_RUNS)"; error=""; \
@@ -108,6 +110,11 @@ extra-control-mutants:
 	       $(CONTROL_EDIT) $$file $$dir/wdd_csr.sv \
 	         "          limit_open[channel] <= 1\x27b0;\n        end else if (write_fire" \
 	         "          limit_open[channel] <= 1\x27b0;\n        end else if (channel == NUM_CHANNELS - 1) begin\n          limit_open[channel] <= 1\x27b1;\n        end else if (write_fire" \
+	         || exit 1 ;; \
+	    9) file=rtl/wdd_csr.sv; what="limit request not held for its acknowledge"; \
+	       runs="limit_reset"; error="channel 1: 0 beats sent, expected 6"; \
+	       $(CONTROL_EDIT) $$file $$dir/wdd_csr.sv \
+	         "end else if (limit_ack_seen[channel]) begin" "end else if (!(limit_ack_seen[channel])) begin" \
 	         || exit 1 ;; \
 	  esac; \
 	  cmp -s $$file $$dir/$$(basename $$file) && { echo "mutant $$n: copy equals $$file"; exit 1; }; \

@@ -753,6 +753,72 @@ module wdd_control_tb;
     $display("NOTE  channel 1 sent %0d of 80 beats before the reset", sent);
   endtask
 
+  // Limit writes answered while chan_rst_n is low (interface specification, Credit limits). The
+  // first such write is in use after the release. A second write to the same limit finds the
+  // first still being passed, since the channel cannot take it in reset, so it is held until the
+  // release, and its value is the one in use after it. Channel 1's credits are withheld while the
+  // beats are counted, and nothing is outstanding or buffered at either reset.
+  task automatic run_limit_reset();
+    int  number;
+    bit  answered;
+    real release_time;
+
+    step = "limit written in a channel reset";
+    withhold[1] = 1'b1;
+    chan_rst_n = 1'b0;
+    wait_chan(8);
+    write_limit(1, 6);
+    wait_chan(40);
+    chan_rst_n = 1'b1;
+    wait_chan(20);
+
+    step = "that limit in use";
+    for (int i = 0; i < 5; i++)
+      post_line(1);
+    wait_chan(150);
+    expect_beats(1, 6);
+    expect_register(REG_CREDIT_LIMIT0 + 8'd4, 32'd6);
+    withhold[1] = 1'b0;
+    wait_drained(1);
+    expect_beats(1, 10);
+    wait_chan(20);
+
+    step = "second write held by a channel reset";
+    withhold[1] = 1'b1;
+    chan_rst_n = 1'b0;
+    wait_chan(8);
+    write_limit(1, 3);
+    post_write(REG_CREDIT_LIMIT0 + 8'd4, 32'd9, 4'hF, number);
+    wait_taken(number);
+    wait_answer(number, 30, answered);
+    if (answered)
+      fail("second CREDIT_LIMIT1 write answered while chan_rst_n was low, before the first was passed");
+    wait_chan(1);
+    chan_rst_n = 1'b1;
+    release_time = $realtime;
+    wait_answer(number, 100, answered);
+    if (!answered) begin
+      fail("second CREDIT_LIMIT1 write not answered 100 reg_clk cycles after the channel reset");
+      end_run();
+    end
+    if (write_responses[number] !== 2'd0)
+      fail($sformatf("second CREDIT_LIMIT1 write: response %0d", write_responses[number]));
+    $display("NOTE  second CREDIT_LIMIT1 write answered %0.3f ns after the release of chan_rst_n",
+             answer_times[number] - release_time);
+    wait_chan(20);
+
+    step = "second limit in use";
+    for (int i = 0; i < 6; i++)
+      post_line(1);
+    wait_chan(150);
+    expect_beats(1, 10 + 9);
+    expect_register(REG_CREDIT_LIMIT0 + 8'd4, 32'd9);
+    withhold[1] = 1'b0;
+    wait_drained(1);
+    expect_beats(1, 22);
+    expect_register(REG_ERROR, 32'd0);
+  endtask
+
   // Hash-select writes. written holds what the selects must read. The masks that hash a line
   // change at the response of a select write, because no port takes an AW from then until its
   // change has ended, so the register master moves accept_masks at that B handshake.
@@ -1142,6 +1208,7 @@ module wdd_control_tb;
     case (test_name)
       "limit": run_limit();
       "chan_reset": run_chan_reset();
+      "limit_reset": run_limit_reset();
       "select_hold": run_select_hold();
       "select_hold_reset": run_select_hold_reset();
       default: fail($sformatf("no run named %s", test_name));

@@ -523,6 +523,7 @@ and are estimates. Release 1.0's figures are in
 | Resets alone under traffic | beats on the channel and address of the masks in use, never a mix | 8,258, 7,919 and 35,542 beats checked (channel, core, register reset), none wrong | `make directed-reset` |
 | Handshake outputs at a reset's assertion | 0 from the first edge after it | 52 edges checked, none at 1 (each reset asserted 0.3 ns after an edge) | `make directed-reset` (run `reset_edge`) |
 | Register writes during a hash change | no order of legal writes leaves the write channel waiting on a later write | both reported hangs end; the hold with every limit written is kept | `make extra-control` (`select_hold`, `select_hold_reset`) |
+| Credit-limit writes in a channel reset | in use after the release; a second write to the same limit held until the first is passed | 6 and then 9 beats under withheld credit; the second write answered 18.0 ns after the release (14.4 ns at 0.8 ns) | `make extra-control` (`limit_reset`) |
 | Taped-out record | a clean-clone rebuild equals it | 359,414 instances and 47 GDS layers equal | `make tapeout-check`, runs 054 and 056 |
 | Spare cells tied and open | every unused spare | 0 faults over 1,370 spares | `make checks` (spares), run 053 |
 | Metal-only patches held to their base | base layers, ports, pins, pin order, outline and clock tree frozen; M8 and M9 unchanged | pass on three patches, 11 to 13 masks changed | sign-off frozen check, runs 041 to 043 |
