@@ -119,10 +119,12 @@ Open in releases 1.5 and 2.2, each with its reason:
   and constraint checks; `tools/README.rst`).
 - Sign-off's whole run takes about 100 minutes a grade, most of it the
   exceptions check's audits of the three modes, which it runs two at a
-  time (run 056: func 39, capture 37 and shift 32 minutes). CI is over the
-  20-minute target: 1,719 s on the landing of 18f414f, and 1,340 s on a
-  clean clone of 235c83d here, alone on the machine (12 of 12 steps). The
-  early sign-off is the long step (1,242 s of the 1,340), and 1,037 s of it
+  time (run 056: func 39, capture 37 and shift 32 minutes). CI's time
+  lies around the 20-minute target and depends on the machine: 1,719 s on
+  the landing of 18f414f and 1,340 s on a clean clone of 235c83d, but
+  1,092 s on the landing of 234b942 and 968 s on a clean clone of c8b35d6,
+  alone on the machine (12 of 12 steps). The early sign-off is the long
+  step (1,242 s of the 1,340, 897 s of the 968), and 1,037 s of the 1,242
   are the audit of the shift mode, against 260 and 276 s for func and
   capture. Trial run 061 clocked the functional ports by `scan_clk` in
   shift in place of their four exceptions, which cut that audit to about
@@ -533,7 +535,7 @@ and are estimates. Release 1.0's figures are in
 | Synchronizer MTBF of one instance at SS (interface specification) | at least 10^9 years | 1.26 x 10^16 years (release 1.3: 65.2 years, missed; 1.4: 1.88 x 10^17) | `make mtbf-check`, run 053 |
 | W beat 0 behind its AW | reported | lag 1 and 2: every figure 1000 but random (715/960/930 and 700/887/800) | `make directed` |
 | Latency from the later of AW and W to the buffer | 6 core cycles | 4 in every order | `make directed` |
-| CI time on a clean clone | about 20 minutes | 22.3 minutes (1,340 s, 12 of 12 steps, commit 235c83d, alone on the machine; its early sign-off took 1,242 s, of which the shift mode's audit 1,037 s), missed; 28.7 minutes (1,719 s, the landing CI of 18f414f), missed; 20.6 minutes (1,237 s, 12 of 12 steps, commit 377b700, beside a three-minute mutants run; its early sign-off took 1,162 s), missed; 23.8 minutes (1,430 s, 12 of 12 steps, commit c0b1ab4, beside two whole sign-off runs; its early sign-off took 1,335 s), missed; 16.5 minutes (992 s, commit bd18a07, alone on the machine; its early sign-off took 924 s); 11.9 minutes (713 s, commit eb49006); 12.5 minutes (747 s, 10 of 10 steps, commit 2cce4bc, beside run 048's sign-off); release 1.3: 648 s, 7 steps; release 1.0: 37.7 minutes on another machine | `bash .ci/run`; `runs/031-ci-time.rst` |
+| CI time on a clean clone | about 20 minutes | 16.1 minutes (968 s, 12 of 12 steps, commit c8b35d6, alone on the machine; its early sign-off took 897 s); 18.2 minutes (1,092 s, the landing CI of 234b942); 22.3 minutes (1,340 s, 12 of 12 steps, commit 235c83d, alone on the machine; its early sign-off took 1,242 s, of which the shift mode's audit 1,037 s), missed; 28.7 minutes (1,719 s, the landing CI of 18f414f), missed; 20.6 minutes (1,237 s, 12 of 12 steps, commit 377b700, beside a three-minute mutants run; its early sign-off took 1,162 s), missed; 23.8 minutes (1,430 s, 12 of 12 steps, commit c0b1ab4, beside two whole sign-off runs; its early sign-off took 1,335 s), missed; 16.5 minutes (992 s, commit bd18a07, alone on the machine; its early sign-off took 924 s); 11.9 minutes (713 s, commit eb49006); 12.5 minutes (747 s, 10 of 10 steps, commit 2cce4bc, beside run 048's sign-off); release 1.3: 648 s, 7 steps; release 1.0: 37.7 minutes on another machine | `bash .ci/run`; `runs/031-ci-time.rst` |
 
 ### At the HS grade
 
