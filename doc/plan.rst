@@ -520,10 +520,12 @@ a port takes 0.8 to 1 beat per core cycle on these streams, depending on
 the bases and masks. The buffers fill when the four ports together take
 more than the 3.2 beats per ns that the channels drain, as on the
 testbench's bases and masks (full window from 1,081 ns), and otherwise the
-drain still measures 1000. At depth 2 a port takes only about 0.8 beat per core cycle
-on these streams, the drain still measures 1000, and for some bases a
-buffer holds only 12 beats after 3.5 us. The controller model returns all
-credits, and its limits are written high enough to cover the credit loop.
+drain still measures 1000. At depth 2 a port takes 0.72 to 0.92 beat per
+core cycle on these streams, so for some bases and masks the four ports take
+less than the 3.2 beats per ns that the channels drain, and the drain
+measures what they take (902 to 1000 in run 062). The controller model
+returns all credits, and its limits are written high enough to cover the
+credit loop.
 One run of the testbench measures all phases in turn and prints each figure
 as a ``FIGURE`` line. Each figure is beats per clock times 1000 on the
 clocks named, taken as the least over the ports or channels listed.
